@@ -1,0 +1,409 @@
+Covellite-GRD interface specification
+======================================
+
+Covellite-GRD grids non-Cartesian k-space samples onto 32x32 tiles with a
+Kaiser-Bessel kernel in four identical lanes (``grd_lane``), and returns each
+finished tile to the memory hub on the grid stream. This document gives what
+is seen at the ports and registers of the block (``grd_top``) and of the lane
+partition, with enough detail to verify the design from it. The floorplan,
+clocking, sizes and budgets are in the plan (Covellite-GRD plan).
+
+Clocks and resets
+-----------------
+
+=========  =========  ==========================================================
+Port       Direction  Description
+=========  =========  ==========================================================
+clk        in         core clock, 115 MHz (8.70 ns), the hub's clock
+rst_n      in         core reset, active low, asynchronous at the pin
+pclk       in         APB clock, 50 MHz (20.0 ns), asynchronous to clk
+presetn    in         APB reset, active low, asynchronous at the pin
+=========  =========  ==========================================================
+
+Each reset enters its own domain through a two-stage synchronizer. Every
+other flip-flop has a synchronous reset. The two domains meet only in the
+configuration handshake (see `Configuration handshake`_).
+
+Sample stream
+-------------
+
+=================  =========  ==================================================
+Port               Direction  Description
+=================  =========  ==================================================
+smp_data[95:0]     in         sample word
+smp_valid          in         sample word is valid
+smp_ready          out        the block takes the word at this edge if valid
+=================  =========  ==================================================
+
+A sample transfers at a rising edge of clk where both smp_valid and
+smp_ready are 1. smp_ready is driven from a register and does not depend on
+smp_valid in the same cycle. The hub may raise smp_valid at any time and must
+hold smp_data stable while smp_valid is 1 and smp_ready is 0.
+
+=========  =================  =================================================
+Bits       Field              Format
+=========  =================  =================================================
+21:0       data_re            signed two's complement
+43:22      data_im            signed two's complement
+59:44      density            unsigned Q0.16
+73:60      kx                 unsigned, 5 integer and 9 fraction bits, tile-relative
+87:74      ky                 unsigned, 5 integer and 9 fraction bits, tile-relative
+94:88      tag                tile tag, 0 to 127
+95         last               1 on the last sample of the tile
+=========  =================  =================================================
+
+smp_ready is 0 while the core is in reset, while CTRL.RUN is 0, while any
+lane is clearing its tile memory after a core reset, for one cycle after the
+configuration handshake presents a write (see `Configuration handshake`_),
+and while the dispatcher cannot place the word at the head of the input
+buffer (see `Dispatch`_).
+
+Grid stream
+-----------
+
+=================  =========  ==================================================
+Port               Direction  Description
+=================  =========  ==================================================
+grd_data[127:0]    out        two neighbouring grid points of one row
+grd_tile[15:0]     out        {tag[6:0], beat[8:0]}
+grd_valid          out        beat is valid
+grd_ready          in         the hub takes the beat at this edge if valid
+=================  =========  ==================================================
+
+A beat transfers at a rising edge of clk where grd_valid and grd_ready are
+both 1. grd_data, grd_tile and grd_valid come straight from registers.
+grd_ready is the one input port that is not registered first. It drives the
+load enable of the grid output register and the read pointer of the output
+buffer in the same cycle, so that a beat is neither repeated nor dropped and
+the stream runs at one beat per cycle. Once grd_valid is 1 it stays 1, with
+grd_data and grd_tile unchanged, until the beat is taken.
+
+Beat b of a tile holds row ``r = b / 16`` and columns ``c = 2 (b mod 16)``
+and ``c + 1``:
+
+============  ============================
+Bits          Content
+============  ============================
+31:0          real sum of column c
+63:32         imaginary sum of column c
+95:64         real sum of column c + 1
+127:96        imaginary sum of column c + 1
+============  ============================
+
+A tile drains as beats 0 to 511 in order, with no beat of another tile
+between them. Beat 511 ends the tile. Tiles drain in the order in which
+their lanes finished accumulating (the oldest drain request first, the lower
+lane number first on a tie). That order is not otherwise tied to the sample
+stream, and the hub must identify a tile by its tag.
+
+APB
+---
+
+=================  =========  ==================================================
+Port               Direction  Description
+=================  =========  ==================================================
+apb_psel           in         select
+apb_penable        in         access phase
+apb_pwrite         in         1 for a write
+apb_paddr[11:2]    in         word address
+apb_pwdata[31:0]   in         write data
+apb_pstrb[3:0]     in         byte strobes of a write
+apb_prdata[31:0]   out        read data, valid while apb_pready is 1
+apb_pready         out        end of the access phase
+apb_pslverr        out        error, valid while apb_pready is 1
+=================  =========  ==================================================
+
+The slave is APB4 with wait states. Every access, read or write, crosses
+into clk through the configuration handshake and ends when the clk side
+answers, so an access takes several wait states (at least 4 cycles of pclk
+in total). apb_prdata is 0 except in the last cycle of a read that
+succeeds. apb_pslverr is 0 except in the last cycle of an access that fails.
+apb_pprot is not provided.
+
+Scan
+----
+
+=================  =========  ==================================================
+Port               Direction  Description
+=================  =========  ==================================================
+scan_en            in         1 in scan shift; 0 in functional operation
+scan_in[4:0]       in         chain inputs: 0 to 3 in clk, 4 in pclk
+scan_out[4:0]      out        chain outputs
+=================  =========  ==================================================
+
+scan_en is also the test enable of every clock gate. While scan_en is 1 the
+SRAMs' memory enables are held off, so a shift writes no SRAM. The BIST
+inputs of every SRAM are tied inactive in both modes. The chains are added
+after synthesis, and in the RTL scan_out is 0.
+
+Registers
+---------
+
+Addresses are byte addresses; apb_paddr carries bits 11:2. The active
+configuration has one owner, the registers in clk, and a read returns the
+value held there.
+
+=======  ========  ======  ============  ========================================
+Offset   Name      Access  Reset         Fields
+=======  ========  ======  ============  ========================================
+0x000    CTRL      RW      0x0000_0000   bit 0 RUN
+0x004    STATUS    RO      see below     bit 0 RUN, bit 1 IDLE, bit 2 CLEARING,
+                                         bits 7:4 LANE_BUSY[3:0]
+0x008    WINDOW    RW      0x0000_0000   bit 0 SIZE6: 0 for 4x4, 1 for 6x6
+0x00C    KSCALE    RW      0x0000_8000   bits 15:0, unsigned Q8.8
+0x010    PSHIFT    RW      0x0000_0010   bits 4:0, product shift
+0x400    KERNEL    WO      not reset     256 words, entry i at 0x400 + 4i
+=======  ========  ======  ============  ========================================
+
+Bits outside the fields read as 0 and ignore writes. A write takes the bytes
+that apb_pstrb selects, including in KERNEL. A read of KERNEL returns 0 with
+no error. An access to any other address ends with apb_pslverr and has no
+effect.
+
+STATUS reads the clk side at the time of the read. IDLE is 1 when the input
+buffer, the dispatcher, the pair stations, the staging FIFOs, the output
+buffer and the grid output register are empty, no lane holds a tile, and no
+lane is clearing. CLEARING is 1 while any lane clears its tile memory after a
+core reset. LANE_BUSY[i] is 1 while lane i holds a tile (from its allocation
+to the end of its drain) or clears its memory.
+
+A kernel word holds the value at the entry in bits 15:0 (unsigned Q0.16)
+and the slope to the next entry in bits 31:16 (signed, in the same units as
+the value). Each write to KERNEL goes to all four lanes' tables.
+
+Write rules
+~~~~~~~~~~~
+
+=====================================  =========================================
+Write                                  Outcome
+=====================================  =========================================
+CTRL, RUN from 0 to 1 or unchanged     taken
+CTRL, RUN from 1 to 0, engine idle     taken; smp_ready stays 0 from then on
+CTRL, RUN from 1 to 0, engine busy     apb_pslverr, no effect
+WINDOW, KSCALE, PSHIFT, KERNEL,        taken
+RUN = 0
+WINDOW, KSCALE, PSHIFT, KERNEL,        apb_pslverr, no effect
+RUN = 1
+STATUS                                 apb_pslverr, no effect
+any, core in reset                     apb_pslverr, no effect
+=====================================  =========================================
+
+Here RUN is the value before the write, and busy means that IDLE is 0. A
+write with apb_pstrb[0] equal to 0 leaves RUN as it was and is taken. Loading
+the tables and the configuration therefore always happens with RUN at 0, so
+that no sample can meet a partly written table or configuration. The engine
+starts when RUN is set.
+
+Configuration handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pclk side registers the access (address, write data, strobes, direction)
+in the first access-phase cycle in which the handshake is free, and raises a
+request. The registered access is held stable until the acknowledge
+returns. The clk side sees the request through a two-stage synchronizer. In
+the cycle after it sees the request it forces smp_ready to 0, and in the
+following cycle it decides. In that second cycle the input buffer shows any
+sample that was taken before smp_ready fell, so the idle test is exact. The
+clk side then performs the access, returns read data and an error bit in a
+register that is stable before it raises the acknowledge, and holds
+smp_ready at 0 until the access has reached all four lanes (a kernel write
+is in every table before the acknowledge is raised). The pclk side sees the
+acknowledge through a two-stage synchronizer, ends the access phase with
+apb_pready, and drops the request. The clk side drops the acknowledge when it
+sees the request low, and the handshake is free again when the pclk side sees
+the acknowledge low.
+
+Dispatch
+--------
+
+The dispatcher maps a tag to a lane from the tile's first sample until that
+lane has ended the tile's drain. A sample whose tag has no lane opens a tile
+on the free lane with the lowest number. A sample whose tag belongs to a
+tile whose last sample has already been dispatched (a closed tile, still
+accumulating or draining) waits until that lane is free, and then opens a new
+tile. When no lane is free, or the staging FIFO of the sample's lane has no
+free entry, the stream stalls and nothing is dropped. Because the stream is
+in order, a stalled sample stalls every sample behind it.
+
+An uncontended sample reaches its lane's input register 4 cycles after the
+block's input register takes it, and never more than 5 when the lane
+accepts it at once.
+
+Hub contract
+------------
+
+The hub keeps to these rules. The block's behaviour is specified only for a
+hub that does.
+
+- The samples of a tile arrive in order, and the tile's last sample has
+  ``last`` set. Every tile has at least one sample.
+- At most four tiles are open. A tile is open from its first sample until
+  its beat 511 has been taken on the grid stream. A new tile, or a tag
+  reused by a new tile, is opened only when fewer than four are open.
+- The hub sends the open tiles in strict rotation, one sample per tile per
+  turn, skipping a tile that has no sample ready.
+- grd_ready never waits on smp_ready, because the sample stream can stall
+  for a whole drain.
+- A core reset aborts the image. The hub resets its own stream state with
+  rst_n: every open tile is lost, no beat of it follows, and the hub restarts
+  the image from cleared grid memory.
+
+A hub that breaks the rotation, or opens a fifth tile early, is served
+without loss, more slowly: the stream stalls until a lane becomes free.
+
+Arithmetic
+----------
+
+All shifts below are arithmetic (floor) shifts of two's complement numbers.
+``sat32(v)`` limits v to the range -2^31 to 2^31 - 1.
+
+Density weighting
+~~~~~~~~~~~~~~~~~
+
+::
+
+   wre = (data_re * density + 2^15) >> 16
+   wim = (data_im * density + 2^15) >> 16
+
+Both results fit in 22 signed bits.
+
+Kernel weights
+~~~~~~~~~~~~~~
+
+The window W is 4 or 6, from WINDOW.SIZE6, and h = W / 2. For the x
+direction (y alike, with ky), with kx as an integer in units of 1/512:
+
+::
+
+   ix = kx >> 9
+   fx = kx & 511
+   x0 = ix - h + 1                       (may be negative)
+   for j = 0 .. W-1:
+       x  = x0 + j                       (grid column of tap j)
+       a  = |fx + 512 (h - 1 - j)|       (distance to the tap, 1/512 units)
+       p  = a * KSCALE                   (27 bits)
+       i  = p >> 17                      (table index)
+       f  = (p >> 8) & 511               (interpolation fraction, 1/512 units)
+       if a >= 512 h or i >= 256:  wx[j] = 0
+       else:
+           v = T[i][15:0]                (unsigned)
+           s = T[i][31:16]               (signed)
+           wx[j] = clamp((v + ((s * f + 256) >> 9)), 0, 65535)
+
+T is the kernel table as written through KERNEL. A tap at or beyond h gets
+zero weight, and so does a table index of 256 or more, so a large KSCALE
+cannot wrap to the kernel's peak.
+
+Spread and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For every tap pair (j, k), with column x = x0 + j and row y = y0 + k:
+
+::
+
+   wxy = (wx[j] * wy[k] + 2^15) >> 16                    (16 bits, unsigned)
+   rnd = 2^(PSHIFT - 1) if PSHIFT > 0 else 0
+   cre = sat32((wre * wxy + rnd) >> PSHIFT)
+   cim = sat32((wim * wxy + rnd) >> PSHIFT)
+   if 0 <= x <= 31 and 0 <= y <= 31:
+       G_re[y][x] = sat32(G_re[y][x] + cre)
+       G_im[y][x] = sat32(G_im[y][x] + cim)
+
+Taps outside columns or rows 0 to 31 are dropped. Each grid point receives
+at most one contribution per sample, and the contributions of a tile's
+samples are added in the order of the samples in the stream, so the
+saturating sums are exact. A tile starts from all zeros.
+
+A lane takes WINDOW, KSCALE and PSHIFT at the first sample of a tile and
+keeps them for the whole tile.
+
+Resets
+------
+
+=============  ==========================================================================
+Reset          Effect
+=============  ==========================================================================
+rst_n alone    Empties the input buffer, the dispatcher, the pair stations, the staging
+               FIFOs, every lane and the output buffer. Every open tile is lost and
+               grd_valid is 0. CTRL, WINDOW, KSCALE and PSHIFT return to their reset
+               values. The kernel tables keep their contents. After the reset each lane
+               clears its tile memory (512 cycles, STATUS.CLEARING is 1), and smp_ready
+               stays 0 until every lane is clear and RUN has been set again. When the
+               synchronized core reset reaches pclk, a pending access is withdrawn and
+               ends with apb_pslverr. The clk side ignores a request that was raised
+               before its reset ended.
+presetn alone  Returns the pclk side to its reset state. A request already raised, with
+               its registered access, is kept until its acknowledge returns, so a write
+               in flight completes in clk exactly once. The clk side keeps its
+               configuration and tables, so a read after the reset returns the active
+               values.
+both           The effects of both, in either order and with any overlap.
+=============  ==========================================================================
+
+Each reset must be held low for at least 4 cycles of pclk (80 ns, which is
+more than 9 cycles of clk). This covers the two synchronizer stages and one
+cycle of synchronous reset in each domain, and lets the pclk side see a core
+reset before the clk side leaves it, so that a request raised before the
+core reset is withdrawn. No port accepts a transfer while the logic behind it
+is in reset: smp_ready and grd_valid are 0 during a core reset and until the
+rules above allow them, and an APB access issued during presetn or in the
+two cycles after it ends waits in the access phase (apb_pready 0) until the
+pclk side has left its reset. An access during a core reset, seen in pclk,
+ends with apb_pslverr.
+
+The content of an SRAM at power-up is undefined. The kernel tables must be
+written before RUN is set for the first time; the tile memories are cleared
+by the first core reset.
+
+Lane partition
+--------------
+
+The lane is placed four times. All its ports are registered at the lane
+boundary, and all of them are timed against clk.
+
+==================  =========  ======================================================
+Port                Direction  Description
+==================  =========  ======================================================
+clk                 in         core clock
+rst_n               in         synchronous reset from the block's core reset synchronizer
+scan_en             in         scan enable and clock-gate test enable
+scan_in[1:0]        in         two clk chains
+scan_out[1:0]       out        chain outputs
+smp_valid           in         a sample for this lane
+smp_data[95:0]      in         the sample word
+smp_ready           out        the lane will take a sample in the next cycle
+cfg_size6           in         WINDOW.SIZE6
+cfg_kscale[15:0]    in         KSCALE
+cfg_pshift[4:0]     in         PSHIFT
+kw_valid            in         kernel table write
+kw_addr[7:0]        in         table entry
+kw_data[31:0]       in         kernel word
+kw_strb[3:0]        in         byte strobes
+drn_req             out        the tile has left the update pipeline and may drain
+drn_grant           in         one-cycle pulse: the drain of this lane starts
+drn_credit          in         one-cycle pulse: read one more beat
+drn_valid           out        a beat of the drain
+drn_beat[8:0]       out        its beat number
+drn_data[127:0]     out        its two grid points, as on grd_data
+tile_done           out        one-cycle pulse: the last word has been cleared, the lane is free
+clearing            out        the lane is clearing its memory after a reset
+==================  =========  ======================================================
+
+The lane captures smp_valid and smp_data in its input register at every
+edge. The block sends a sample only in a cycle where the lane's smp_ready is
+1, and smp_ready is 1 only when the lane can hold one more sample whatever
+else arrives. The staging FIFO frees an entry, and returns a credit to the
+dispatcher, for each sample that the lane takes.
+
+drn_req rises once the last update of the tile's last sample has been
+written, and falls with drn_grant. The drain arbiter keeps the only count of
+free output-buffer entries. For each grant it issues exactly 512 credits, no
+more than one per cycle and each reserving one entry, so a lane starts and
+ends every drain with no credits. For each credit the lane reads the next
+beat, in order from 0, sends it with drn_valid after a fixed latency, and
+clears that word of both banks through the write port two cycles after
+reading it. tile_done pulses once the last clear has been written. While a
+lane drains it takes no sample.
+
+After a reset the lane clears all 512 words of both banks, with clearing at
+1, and holds smp_ready and drn_req at 0 until it is done.
