@@ -53,10 +53,10 @@ Bits       Field              Format
 =========  =================  =================================================
 
 smp_ready is 0 while the core is in reset, while CTRL.RUN is 0, while any
-lane is clearing its tile memory after a core reset, for one cycle after the
-configuration handshake presents a write (see `Configuration handshake`_),
-and while the dispatcher cannot place the word at the head of the input
-buffer (see `Dispatch`_).
+lane is clearing its tile memory after a core reset, while the clk side
+serves an APB access (see `Configuration handshake`_), and while the
+dispatcher cannot place the word at the head of the input buffer (see
+`Dispatch`_).
 
 Grid stream
 -----------
@@ -205,9 +205,10 @@ the cycle after it sees the request it forces smp_ready to 0, and in the
 following cycle it decides. In that second cycle the input buffer shows any
 sample that was taken before smp_ready fell, so the idle test is exact. The
 clk side then performs the access, returns read data and an error bit in a
-register that is stable before it raises the acknowledge, and holds
-smp_ready at 0 until the access has reached all four lanes (a kernel write
-is in every table before the acknowledge is raised). The pclk side sees the
+register that is stable before it raises the acknowledge. smp_ready stays
+at 0 from the cycle after the request is seen until the acknowledge is
+raised, and a kernel write is in every table by then. Reads hold smp_ready
+in the same way. The pclk side sees the
 acknowledge through a two-stage synchronizer, ends the access phase with
 apb_pready, and drops the request. The clk side drops the acknowledge when it
 sees the request low, and the handshake is free again when the pclk side sees

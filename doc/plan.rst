@@ -1,0 +1,562 @@
+Covellite-GRD plan
+==================
+
+Covellite-GRD is the k-space gridding engine of a low-field MRI reconstruction
+chip. It takes non-Cartesian samples from the memory hub, presorted by grid
+tile, and spreads each one with a Kaiser-Bessel kernel over a 4x4 or 6x6
+window of a 32x32 tile, halo included. Four identical lanes accumulate tiles
+in parallel, and every finished tile is drained back to the hub on the grid
+stream. The block is built in IHP SG13G2 and runs at 115 MHz. What is seen at
+its ports and registers is given in the Covellite-GRD interface
+specification. This plan gives the structure, the pipelines, the clocking,
+the floorplan and the budgets.
+
+Levels
+------
+
+The lane (``grd_lane``) is the hardened partition. It is built and signed off
+once, and the top (``grd_top``) places it four times from its LEF, Liberty and
+GDS.
+
+============  ==============================  =================  ===========================
+Level         Instances                       Own cells          SRAMs
+============  ==============================  =================  ===========================
+grd_lane      u_lane0 (north-west),           16,000 (estimate)  four 2P 512x32,
+              u_lane1 (north-east),                              one 1P 256x32
+              u_lane2 (south-west),
+              u_lane3 (south-east)
+grd_top       the block                       14,000 (estimate)  none
+============  ==============================  =================  ===========================
+
+As placed, the block therefore holds about 78,000 cells and 20 SRAMs. The cell
+figures are estimates until the first synthesis and placement.
+
+==================================  ======================  ======================================
+SRAM                                Size (um)               Use in the lane
+==================================  ======================  ======================================
+RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77         tile memory, two banks of real and
+                                                            imaginary sums (four macros)
+RM_IHPSG13_1P_256x32_c2_bm_bist     416.64 x 118.78         kernel table (one macro)
+==================================  ======================  ======================================
+
+Units
+-----
+
+==================  =====  ==============================================================
+Module              Level  Job
+==================  =====  ==============================================================
+grd_top             top    integration and lane instances
+grd_smp_in          top    sample skid buffer at the pins
+grd_dispatch        top    tag to lane map, lane allocation, FIFO credits
+grd_pair_station    top    sample broadcast, drain merge and credit relay of a lane pair
+grd_stage_fifo      top    staging FIFO of one lane, STAGE_DEPTH entries
+grd_drain_arb       top    drain grants, output buffer, grid output register
+grd_apb             top    APB4 slave in pclk
+grd_cfg_cdc         top    request and acknowledge handshake into clk, configuration
+                           registers, status back to pclk
+grd_lane            lane   partition top, boundary registers, lane state machine
+lane_weight         lane   kernel table reads and interpolation
+lane_spread         lane   window sequencer, weight products, sample scaling, tap masks
+lane_bank           lane   read-modify-write pipeline of one bank, placed twice
+lane_hazard         lane   address compare and forward select
+lane_drain          lane   drain and clear sequencer, clear after reset
+grd_sram_2p512x32   both   wrapper of RM_IHPSG13_2P_512x32_c2_bm_bist
+grd_sram_1p256x32   both   wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+grd_clock_gate      both   wrapper of sg13g2_slgcp_1
+grd_sync            both   two-stage synchronizer
+==================  =====  ==============================================================
+
+Pipeline and latencies
+----------------------
+
+Sample path
+~~~~~~~~~~~
+
+A sample passes five registers from the block's input register to the lane's
+input register. The staging FIFO is fall-through, and the lane returns a FIFO
+credit for every sample that its input register takes, so an uncontended
+sample keeps this schedule.
+
+=====  ====================================================  ================  ===========================
+Cycle  Stage                                                 Unit              Place
+=====  ====================================================  ================  ===========================
+0      input register, a two-entry skid buffer               grd_smp_in        north strip
+1      tag lookup, lane allocation, credit check             grd_dispatch      north strip
+2      pair station: one 96-bit broadcast, a valid per lane  grd_pair_station  spine, beside the pair's
+                                                                               lane pins
+3      staging FIFO                                          grd_stage_fifo    spine, beside the lane's
+                                                                               pins
+4      lane input register                                   grd_lane          inside the lane
+=====  ====================================================  ================  ===========================
+
+The step from cycle 1 to cycle 2 is the longest wire of the top. The
+broadcast to the south station runs about 2 mm down the spine in one cycle
+(estimate), and it is buffered on Metal4 and TopMetal1. The limits on this
+path are in `Budgets`_.
+
+Lane update pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+Inside the lane a sample is weighted by its density once, on one multiplier
+(real, then imaginary). The weight unit reads the kernel table once per cycle,
+2W reads a sample for a window of W. The spread sequencer walks the window
+row by row, two neighbouring columns per cycle. Columns are interleaved over
+the two banks by parity, so the two updates of a cycle always go to different
+banks. At 4x4 the table is read in every cycle and a sample has no spare
+cycle. The next sample's coordinates are therefore taken in the cycle of the
+current sample's last table read, and the weights and the weighted sample are
+double-buffered. A lane with a queued sample never skips an update slot.
+
+Each bank is a pair of 2P SRAMs (real and imaginary) addressed by
+``row * 16 + column / 2``. An update reads on port A and writes on port B:
+
+======  ===================================================================================
+Edge    Action
+======  ===================================================================================
+e0      port A registers the read address
+e1      the read data is captured in a register beside the SRAM pins, with no logic in
+        between, because the macro's clock-to-output is 6.6 ns at the slow corner
+e1-e2   the hazard unit selects the newest value of the word, the sum is added and
+        saturated, and it drives port B
+e2      port B writes
+======  ===================================================================================
+
+An update to the same word one cycle later would read the stale word, and one
+two cycles later reads at the edge of the write, which the 2P macro leaves
+undefined. The hazard unit of each bank therefore keeps two entries, the sums
+written in the last two cycles with their addresses, and forwards the newer
+match ahead of the captured read data. Its entries shift every cycle. Bubbles
+and masked slots enter as invalid, and a drain start or a reset clears both
+entries, so no sum is carried into the next tile or across the clear.
+
+A tap outside columns or rows 0 to 31 is masked and still takes its slot. A
+masked slot enables neither SRAM port, because its wrapped address can alias a
+real word (column 32 of row 11 gives 11 x 16 + 16 = 192, the word of columns 0
+and 1 in row 12).
+
+Throughput
+----------
+
+Each lane makes two grid updates per cycle, so a 4x4 sample takes 8 cycles and
+a 6x6 sample 18, with no gap between samples. A lane cannot accumulate while
+it drains, because both ports of its SRAMs are in use. At 4x4 with 512-sample
+tiles a lane spends 4,096 cycles accumulating and 512 draining per tile, and
+four lanes give at most
+
+::
+
+   4 x 512 / (4,096 + 512) = 2,048 / 4,608 = 0.444 samples per cycle
+
+The requirement is 0.42 samples per cycle (420 per thousand cycles), which
+leaves 2,048 / 0.42 - 4,608 = 268 cycles per tile and lane for dispatch,
+pipeline fill and waiting for the drain. The drain must run at one beat per
+cycle. At half rate a tile period is 4,096 + 1,024 cycles and the bound falls to
+0.40.
+
+Lanes that finish together drain one after another, and from then on they stay
+staggered by 512 cycles. A run therefore starts with one slower round. With
+the first round's drains in series, a run of N tiles per lane takes about
+6,144 + 4,608 (N - 1) cycles plus dispatch and fill, and the whole-run average
+is about 0.378, 0.407 and 0.423 samples per cycle at 2, 4 and 8 tiles per lane
+(estimates). The workload run is at least eight tiles per lane in strict
+rotation with grd_ready held high, and it measures the rate over whole tile
+periods in the steady state, from the end of the first drain round to the
+opening of the last tile. The README gives the whole-run average beside it.
+
+Drain
+-----
+
+When the last update of a tile has been written, the lane requests a drain.
+The arbiter grants the oldest request, and only one lane drains at a time.
+The drain is credit-based. The arbiter holds the only count of free entries in
+the output buffer, and the credits per grant and the lane's behaviour for each
+credit are as given in the Covellite-GRD interface specification, Lane
+partition. The tag is latched at grant and written with every beat into the
+output buffer, because the lane and its tag can be released while beats of
+the tile still wait there.
+
+Because one lane drains at a time, the drain buses merge on their way north.
+The south pair station merges lanes 2 and 3, the north pair station merges
+lanes 0 and 1 with the bus from the south station, and one drain bus runs
+north of the north station. It carries the lane's drn_valid, drn_beat and
+drn_data (138 signals). Credits take the reverse path.
+
+Output buffer depth
+~~~~~~~~~~~~~~~~~~~
+
+To drain at one beat per cycle, the buffer must hold as many beats as there
+are cycles between the arbiter counting an entry free and a beat being
+written into it. The registered stages of that round trip are:
+
+==========================================  ==============  ==============
+Stage                                       Northern lane   Southern lane
+==========================================  ==============  ==============
+arbiter register, credit sent               1               1
+north station                               1               1
+south station                               0               1
+lane input register                         1               1
+SRAM read address (port A)                  1               1
+DOUT capture register                       1               1
+lane output register                        1               1
+south station, on the way back              0               1
+north station, on the way back              1               1
+output buffer write                         1               1
+Round trip (cycles)                         8               10
+==========================================  ==============  ==============
+
+The stage count is to be confirmed against the RTL, which may add a select
+register between the two banks' capture registers and the lane output, or a
+repeater stage on the spine. The buffer is sized for a round trip of at most
+12 to 14 cycles and holds 16 entries of 144 bits (data, tag and beat number).
+
+Clocking
+--------
+
+clk and pclk run at the periods given in the Covellite-GRD interface
+specification, Clocks and resets, and are asynchronous to each other. The
+constraints name each clock after its port.
+
+==========================  ================================================
+Item                        Value
+==========================  ================================================
+scan_shift, clk and pclk    40 ns, driven by the tester
+setup uncertainty           0.26 ns, both modes
+hold uncertainty            0.05 ns, both modes
+clock groups                clk and pclk asynchronous
+==========================  ================================================
+
+=======  ================  ===========================================
+Corner   Conditions        Use
+=======  ================  ===========================================
+slow     1.08 V, 125 C     setup and hold, 5% OCV
+fast     1.32 V            setup and hold, 5% OCV
+typical  1.20 V, 25 C      reference and power
+=======  ================  ===========================================
+
+At the fast corner the standard cells are characterized at -40 C and the SRAMs
+at -55 C, and the two are used together.
+
+clk enters on the west edge at the north strip. Its trunk runs east along the
+strip to the spine and then down the spine, and the lanes' clock pins sit at
+matching positions on their spine-facing edges, so the four lanes see about
+the same insertion delay and one lane constraint set serves all four. pclk is
+used only in the north strip (grd_apb and the pclk side of grd_cfg_cdc). The
+clock gates are grd_clock_gate cells.
+
+Modes
+-----
+
+There are two modes, func and scan_shift. Every flip-flop is on a scan chain,
+and each chain stays within one clock. The ports and the assignment of chains
+to clocks are given in the Covellite-GRD interface specification, Scan. Chains
+0 to 3 run in clk. Chain i passes through the two chains of lane i (u_lane0
+for chain 0, and so on) and a share of the top's clk flip-flops, chosen so
+that the four chains are of about equal length. Chain 4 holds the pclk flip-flops. The lane's chains are
+stitched at the lane level and joined at the top.
+
+The clock gates' test enable is scan_en. While scan_en is 1 the SRAMs' memory
+enables are held off, so a shift writes no SRAM. The wrappers tie every BIST
+input inactive and tie A_DLY and B_DLY to 1.
+
+Resets
+------
+
+The effects of each reset and their minimum length are given in the
+Covellite-GRD interface specification, Resets. The length follows from the
+synchronizers. rst_n enters clk through a two-stage synchronizer, and a second
+two-stage synchronizer of rst_n gives the core reset as seen in pclk. presetn
+enters pclk the same way. The pin can change anywhere in a cycle, so a domain
+has applied a reset within one cycle of phase, two synchronizer stages and one
+cycle of synchronous reset:
+
+::
+
+   1 + 2 + 1 = 4 cycles of the domain's clock
+   pclk:  4 x 20 ns  = 80 ns
+   clk:   4 x 8.70 ns = 34.8 ns
+
+The pclk side must also see a core reset before the clk side leaves it, so
+that a request raised before the core reset is withdrawn. The clk side leaves
+reset no sooner than two clk edges after rst_n rises, and the pclk side has
+applied the core reset within four pclk cycles of rst_n falling. A length of
+4 pclk cycles (80 ns) covers both domains and that order, and it is longer than
+9 clk cycles (78.3 ns).
+
+The clk side takes a request only after it has seen the request low once since
+its reset ended. This is how a request raised before the reset is ignored.
+
+Configuration
+-------------
+
+The active configuration and CTRL.RUN live in clk, in the clk side of
+grd_cfg_cdc, which is their only owner. An APB read of a configuration
+register returns the clk value through the status path. Every access crosses
+into clk through the configuration handshake, and the write rules are given in
+the Covellite-GRD interface specification, Registers.
+
+RUN resets to 0, and smp_ready is low while RUN is 0. The kernel tables
+(256 words) and WINDOW, KSCALE and PSHIFT are therefore loaded with RUN at 0,
+and the engine starts when RUN is set. Clearing RUN is taken only when the
+engine is idle. When a write request arrives, the clk side forces smp_ready
+low in the next cycle and makes the idle test one cycle later, so that a
+sample taken at the edge of the request is seen. smp_ready stays low until the
+write has reached all four lanes. A kernel write is sent to all four tables.
+Since table writes happen only with RUN at 0 and the lanes are then idle, the
+single port of the kernel table never sees a read and a write in the same
+cycle. A lane takes WINDOW, KSCALE and PSHIFT at the first sample of a tile.
+
+A typical sequence is:
+
+1. After a core reset, write KERNEL, WINDOW, KSCALE and PSHIFT. Table writes
+   are taken while the lanes clear their tile memory.
+2. Set CTRL.RUN. smp_ready rises once every lane is clear.
+3. To change the configuration, stop the hub, wait for STATUS.IDLE, clear
+   RUN, write, and set RUN again.
+
+Floorplan
+---------
+
+The memory hub abuts the north edge, and every wide interface sits there.
+APB, clocks, resets and scan are on the west edge.
+
+::
+
+       north edge:  grd_data  grd_tile  grd_valid  grd_ready | smp_data  smp_valid  smp_ready
+      +--------------------------------------------------------------------------------------+
+      |  north strip: skid, dispatcher, drain arbiter, output buffer, APB, CDC               |
+      +----------------------------------------+---------+-----------------------------------+
+      |  u_lane0  R0                           |  spine  |  u_lane1  MY                      |
+      |  pins on its east edge                 |  north  |  pins on its west edge            |
+      |                                        | station |                                   |
+      |                                        | FIFO 0,1|                                   |
+      +----------------------------------------+         +-----------------------------------+  <- plain channel, at most 40 um
+      |  u_lane2  R0                           |  south  |  u_lane3  MY                      |
+      |  pins on its east edge                 | station |  pins on its west edge            |
+      |                                        | FIFO 2,3|                                   |
+      +----------------------------------------+---------+-----------------------------------+
+       west edge:  APB, clk, pclk, rst_n, presetn, scan
+
+No top route passes over a lane. The southern lanes' traffic therefore runs in
+the spine, which is a logic region holding the pair stations and the staging
+FIFOs. The channel between the northern and southern lanes is a plain channel
+and holds no logic.
+
+North pins
+~~~~~~~~~~
+
+The north pins follow the hub's order from west to east, with bit 0 westmost in
+every bus:
+
+====  ==================  ===========
+Rank  Port                Direction
+====  ==================  ===========
+1     grd_data[127:0]     out
+2     grd_tile[15:0]      out
+3     grd_valid           out
+4     grd_ready           in
+5     smp_data[95:0]      in
+6     smp_valid           in
+7     smp_ready           out
+====  ==================  ===========
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+::
+
+   +------------------------------+------------------------------+
+   |  bank 0 real   R0            |  bank 0 imaginary   R0       |
+   +------------------------------+------------------------------+
+   |  capture registers beside the SRAM pins                     |
+   |                                                             |
+   |  logic band: weight, spread, hazard and drain logic         |
+   |  kernel table (1P 256x32)                                   |  <- lane pins, spine side
+   |                                                             |
+   |  capture registers beside the SRAM pins                     |
+   +------------------------------+------------------------------+
+   |  bank 1 real   MX            |  bank 1 imaginary   MX       |
+   +------------------------------+------------------------------+
+
+The four 2P SRAMs sit in two rows with their pin edges facing a central logic
+band, which holds the kernel table. The macro's pins are on its south edge, so
+the upper row is placed R0 and the lower row MX. The DOUT capture registers are
+placed beside the SRAM pins. The lane's pins are on the edge that faces the
+spine, at the height of the band. The drawing shows u_lane0. The east lanes are
+placed MY, so one LEF serves all four.
+
+Sizes
+~~~~~
+
+Utilization counts standard cells and macros over the core area, as the flow
+and the sign-off figure do. The lane is sized at 52%:
+
+::
+
+   SRAM   4 x 685.49 x 219.77 + 416.64 x 118.78  =   652,089 um2
+   cells  16,000 cells, about 19.4 um2 each       =   310,000 um2 (estimate)
+   core   (652,089 + 310,000) / 0.52              = 1,850,171 um2
+
+Two 2P macros side by side take 1,371 um, and with their halos the lane is
+1,420 um wide. The core area then gives a height of 1,303 um, and the first
+estimate of the lane is 1,420 x 1,320 um, which is 962,089 / 1,874,400 = 51.3%.
+It stays an estimate until the first synthesis gives the lane's cell area.
+
+The spine's width is the larger of two figures. The first is the signal count
+at its busiest cut, just south of the north strip:
+
+=============  ===========================================================  ==========
+Group          Signals                                                      Count
+=============  ===========================================================  ==========
+broadcast      smp_data, one smp_valid per lane                             100
+drain          drn_valid, drn_beat, drn_data                                138
+configuration  cfg_size6, cfg_kscale, cfg_pshift, kw_valid, kw_addr,        67
+               kw_data, kw_strb
+control        smp_ready, drn_req, drn_grant, drn_credit, tile_done and     about 26
+               clearing of every lane, reset, scan enable
+total                                                                       about 331
+=============  ===========================================================  ==========
+
+The vertical layers of the top are Metal2, Metal4 and TopMetal1. The flow's
+routing tracks are 0.42 um apart on Metal2 and Metal4 and 2.28 um apart on
+TopMetal1:
+
+::
+
+   tracks per um   1 / 0.42 + 1 / 0.42 + 1 / 2.28 = 2.381 + 2.381 + 0.439 = 5.20
+   power straps    two VDD and VSS pairs on TopMetal1, about 3 tracks each = 12 tracks
+   at 70%          (331 + 12) / 0.7 = 490 tracks
+   minimum width   490 / 5.20 = 94 um
+
+The second is the spine's logic at the top's utilization of 56%. The four
+staging FIFOs at a depth of 4 are 1,536 scan flip-flops with their read
+selects, and the two pair stations about 500 flip-flops with their merge
+selects, about 150,000 um2 of cells in all (estimate). At 56% they need
+268,000 um2, which over the spine's height of 1,320 + 40 + 1,320 = 2,680 um is a
+width of 100 um. The spine is therefore planned at about 100 um (estimate), set
+by its logic, with the cut close behind.
+
+The north strip holds the rest of the top's logic. Its largest item is the
+output buffer, 16 x 144 = 2,304 scan flip-flops and about 146,000 um2 with
+its read select. With the grid output register, the skid buffer, the
+dispatcher, the arbiter and the APB and configuration logic, the strip holds
+about 255,000 um2 of cells (estimate). At 56% over the core width of
+2 x 1,420 + 100 = 2,940 um, that is a strip of about 150 um (estimate).
+
+With a margin of about 30 um on each side for the core rings, the die is near
+3.0 x 2.9 mm (estimate). The outline is fixed at RTL freeze from the
+synthesized areas.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+========  ======================================  ============================================
+Level     Signals                                 Power
+========  ======================================  ============================================
+grd_lane  Metal1 to Metal5                        Metal5 straps across the SRAMs' Metal4
+                                                  supply pins, TopMetal1 straps as the lane's
+                                                  supply pins
+grd_top   Metal1 to Metal5, TopMetal1 outside     TopMetal2 straps over the whole die,
+          the lanes                               dropping onto the lanes' TopMetal1 pins
+========  ======================================  ============================================
+
+Power
+-----
+
+Static IR drop stays within 3% per rail at full load. The lane's grid hangs
+from the top's, so their drops add, and the limit is split as 2.0% inside the
+lane and 1.0% in the top. The current density in every strap, ring and via
+stays within the technology's DC electromigration limits. TopMetal2 lines wider
+than 5 um that run side by side for more than 50 um, straps and rings
+included, are kept 5 um apart.
+
+Budgets
+-------
+
+Every lane port is registered at the lane boundary. One lane constraint set
+holds for all four placements. It takes the worst placement's wire and
+station delay and gives the lane about 40% of the period on each side of its
+ports (3.48 ns of 8.70 ns), and the top the other 60%. The top times the lanes
+from their Liberty.
+
+===============================================  ======================================
+Path                                             Budget
+===============================================  ======================================
+sample and grid stream ports                     3.5 ns input and output delay
+APB ports                                        10 ns input and output delay
+scan ports in scan_shift                         50% of 40 ns
+block input register to lane input register      4 cycles (limit 5)
+grid word read-modify-write                      3 cycles (limit 5)
+forward select and add                           1 cycle
+===============================================  ======================================
+
+grd_ready is the one input that is not registered first. After its input
+delay and the setup uncertainty, 8.70 - 3.5 - 0.26 = 4.94 ns remain for the
+output buffer's read pointer and the load enable of the grid output register.
+
+A flat timing run of both levels with extracted parasitics confirms these
+budgets.
+
+STAGE_DEPTH
+-----------
+
+STAGE_DEPTH is the depth of each staging FIFO and the block's sizing
+parameter, accepted from 2 to 6. The credit loop needs at least 2, because a
+depth of 2 covers its round trip of about five cycles against one sample per
+lane every eight cycles under strict rotation. Every entry beyond that
+tolerates a longer run of one tile's samples. Each
+step adds 384 scan flip-flops, about 16 um of spine width (estimate). The
+cells are counted at the first synthesis and at the first placement, and the
+depth is set to bring the top's cells as placed nearest 14,000, which is an
+as-placed estimate. The throughput workload is then run at that depth.
+
+===========  =======  ===============================================
+Parameter    Range    Value
+===========  =======  ===============================================
+STAGE_DEPTH  2 to 6   4 (planned); to be set at the first placement
+===========  =======  ===============================================
+
+Verification
+------------
+
+The specification and a bit-exact Python model of its arithmetic come before
+the RTL. The self-checking testbench is written from the specification by an
+engineer other than the RTL's author. It drives the sample stream as the hub
+does and checks every drained tile against the model. Its runs are selected by
+plusarg:
+
+======================  ===============================================================
+Run                     Content
+======================  ===============================================================
+``+test=workload``      4x4, 512-sample tiles, at least eight tiles per lane in strict
+                        rotation, grd_ready high; prints ``FIGURE samples_per_kcycle``
+                        and gives the activity for power
+``+test=size6``         6x6 windows, clipping at the tile edges, saturation, KSCALE
+                        boundaries
+``+test=hazard``        updates to one word at distances one and two, sample pairs
+                        across tiles and masked taps, tag reuse
+``+test=backpressure``  random grd_ready and smp_valid, bursts of one tile, a fifth
+                        tile offered early
+``+test=apb``           write rules, a sample at the edge of a write, readback
+``+test=reset_core``    rst_n alone mid-tile and mid-drain at its minimum length, APB
+                        around it, the first access after it
+``+test=reset_apb``     presetn in each phase of a table write
+``+test=reset_both``    both resets in random order from a random start state
+``+test=crosscheck``    vectors from the Python model, bit for bit
+======================  ===============================================================
+
+RTL assertions check that a lane with a queued sample makes an update pair in
+every cycle, and that a sample reaches its lane's input register within 5
+cycles of the block's input register. Each finding of the Covellite-GRD design
+review names the run that covers it.
+
+The tile protocol and the lane's read-modify-write pipeline are model-checked in
+Murphi before their RTL is written. ``tile_protocol`` models the hub, the
+dispatcher, the lanes, the drain credits and a core reset. ``lane_pipeline``
+models one bank cycle by cycle, with the hazard unit, masked slots, the drain
+clear and reset. ``make model`` runs both outside CI.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared. At freeze the outline is fixed from the
+synthesized areas.
