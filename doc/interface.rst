@@ -249,8 +249,12 @@ hub that does.
   rst_n: every open tile is lost, no beat of it follows, and the hub restarts
   the image from cleared grid memory.
 
-A hub that breaks the rotation, or opens a fifth tile early, is served
-without loss, more slowly: the stream stalls until a lane becomes free.
+A hub that breaks the rotation is served without loss, more slowly. A hub
+that opens a fifth tile after the last sample of one open tile has been sent
+is also served without loss: the fifth tile's first sample stalls the stream
+until that tile's lane is free. A fifth tile opened while all four open tiles
+still have samples to send deadlocks the stream, because the samples that
+would let a lane finish wait behind it.
 
 Arithmetic
 ----------
@@ -397,10 +401,18 @@ else arrives. The staging FIFO frees an entry, and returns a credit to the
 dispatcher, for each sample that the lane takes.
 
 drn_req rises once the last update of the tile's last sample has been
-written, and falls with drn_grant. The drain arbiter keeps the only count of
-free output-buffer entries. For each grant it issues exactly 512 credits, no
-more than one per cycle and each reserving one entry, so a lane starts and
-ends every drain with no credits. For each credit the lane reads the next
+written, and falls with drn_grant. Requests from every lane reach the
+arbiter with the same latency, and the arbiter latches the tile's tag from
+the dispatcher's lane map at grant. The drain arbiter keeps the only count
+of free output-buffer entries, the grid output register included, and an
+entry is freed when the hub takes its beat. For each grant it issues exactly
+512 credits, no more than one per cycle and each reserving one entry, so a
+lane starts and ends every drain with no credits. drn_grant and drn_credit
+travel through the same stations, so a credit never overtakes its grant; a
+credit may come in the cycle of the grant. The arbiter ends a drain, and may
+grant again, only when beat 511 of the granted lane has entered the output
+buffer. tile_done frees the lane in the dispatcher only, because beats of
+the lane can still be on their way to the buffer when it pulses. For each credit the lane reads the next
 beat, in order from 0, sends it with drn_valid after a fixed latency, and
 clears that word of both banks through the write port two cycles after
 reading it. tile_done pulses once the last clear has been written. While a
