@@ -1,0 +1,41 @@
+include = "signoff/grd_lane.limits.toml"
+design = "designs/grd_lane.json"
+
+[files]
+synth = "build/grd_lane/1_synth.v"
+odb = "build/grd_lane/6_final.odb"
+gds = "build/grd_lane/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grd_lane_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/grd_lane_scan_shift.sdc"]
+
+# the lane's own port budgets: every port is registered at the boundary, and
+# the block's pair stations and wires take the other 60% of the period
+[[timing.port]]
+name = ["smp_*", "cfg_*", "kw_*", "drn_grant", "drn_credit", "drn_req", "drn_valid", "drn_beat*", "drn_data*", "tile_done", "clearing", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
