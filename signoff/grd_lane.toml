@@ -20,6 +20,17 @@ sdc = ["constraints/grd_lane_func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/grd_lane_scan_shift.sdc"]
 
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 # the lane's own port budgets: every port is registered at the boundary, and
 # the block's pair stations and wires take the other 60% of the period
 [[timing.port]]

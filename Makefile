@@ -1,0 +1,172 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+THREADS ?= 4
+PYTHON ?= python3
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/settings.mk
+
+design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+RTL_grd_lane ?= $(call design_files,grd_lane)
+RTL_grd_top ?= $(call design_files,grd_top)
+
+MACRO_LEFS_grd_lane = $(SRAM_LEF)
+MACRO_LEFS_grd_top = $(grd_top_MACRO_LEF)
+LIBS_grd_lane_slow = $(CELL_LIB_slow) $(SRAM_LIB_slow)
+LIBS_grd_lane_typ = $(CELL_LIB_typ) $(SRAM_LIB_typ)
+LIBS_grd_lane_fast = $(CELL_LIB_fast) $(SRAM_LIB_fast)
+LIBS_grd_top_slow = $(CELL_LIB_slow) $(grd_top_MACRO_LIB_slow)
+LIBS_grd_top_typ = $(CELL_LIB_typ) $(grd_top_MACRO_LIB_typ)
+LIBS_grd_top_fast = $(CELL_LIB_fast) $(grd_top_MACRO_LIB_fast)
+CORNERS ?= slow fast
+
+TIME = /usr/bin/time -f "%e s elapsed, %M kB peak"
+OPENROAD = $(TIME) openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON = $(TIME) openroad -python -no_splash -exit -threads $(THREADS)
+
+# session environment of a level
+session = env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) CORNERS="$(CORNERS)" \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	LIBS_slow="$(LIBS_$(1)_slow)" LIBS_typ="$(LIBS_$(1)_typ)" LIBS_fast="$(LIBS_$(1)_fast)" \
+	SDC_func=$($(1)_SDC_func) SDC_scan_shift=$($(1)_SDC_scan_shift) RC_TCL=$(RC_TCL) \
+	DONT_USE="$(PLACE_DONT_USE)" ROUTING_LAYERS="$($(1)_ROUTING_LAYERS)" $(FLOORPLAN_ENV_$(1))
+
+# $(call stage,LEVEL,LOG,COMMAND): run a tool with its output in the level's log, shown in part on failure
+stage = $(call session,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 \
+	|| (tail -40 build/$(1)/logs/$(2).log; exit 1); tail -1 build/$(1)/logs/$(2).log
+
+.PHONY: all lane top views ci ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest model clean FORCE
+.NOTINTERMEDIATE:
+
+all: top
+
+lane: build/grd_lane/4_place.odb views
+top: build/grd_top/4_place.odb
+views: $(grd_top_MACRO_LEF) $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_typ) $(grd_top_MACRO_LIB_fast)
+
+%-synth: build/%/1_synth.v ;
+%-floorplan: build/%/2_floorplan.odb ;
+%-pdn: build/%/3_pdn.odb ;
+%-gplace: build/%/4_1_gplace.odb ;
+%-place: build/%/4_place.odb ;
+
+build/%/.dirs:
+	@mkdir -p build/$*/logs build/$*/reports build/$*/hash build/$*/views
+	@touch $@
+
+# each stage restarts when the hash of its inputs changes, and the hash file is rewritten only then
+
+# synthesis
+build/%/hash/synth: FORCE | build/%/.dirs
+	@$(PYTHON) flow/stage_hash.py $@ $(RTL_$*) flow/synth.tcl $(SYNTH_LIB) $(SRAM_LIB_slow) $(ABC_SCRIPT) \
+		--set "dont_use=$(DONT_USE)" "period=$(CLOCK_PERIOD_PS)" "blackboxes=$($*_BLACKBOXES)"
+
+build/%/1_synth.v: build/%/hash/synth
+	@echo "== $* synthesis"
+	@env LEVEL=$* OUT_DIR=build/$* SYNTH_LIB=$(SYNTH_LIB) SRAM_LIBS="$(SRAM_LIB_slow)" RTL_FILES="$(RTL_$*)" \
+		BLACKBOXES="$($*_BLACKBOXES)" DONT_USE="$(DONT_USE)" ABC_SCRIPT=$(ABC_SCRIPT) ADDER_MAP=$(ADDER_MAP) \
+		LATCH_MAP=$(LATCH_MAP) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+		$(TIME) yosys -c flow/synth.tcl > build/$*/logs/1_synth.log 2>&1 || (tail -20 build/$*/logs/1_synth.log; exit 1)
+	@tail -1 build/$*/logs/1_synth.log
+
+# floorplan: outline, scan flops, macros, pins and keep-outs
+FLOORPLAN_FILES = flow/common.tcl flow/outline.py flow/floorplan.tcl flow/scan_swap.py flow/floorplan_finish.tcl
+build/grd_top/hash/floorplan: $(grd_top_MACRO_LEF) $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_fast)
+build/%/hash/floorplan: FORCE build/%/1_synth.v
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/1_synth.v $(FLOORPLAN_FILES) flow/floorplan_$*.py \
+		$($*_SDC_FILES) $(MACRO_LEFS_$*) $(LIBS_$*_slow) $(LIBS_$*_fast) \
+		--set "$(OUTLINE_ARGS_$*)" "$(FLOORPLAN_ENV_$*)" "$(SCAN_FLOPS)"
+
+build/%/2_floorplan.odb: build/%/hash/floorplan
+	@echo "== $* floorplan"
+	@$(PYTHON) flow/outline.py --level $* --netlist build/$*/1_synth.v \
+		--lef $(CELL_LEF) $(MACRO_LEFS_$*) --scan-map $(SCAN_FLOPS) $(OUTLINE_ARGS_$*) \
+		--json build/$*/outline.json --tcl build/$*/outline.tcl | tee build/$*/reports/outline.txt
+	@$(call stage,$*,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+	@$(call stage,$*,2_2_scan,SCAN_FLOPS="$(SCAN_FLOPS)" $(OPENROAD_PYTHON) flow/scan_swap.py \
+		build/$*/2_1_floorplan.odb build/$*/2_2_scan.odb)
+	@$(call stage,$*,2_3_macros,$(OPENROAD_PYTHON) flow/floorplan_$*.py build/$*/2_2_scan.odb build/$*/2_3_macros.odb)
+	@$(call stage,$*,2_4_floorplan,$(OPENROAD) flow/floorplan_finish.tcl)
+
+# power grid
+build/%/hash/pdn: FORCE build/%/2_floorplan.odb
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/2_floorplan.odb flow/common.tcl flow/pdn_$*.tcl \
+		--set "pitch=$($*_STRAP_PITCH)"
+
+build/%/3_pdn.odb: build/%/hash/pdn
+	@echo "== $* power grid"
+	@$(call stage,$*,3_pdn,STRAP_PITCH=$($*_STRAP_PITCH) $(OPENROAD) flow/pdn_$*.tcl)
+
+# placement
+build/%/hash/gplace: FORCE build/%/3_pdn.odb
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/3_pdn.odb flow/common.tcl flow/global_place.tcl $($*_SDC_FILES) \
+		--set "density=$($*_PLACE_DENSITY)" "threads=$(THREADS)" "dont_use=$(PLACE_DONT_USE)" \
+		"layers=$($*_ROUTING_LAYERS)"
+
+build/%/4_1_gplace.odb: build/%/hash/gplace
+	@echo "== $* global placement"
+	@$(call stage,$*,4_1_gplace,PLACE_DENSITY=$($*_PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl)
+
+build/%/hash/place: FORCE build/%/4_1_gplace.odb
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/4_1_gplace.odb flow/common.tcl flow/place.tcl $($*_SDC_FILES) \
+		--set "threads=$(THREADS)" "dont_use=$(PLACE_DONT_USE)" "layers=$($*_ROUTING_LAYERS)"
+
+build/%/4_place.odb: build/%/hash/place
+	@echo "== $* placement"
+	@$(call stage,$*,4_place,$(OPENROAD) flow/place.tcl)
+	@cat build/$*/reports/4_place_summary.txt
+
+# lane views for the top: abstract and one timing view a corner, each corner in a session of its own
+build/grd_lane/hash/views: FORCE build/grd_lane/4_place.odb
+	@$(PYTHON) flow/stage_hash.py $@ build/grd_lane/4_place.odb flow/common.tcl flow/abstract.tcl $(grd_lane_SDC_FILES)
+
+$(LANE_VIEWS)/grd_lane_%.lib: build/grd_lane/hash/views
+	@echo "== grd_lane $* view"
+	@$(call stage,grd_lane,5_view_$*,CORNERS=$* $(OPENROAD) flow/abstract.tcl)
+
+$(LANE_VIEWS)/grd_lane.lef: $(LANE_VIEWS)/grd_lane_typ.lib ;
+
+# checks
+ci: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest
+	signoff run signoff/grd_lane.toml --only lock,design,bench
+	signoff run signoff/grd_top.toml --only lock,design,bench
+
+ci-flow: build/grd_lane/4_1_gplace.odb
+	@echo "== grd_lane flow checks"
+	@$(call stage,grd_lane,ci_func,MODE=func $(OPENROAD) flow/ci_check.tcl)
+	@$(call stage,grd_lane,ci_scan_shift,MODE=scan_shift $(OPENROAD) flow/ci_check.tcl)
+	@grep -h "^PASS\|^FAIL" build/grd_lane/logs/ci_func.log build/grd_lane/logs/ci_scan_shift.log
+
+# the flow checks must reject an SDC that names nothing and one that leaves paths untimed
+ci-flow-selftest: build/grd_lane/4_1_gplace.odb
+	@for case in unmatched unconstrained; do \
+		status=0; $(call session,grd_lane) MODE=func SDC_func=tests/cases/ci_$${case}_lane.sdc \
+			$(OPENROAD) flow/ci_check.tcl > build/grd_lane/logs/ci_selftest_$$case.log 2>&1 || status=$$?; \
+		grep -h "strict SDC\|^FAIL" build/grd_lane/logs/ci_selftest_$$case.log || true; \
+		test $$status -eq 1 || { echo "flow checks passed the $$case case"; exit 1; }; \
+	done
+	@echo "the flow checks reject both bad cases, as they should"
+
+ci-early: build/grd_lane/4_1_gplace.odb build/grd_top/1_synth.v views
+	signoff run signoff/grd_lane.toml --early build/grd_lane/4_1_gplace.odb
+	signoff run signoff/grd_top.toml --early build/grd_top/1_synth.v
+
+check-floorplan: build/grd_lane/4_place.odb build/grd_top/4_place.odb
+	@$(call session,grd_lane) $(OPENROAD_PYTHON) scripts/check_floorplan.py build/grd_lane/4_place.odb
+	@$(call session,grd_top) $(OPENROAD_PYTHON) scripts/check_floorplan.py build/grd_top/4_place.odb
+
+check-floorplan-selftest:
+	@mkdir -p build/tests/grd_lane
+	@$(call session,grd_lane) OUT_DIR=build/tests/grd_lane $(OPENROAD_PYTHON) tests/cases/floorplan_bad_lane.py
+	@status=0; $(call session,grd_lane) OUT_DIR=build/tests/grd_lane ROUTING_LAYERS="Metal2 TopMetal1" \
+		$(OPENROAD_PYTHON) scripts/check_floorplan.py build/tests/grd_lane/4_place.odb \
+		> build/tests/floorplan_bad_lane.txt 2>&1 || status=$$?; \
+		grep "^FAIL" build/tests/floorplan_bad_lane.txt; test $$status -eq 1
+	@echo "check_floorplan rejects the bad lane, as it should"
+
+model:
+	$(MAKE) -C model/murphi
+
+clean:
+	rm -rf build/grd_lane build/grd_top build/tests

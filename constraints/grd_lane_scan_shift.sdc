@@ -1,0 +1,3 @@
+set period 40.0
+set scan_enable 1
+source [file join [file dirname [info script]] grd_lane_common.sdc]

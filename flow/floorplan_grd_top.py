@@ -1,0 +1,100 @@
+import json
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+source, target = sys.argv[1:3]
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+layers = block.getDataBase().getTech()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+outline = json.load(open(os.path.join(os.environ["OUT_DIR"], "outline.json")))
+
+
+def um(value):
+    return int(round(value * dbu))
+
+
+# lanes around the spine, the east pair mirrored so that every lane's pins face the spine
+lanes = {i.getName(): i for i in block.getInsts() if i.getMaster().getName() == "grd_lane"}
+if sorted(lanes) != sorted(outline["lanes"]):
+    sys.exit("top floorplan: lane instances %s, expected %s" % (sorted(lanes), sorted(outline["lanes"])))
+for name, (x, y, orient) in outline["lanes"].items():
+    lane = lanes[name]
+    lane.setOrient(orient)
+    lane.setLocation(um(x), um(y))
+    lane.setPlacementStatus("FIRM")
+    box = lane.getBBox()
+    print("lane %s %s at (%.2f, %.2f) to (%.2f, %.2f)" % (name, orient, box.xMin() / dbu, box.yMin() / dbu,
+                                                        box.xMax() / dbu, box.yMax() / dbu))
+
+# the channels between the north and south lanes are plain: no cells.
+for x0, y0, x1, y1 in outline["channels"]:
+    odb.dbBlockage_create(block, um(x0), um(y0), um(x1), um(y1))
+
+# no top route passes over a lane, on any layer that the top routes.
+signal_layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+for lane in lanes.values():
+    box = lane.getBBox()
+    for name in signal_layers:
+        odb.dbObstruction_create(block, layers.findLayer(name), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def bit_order(names, prefix):
+    found = [n for n in names if re.fullmatch(re.escape(prefix) + r"(\[\d+\])?", n)]
+    return sorted(found, key=lambda n: int(re.search(r"\[(\d+)\]", n).group(1)) if "[" in n else 0)
+
+
+def place_pins(names, layer, edge, start, pitch):
+    for index, name in enumerate(names):
+        bterm = block.findBTerm(name)
+        for old in list(bterm.getBPins()):
+            odb.dbBPin_destroy(old)
+        pin = odb.dbBPin_create(bterm)
+        at = start + index * pitch
+        if edge == "north":
+            odb.dbBox_create(pin, layer, at - um(0.1), die.yMax() - um(1.0), at + um(0.1), die.yMax())
+        else:
+            odb.dbBox_create(pin, layer, die.xMin(), at - um(0.1), die.xMin() + um(1.0), at + um(0.1))
+        pin.setPlacementStatus("FIRM")
+
+
+ports = [b.getName() for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")]
+
+# north pins in the memory hub's order, west to east, bit 0 westmost, centred on the spine
+north = []
+for bus in ["grd_data", "grd_tile", "grd_valid", "grd_ready", "smp_data", "smp_valid", "smp_ready"]:
+    north += bit_order(ports, bus)
+x_track = um(0.48)
+pitch = um(float(os.environ["NORTH_PIN_PITCH"])) // x_track * x_track
+spine_middle = um((outline["spine"][0] + outline["spine"][2]) / 2)
+start = (spine_middle - pitch * (len(north) - 1) // 2) // x_track * x_track
+place_pins(north, layers.findLayer(os.environ["PIN_LAYER_NORTH"]), "north", start, pitch)
+print("north pins: %d on %s, x %.2f to %.2f, pitch %.2f" % (len(north), os.environ["PIN_LAYER_NORTH"],
+                                                          start / dbu, (start + pitch * (len(north) - 1)) / dbu,
+                                                          pitch / dbu))
+
+# west pins within the north strip: APB, then clocks and resets, then scan, from the top down
+west = []
+for bus in ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata", "apb_pstrb", "apb_prdata",
+            "apb_pready", "apb_pslverr", "pclk", "presetn", "clk", "rst_n", "scan_en", "scan_in", "scan_out"]:
+    west += bit_order(ports, bus)
+missing = sorted(set(ports) - set(north) - set(west))
+if missing:
+    sys.exit("top floorplan: ports without a side: %s" % " ".join(missing))
+y_track = um(0.42)
+strip_low, strip_high = um(outline["strip"][1]), um(outline["strip"][3])
+pitch = (strip_high - strip_low) // len(west) // y_track * y_track
+start = (strip_high - pitch // 2) // y_track * y_track
+place_pins(west, layers.findLayer(os.environ["PIN_LAYER_WEST"]), "west", start, -pitch)
+print("west pins: %d on %s, y %.2f down to %.2f, pitch %.2f" % (len(west), os.environ["PIN_LAYER_WEST"],
+                                                              start / dbu, (start - pitch * (len(west) - 1)) / dbu,
+                                                              pitch / dbu))
+
+design.writeDb(target)

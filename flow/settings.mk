@@ -1,0 +1,77 @@
+# kit
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LEF = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+SRAM_LIB_slow = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_LIB_typ = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+SRAM_LIB_fast = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+# levels
+grd_lane_SDC_func = constraints/grd_lane_func.sdc
+grd_lane_SDC_scan_shift = constraints/grd_lane_scan_shift.sdc
+grd_top_SDC_func = constraints/grd_top_func.sdc
+grd_top_SDC_scan_shift = constraints/grd_top_scan_shift.sdc
+grd_lane_SDC_FILES = $(grd_lane_SDC_func) $(grd_lane_SDC_scan_shift) constraints/grd_lane_common.sdc
+grd_top_SDC_FILES = $(grd_top_SDC_func) $(grd_top_SDC_scan_shift) constraints/grd_top_common.sdc
+LANE_VIEWS = build/grd_lane/views
+grd_top_MACRO_LEF = $(LANE_VIEWS)/grd_lane.lef
+grd_top_MACRO_LIB_slow = $(LANE_VIEWS)/grd_lane_slow.lib
+grd_top_MACRO_LIB_typ = $(LANE_VIEWS)/grd_lane_typ.lib
+grd_top_MACRO_LIB_fast = $(LANE_VIEWS)/grd_lane_fast.lib
+
+# synthesis
+SYNTH_LIB = $(CELL_LIB_slow)
+CLOCK_PERIOD_PS = 8700
+# the flow's area script maps for delay, and gives faster logic on this kit than its speed script
+ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_area.script
+ADDER_MAP = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+LATCH_MAP = $(PLATFORM_DIR)/cells_latch.v
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate*
+grd_lane_BLACKBOXES =
+grd_top_BLACKBOXES = grd_lane
+
+# floorplan
+SCAN_FLOPS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+grd_lane_UTILIZATION = 0.52
+grd_lane_SRAM_HALO = 40
+grd_lane_SRAM_GAP = 40
+grd_lane_PIN_LAYER = Metal3
+grd_top_UTILIZATION = 0.56
+grd_top_STRIP_HEIGHT = 100
+grd_top_CHANNEL = 20
+grd_top_LANE_HALO = 5
+grd_top_SPINE_SIGNALS = 333
+grd_top_SPINE_TRACK_USE = 0.70
+grd_top_NORTH_PIN_PITCH = 2.4
+grd_top_PIN_LAYER_NORTH = Metal2
+grd_top_PIN_LAYER_WEST = Metal3
+
+OUTLINE_ARGS_grd_lane = --utilization $(grd_lane_UTILIZATION) --sram-halo $(grd_lane_SRAM_HALO) \
+	--sram-gap $(grd_lane_SRAM_GAP) --margin-x 4.8 --margin-y 3.78
+OUTLINE_ARGS_grd_top = --utilization $(grd_top_UTILIZATION) --strip-height $(grd_top_STRIP_HEIGHT) \
+	--channel $(grd_top_CHANNEL) --spine-signals $(grd_top_SPINE_SIGNALS) \
+	--track-use $(grd_top_SPINE_TRACK_USE) --strap-pitch $(grd_top_STRAP_PITCH) --margin-x 10.08 --margin-y 11.34
+FLOORPLAN_ENV_grd_lane = SRAM_HALO=$(grd_lane_SRAM_HALO) PIN_LAYER=$(grd_lane_PIN_LAYER) \
+	UTILIZATION=$(grd_lane_UTILIZATION)
+FLOORPLAN_ENV_grd_top = LANE_HALO=$(grd_top_LANE_HALO) NORTH_PIN_PITCH=$(grd_top_NORTH_PIN_PITCH) \
+	PIN_LAYER_NORTH=$(grd_top_PIN_LAYER_NORTH) PIN_LAYER_WEST=$(grd_top_PIN_LAYER_WEST) \
+	UTILIZATION=$(grd_top_UTILIZATION)
+
+# power grid
+grd_lane_STRAP_PITCH = 75.6
+grd_top_STRAP_PITCH = 75.6
+
+# placement
+PLACE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbp_1 sg13g2_dfrbpq_1 \
+	sg13g2_dfrbpq_2 sg13g2_sdfbbp_1
+grd_lane_ROUTING_LAYERS = Metal2 Metal5
+grd_top_ROUTING_LAYERS = Metal2 TopMetal1
+grd_lane_PLACE_DENSITY = 0.60
+grd_top_PLACE_DENSITY = 0.62
