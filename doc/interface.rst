@@ -115,8 +115,9 @@ apb_pslverr        out        error, valid while apb_pready is 1
 
 The slave is APB4 with wait states. Every access, read or write, crosses
 into clk through the configuration handshake and ends when the clk side
-answers, so an access takes several wait states (at least 4 cycles of pclk
-in total). apb_prdata is 0 except in the last cycle of a read that
+answers, so an access made while the core is out of reset takes several
+wait states (at least 4 cycles of pclk in total). An access made while the
+core is in reset ends sooner, with apb_pslverr. apb_prdata is 0 except in the last cycle of a read that
 succeeds. apb_pslverr is 0 except in the last cycle of an access that fails.
 apb_pprot is not provided.
 
@@ -350,11 +351,15 @@ more than 9 cycles of clk). This covers the two synchronizer stages and one
 cycle of synchronous reset in each domain, and lets the pclk side see a core
 reset before the clk side leaves it, so that a request raised before the
 core reset is withdrawn. No port accepts a transfer while the logic behind it
-is in reset: smp_ready and grd_valid are 0 during a core reset and until the
-rules above allow them, and an APB access issued during presetn or in the
-two cycles after it ends waits in the access phase (apb_pready 0) until the
-pclk side has left its reset. An access during a core reset, seen in pclk,
-ends with apb_pslverr.
+is in reset. smp_ready and grd_valid are 0 from the third rising edge of clk
+after rst_n falls (two synchronizer stages and the output register) until
+the rules above allow them. apb_pready is 0 from the third rising edge of
+pclk after presetn falls, and an APB access issued during presetn or in the
+two cycles after it ends waits in the access phase until the pclk side has
+left its reset. An access during a core reset, seen in pclk, ends with
+apb_pslverr. A kernel write that the clk side had already made when a core
+reset withdrew its access stays in the tables, so after a core reset in the
+middle of a table load the whole load is repeated.
 
 The content of an SRAM at power-up is undefined. The kernel tables must be
 written before RUN is set for the first time; the tile memories are cleared

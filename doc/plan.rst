@@ -296,11 +296,13 @@ the Covellite-GRD interface specification, Registers.
 
 RUN resets to 0, and smp_ready is low while RUN is 0. The kernel tables
 (256 words) and WINDOW, KSCALE and PSHIFT are therefore loaded with RUN at 0,
-and the engine starts when RUN is set. Clearing RUN is taken only when the
-engine is idle. When a write request arrives, the clk side forces smp_ready
-low in the next cycle and makes the idle test one cycle later, so that a
-sample taken at the edge of the request is seen. smp_ready stays low until the
-write has reached all four lanes. A kernel write is sent to all four tables.
+and the engine starts when RUN is set. They are taken whenever RUN is 0,
+also while the lanes clear their memories after a core reset, since neither
+the clear nor the tables use the other's port. Clearing RUN is taken only
+when the engine is idle. When a request arrives, the clk side forces
+smp_ready low in the next cycle and makes the idle test one cycle later, so
+that a sample taken at the edge of the request is seen. smp_ready stays low
+until the access has reached all four lanes. A kernel write is sent to all four tables.
 Since table writes happen only with RUN at 0 and the lanes are then idle, the
 single port of the kernel table never sees a read and a write in the same
 cycle. A lane takes WINDOW, KSCALE and PSHIFT at the first sample of a tile.
