@@ -511,10 +511,18 @@ cells are counted at the first synthesis and at the first placement, and the
 depth is set to bring the top's cells as placed nearest 14,000, which is an
 as-placed estimate. The throughput workload is then run at that depth.
 
+The first placement at depth 4 (run top-place-1) gave 21,962 top cells, of
+which about 5,100 are tie cells on the reset pins of flip-flops with
+synchronous resets. Every step of depth moves the count by about 800 cells
+(384 flip-flops and their ties), so no depth in the range reaches 14,000, and
+depth 2 comes nearest. The workload gives 438 samples per kcycle in the steady
+state at both depth 4 and depth 2, because strict rotation never fills more
+than two entries.
+
 ===========  =======  ===============================================
 Parameter    Range    Value
 ===========  =======  ===============================================
-STAGE_DEPTH  2 to 6   4 (planned); to be set at the first placement
+STAGE_DEPTH  2 to 6   2, set from the first placement (top-place-1)
 ===========  =======  ===============================================
 
 Verification

@@ -1,5 +1,5 @@
 module grd_top #(
-  parameter int STAGE_DEPTH = 4
+  parameter int STAGE_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
