@@ -24,6 +24,8 @@ CORNERS ?= slow fast
 TIME = /usr/bin/time -f "%e s elapsed, %M kB peak"
 OPENROAD = $(TIME) openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON = $(TIME) openroad -python -no_splash -exit -threads $(THREADS)
+OPENROAD_ROUTE = $(TIME) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+KLAYOUT = $(TIME) klayout -zz
 
 # session environment of a level
 session = env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) CORNERS="$(CORNERS)" \
@@ -36,20 +38,29 @@ session = env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) CORNERS="$(CORNER
 stage = $(call session,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 \
 	|| (tail -40 build/$(1)/logs/$(2).log; exit 1); tail -1 build/$(1)/logs/$(2).log
 
-.PHONY: all lane top views ci ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest model clean FORCE
+.PHONY: all lane top views lane-final top-final pictures ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
+	check-floorplan-selftest model clean FORCE
 .NOTINTERMEDIATE:
 
-all: top
+all: lane-final top-final
 
-lane: build/grd_lane/4_place.odb views
+lane: build/grd_lane/4_place.odb
 top: build/grd_top/4_place.odb
 views: $(grd_top_MACRO_LEF) $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_typ) $(grd_top_MACRO_LIB_fast)
+lane-final: build/grd_lane/6_final.gds views
+top-final: build/grd_top/6_final.gds
+pictures: runs/grd_lane.png runs/grd_top.png
 
 %-synth: build/%/1_synth.v ;
 %-floorplan: build/%/2_floorplan.odb ;
 %-pdn: build/%/3_pdn.odb ;
 %-gplace: build/%/4_1_gplace.odb ;
 %-place: build/%/4_place.odb ;
+%-scan: build/%/5_1_scan.odb ;
+%-cts: build/%/5_2_cts.odb ;
+%-grt: build/%/5_3_grt.odb ;
+%-route: build/%/5_4_route.odb ;
+%-gds: build/%/6_final.gds ;
 
 build/%/.dirs:
 	@mkdir -p build/$*/logs build/$*/reports build/$*/hash build/$*/views
@@ -117,20 +128,103 @@ build/%/4_place.odb: build/%/hash/place
 	@$(call stage,$*,4_place,$(OPENROAD) flow/place.tcl)
 	@cat build/$*/reports/4_place_summary.txt
 
-# lane views for the top: abstract and one timing view a corner, each corner in a session of its own
-build/grd_lane/hash/views: FORCE build/grd_lane/4_place.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/grd_lane/4_place.odb flow/common.tcl flow/abstract.tcl $(grd_lane_SDC_FILES)
+# scan chains: full scan, by location, each chain in one clock; the top joins the lanes' chains
+build/grd_top/hash/scan: build/grd_lane/scan_chains.json
+build/%/hash/scan: FORCE build/%/4_place.odb
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/4_place.odb flow/scan_stitch.py $(SCAN_INPUTS_$*) \
+		--set "strip=$(SCAN_STRIP)" "async=$($*_ASYNC_PORTS)"
+
+build/%/5_1_scan.odb: build/%/hash/scan
+	@echo "== $* scan chains"
+	@$(call stage,$*,5_1_scan,SCAN_STRIP=$(SCAN_STRIP) ASYNC_PORTS="$($*_ASYNC_PORTS)" LANE_CHAINS=$(SCAN_INPUTS_$*) \
+		$(OPENROAD_PYTHON) flow/scan_stitch.py build/$*/4_place.odb build/$*/5_1_scan.odb build/$*/scan_chains.json)
+
+build/%/scan_chains.json: build/%/5_1_scan.odb ;
+
+# clock tree, then setup and hold repair
+CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+	CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) \
+	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+build/%/hash/cts: FORCE build/%/5_1_scan.odb
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_1_scan.odb flow/common.tcl flow/cts.tcl flow/report.tcl $($*_SDC_FILES) \
+		--set "$(CTS_SETTINGS)" "threads=$(THREADS)" "dont_use=$(PLACE_DONT_USE)" "layers=$($*_ROUTING_LAYERS)"
+
+build/%/5_2_cts.odb: build/%/hash/cts
+	@echo "== $* clock tree"
+	@$(call stage,$*,5_2_cts,$(CTS_SETTINGS) $(OPENROAD) flow/cts.tcl)
+	@cat build/$*/reports/5_2_cts_summary.txt
+
+# global route, repair on its parasitics, antennas
+GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
+	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+build/%/hash/grt: FORCE build/%/5_2_cts.odb
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_2_cts.odb flow/common.tcl flow/global_route.tcl flow/report.tcl \
+		$($*_SDC_FILES) --set "$(GRT_SETTINGS)" "threads=$(THREADS)" "dont_use=$(PLACE_DONT_USE)" \
+		"layers=$($*_ROUTING_LAYERS)"
+
+build/%/5_3_grt.odb: build/%/hash/grt
+	@echo "== $* global route"
+	@$(call stage,$*,5_3_grt,$(GRT_SETTINGS) $(OPENROAD) flow/global_route.tcl)
+	@cat build/$*/reports/5_3_grt_summary.txt
+
+# detailed route and fill
+build/%/hash/route: FORCE build/%/5_3_grt.odb
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_3_grt.odb flow/common.tcl flow/route.tcl \
+		--set "end=$(ROUTE_END_ITERATION)" "threads=$(ROUTE_THREADS)" "layers=$($*_ROUTING_LAYERS)"
+
+build/%/5_4_route.odb: build/%/hash/route
+	@echo "== $* detailed route"
+	@$(call stage,$*,5_4_route,ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) $(OPENROAD_ROUTE) flow/route.tcl)
+
+# final database, netlist, parasitics, power and IR drop
+build/grd_top/hash/final: build/grd_lane/reports/6_final_power_summary.txt
+build/%/hash/final: FORCE build/%/5_4_route.odb
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_4_route.odb flow/common.tcl flow/final.tcl flow/report.tcl \
+		$($*_SDC_FILES) $(RCX_RULES) $(FINAL_INPUTS_$*) --set "activity=$(POWER_ACTIVITY)"
+
+build/%/6_final.odb: build/%/hash/final
+	@echo "== $* final"
+	@$(call stage,$*,6_final,CORNERS="slow fast typ" RCX_RULES=$(RCX_RULES) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+		LANE_POWER=$(FINAL_INPUTS_$*) $(OPENROAD) flow/final.tcl)
+	@cat build/$*/reports/6_final_summary.txt build/$*/reports/6_final_power_summary.txt
+
+build/%/reports/6_final_power_summary.txt: build/%/6_final.odb ;
+
+# GDS, streamed from the final DEF with the kit's layer map
+build/grd_top/6_final.gds: build/grd_lane/6_final.gds
+build/%/6_final.gds: build/%/6_final.odb $(KLAYOUT_TECH) flow/stream.py
+	@echo "== $* GDS"
+	@$(KLAYOUT) -rd design_name=$* -rd technology=$(KLAYOUT_TECH) -rd in_def=build/$*/6_final.def \
+		-rd lef_files="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$*)" -rd gds_files="$(GDS_$*)" \
+		-rd block_files="$(BLOCK_GDS_$*)" -rd allow_empty='$(EMPTY_CELLS)' -rd out_file=$@ \
+		-r flow/stream.py > build/$*/logs/6_gds.log 2>&1 || (tail -20 build/$*/logs/6_gds.log; exit 1)
+	@tail -2 build/$*/logs/6_gds.log
+
+runs/%.png: build/%/6_final.gds flow/picture.py
+	@$(KLAYOUT) -rd gds=$< -rd png=$@ -rd lyp=$(KLAYOUT_PROPERTIES) -rd pixels=$(PICTURE_PIXELS) \
+		-r flow/picture.py > build/$*/logs/6_picture.log 2>&1 || (tail -20 build/$*/logs/6_picture.log; exit 1)
+
+# lane views for the top: abstract and one timing view a corner, each corner in a session of its own. They
+# come from the routed lane with its extracted parasitics; CI takes them from the placed lane.
+LANE_VIEW_STAGE ?= 6_final
+build/grd_lane/hash/views: FORCE build/grd_lane/$(LANE_VIEW_STAGE).odb
+	@$(PYTHON) flow/stage_hash.py $@ build/grd_lane/$(LANE_VIEW_STAGE).odb flow/common.tcl flow/abstract.tcl \
+		$(grd_lane_SDC_FILES) --set "stage=$(LANE_VIEW_STAGE)"
 
 $(LANE_VIEWS)/grd_lane_%.lib: build/grd_lane/hash/views
-	@echo "== grd_lane $* view"
-	@$(call stage,grd_lane,5_view_$*,CORNERS=$* $(OPENROAD) flow/abstract.tcl)
+	@echo "== grd_lane $* view from $(LANE_VIEW_STAGE)"
+	@$(call stage,grd_lane,6_view_$*,CORNERS=$* VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/abstract.tcl)
 
 $(LANE_VIEWS)/grd_lane.lef: $(LANE_VIEWS)/grd_lane_typ.lib ;
 
 # checks
-ci: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest
+# CI stays within placement, so the top reads views of the placed lane
+ci:
+	$(MAKE) ci-checks LANE_VIEW_STAGE=4_place
 	signoff run signoff/grd_lane.toml --only lock,design,bench
 	signoff run signoff/grd_top.toml --only lock,design,bench
+
+ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest
 
 ci-flow: build/grd_lane/4_1_gplace.odb
 	@echo "== grd_lane flow checks"

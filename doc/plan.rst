@@ -516,8 +516,7 @@ which about 5,100 are tie cells on the reset pins of flip-flops with
 synchronous resets. Every step of depth moves the count by about 800 cells
 (384 flip-flops and their ties), so no depth in the range reaches 14,000, and
 depth 2 comes nearest. The workload gives 438 samples per kcycle in the steady
-state at both depth 4 and depth 2, because strict rotation never fills more
-than two entries.
+state at both depth 4 and depth 2.
 
 ===========  =======  ===============================================
 Parameter    Range    Value

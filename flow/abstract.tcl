@@ -1,14 +1,23 @@
 source flow/common.tcl
-read_db $build/4_place.odb
+set stage $::env(VIEW_STAGE)
+read_db $build/$stage.odb
 set corner [lindex $corners 0]
 set views $build/views
 file mkdir $views
 
-# the view is written without a driving cell on the clock, which would count into every arc.
+# the view is written without a driving cell on the clock, which would count into every arc, and with
+# scan_en free, so that the block's chains through the lane are timed in both modes.
 set ::timing_view 1
-read_level_sdc func
-source $::env(RC_TCL)
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+  read_level_sdc flow
+  read_spef $build/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  read_level_sdc flow
+  source $::env(RC_TCL)
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 

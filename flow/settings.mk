@@ -75,3 +75,41 @@ grd_lane_ROUTING_LAYERS = Metal2 Metal5
 grd_top_ROUTING_LAYERS = Metal2 TopMetal1
 grd_lane_PLACE_DENSITY = 0.60
 grd_top_PLACE_DENSITY = 0.62
+
+# scan chains, stitched in strips of rows by location
+SCAN_STRIP = 40
+grd_lane_ASYNC_PORTS =
+grd_top_ASYNC_PORTS = rst_n presetn
+SCAN_INPUTS_grd_top = build/grd_lane/scan_chains.json
+
+# clock tree and repair after it
+CTS_ROOT_BUFFER = sg13g2_buf_16
+CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUFFER_DISTANCE = 100
+SETUP_MARGIN = 0.05
+HOLD_MARGIN = 0.08
+
+# routing
+grd_lane_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+grd_top_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+ANTENNA_MARGIN = 30
+ROUTE_END_ITERATION = 64
+ROUTE_THREADS = 8
+
+# final layout and hand-off
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+POWER_ACTIVITY = 0.1
+FINAL_INPUTS_grd_top = build/grd_lane/reports/6_final_power_summary.txt
+KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+KLAYOUT_PROPERTIES = $(PLATFORM_DIR)/sg13g2.lyp
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+GDS_grd_lane = $(CELL_GDS) $(SRAM_GDS)
+GDS_grd_top = $(CELL_GDS)
+BLOCK_GDS_grd_lane =
+BLOCK_GDS_grd_top = build/grd_lane/6_final.gds
+# the SRAMs' layouts hold empty placeholder cells
+EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PICTURE_PIXELS = 800
