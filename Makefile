@@ -220,9 +220,10 @@ $(LANE_VIEWS)/grd_lane.lef: $(LANE_VIEWS)/grd_lane_typ.lib ;
 # checks
 # CI stays within placement, so the top reads views of the placed lane
 ci:
+	$(PYTHON) -m pytest -q model
+	signoff run signoff/grd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-grd_top
+	signoff run signoff/grd_lane.toml --only lock,design,bench --out build/signoff/ci-grd_lane
 	$(MAKE) ci-checks LANE_VIEW_STAGE=4_place
-	signoff run signoff/grd_lane.toml --only lock,design,bench
-	signoff run signoff/grd_top.toml --only lock,design,bench
 
 ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest
 

@@ -47,7 +47,8 @@ grd_top_UTILIZATION = 0.56
 grd_top_STRIP_HEIGHT = 100
 grd_top_CHANNEL = 20
 grd_top_LANE_HALO = 5
-grd_top_SPINE_SIGNALS = 333
+# signals at the spine's busiest cut, as counted on the placed top (top-place-1: 402); the plan's first count was 333
+grd_top_SPINE_SIGNALS = 402
 grd_top_SPINE_TRACK_USE = 0.70
 grd_top_NORTH_PIN_PITCH = 2.4
 grd_top_PIN_LAYER_NORTH = Metal2
