@@ -45,6 +45,11 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+[[allow]]
+what = "unread_input"
+names = ["smp_data[88]", "smp_data[89]", "smp_data[90]", "smp_data[91]", "smp_data[92]", "smp_data[93]", "smp_data[94]"]
+reason = "the tile tag of the sample word is kept by the dispatcher; the lane port carries the whole word of the shared broadcast"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

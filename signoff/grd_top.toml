@@ -32,6 +32,26 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and enter their domains through two-stage synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_reg", "acknowledge_reg"]
+reason = "the four-phase request and acknowledge of the configuration handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write_reg", "request_address[*]_reg", "request_wdata[*]_reg", "request_strb[*]_reg"]
+reason = "the registered APB access is held stable in pclk from the request until the acknowledge, and clk samples it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data[*]_reg", "response_error_reg"]
+reason = "the response is registered in clk before the acknowledge rises and held until the request falls, and pclk samples it only after the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register has a field above bit 15, and the interface specification reads those bits as 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
