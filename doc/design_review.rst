@@ -1,12 +1,23 @@
 Covellite-GRD design review
 ===========================
 
-Before design work the plan was reviewed by reviewers who had no part in it,
-and who worked concrete cases through it to show each fault. The findings were
-fixed in the plan, and this table keeps the result. Rows F1 to F16 are the
-findings of that review, and rows R1 to R4 are later cases that changed the
-architecture and were handled the same way. No test in the table has been run
-yet.
+Each row is a concrete case that broke the plan or the interface
+specification as first written, with the fix now in place and the test that
+covers it. Rows F1 to F16 were found in the plan before design work, and rows
+R1 to R4 are later cases that changed the architecture. Rows M1 and M2 are
+faults of the first interface specification that the Murphi model
+``tile_protocol`` found (Murphi models, Findings).
+
+The testbench's nine runs (workload, size6, hazard, backpressure, apb,
+reset_core, reset_apb, reset_both and crosscheck) pass on the RTL at
+STAGE_DEPTH 4, and the sign-off checks design, bench, coverage and mutants
+pass, with every line and branch of the RTL covered. A run fails on any failed
+RTL assertion, so the assertions named below hold in all nine runs.
+STAGE_DEPTH is now 2, and the workload, backpressure and hazard runs have been
+repeated at that depth and pass. Both Murphi models pass, ``tile_protocol``
+with 900,762 states and ``lane_pipeline`` with 594,886. Nothing has been
+routed, so no physical check beyond placement has been made. A row still
+marked planned names the test that is missing.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +36,10 @@ yet.
      - high
      - grd_ready is the one input not registered first. It drives the output
        buffer's read pointer and the grid output register's load enable.
-     - ``+test=backpressure`` and ``+test=workload``, planned
+     - ``+test=backpressure``, with grd_ready random at 50%, 60% and 80%,
+       and ``+test=workload`` at one beat per cycle. Both pass. The testbench
+       fails a beat that is repeated, dropped or changed while it waits, and
+       a missing beat after one taken with grd_ready high.
    * - F2
      - The dispatcher is in order, so one full staging FIFO stalls every
        tile behind it. Bursts of 8 samples from one tile give 0.34 samples
@@ -35,7 +49,8 @@ yet.
        turn, is part of the interface specification, and the testbench's
        hub keeps it.
      - ``+test=workload`` in strict rotation, and the burst case of
-       ``+test=backpressure`` (a stall and no loss), planned
+       ``+test=backpressure``, in which bursts of 16 samples must stall the
+       stream and every beat is checked. Both pass.
    * - F3
      - At 4x4 the kernel table is read in every cycle. With one buffer for
        the weighted sample, sample n+1 waits for the last product of sample
@@ -44,8 +59,10 @@ yet.
      - The next coordinates are taken in the cycle of the last table read,
        the weights and the weighted sample are double-buffered, and a lane
        with a queued sample never skips an update slot.
-     - RTL assertion of an update pair in every cycle while a sample is
-       queued, and ``+test=workload``, planned
+     - Assertions ``a_pair_every_cycle``, ``a_no_gap_between_samples`` and
+       ``a_weights_keep_pace`` (grd_lane.sv). ``+test=hazard``, which bounds
+       the cycles per sample of tiles held in one lane, and
+       ``+test=workload`` pass.
    * - F4
      - Hazard entries kept as the last two updates survive idle cycles and
        the drain clear. A tile's last sample at (10.5, 10.5) then forwards
@@ -56,18 +73,22 @@ yet.
      - Entries shift every cycle, bubbles and masked slots enter as invalid,
        a drain start or reset clears them, and a masked slot enables neither
        SRAM port.
-     - ``+test=hazard`` with these pairs, and the Murphi model
-       ``lane_pipeline``, planned
+     - ``+test=hazard`` with these pairs at 4x4 and similar pairs at 6x6,
+       assertions ``a_clear_empties`` (lane_hazard.sv) and
+       ``a_masked_slot_idle`` (grd_lane.sv), and the Murphi model
+       ``lane_pipeline``. All pass.
    * - F5
      - The first round's drains run one after another, so the average of a
        whole run depends on its length: 0.378 at 2 tiles per lane, 0.407 at
        4 and 0.423 at 8, against 0.444 in the steady state.
      - medium
      - The workload runs at least eight tiles per lane and measures the rate
-       over whole tile periods in the steady state. The README also gives
-       the whole-run average.
-     - ``+test=workload``, ``FIGURE samples_per_kcycle`` at least 420,
-       planned
+       over whole tile periods in the steady state. The whole-run average
+       is reported beside it.
+     - ``+test=workload``, 32 tiles of 512 samples, which fails below 420.
+       ``FIGURE samples_per_kcycle`` is 438 in the steady state and 421
+       over the whole run at STAGE_DEPTH 4, and 438 in the steady state at
+       STAGE_DEPTH 2.
    * - F6
      - A kernel write is taken in the cycle in which the first sample of a
        tile enters the idle engine. The sample's first table read meets the
@@ -76,8 +97,10 @@ yet.
      - A write is taken only when the engine is idle, and smp_ready stays
        low until the write has reached all four lanes. Since R1, table writes
        are taken only with RUN at 0.
-     - ``+test=apb``, a write with a sample in the same and the next cycle,
-       planned
+     - ``+test=apb`` passes. Kernel writes at RUN 1 are refused with a
+       sample released 0 to 7 cycles after the write starts, and tables
+       written while a sample waits with RUN at 0 are used by that sample.
+       Every beat is checked against the table as written.
    * - F7
      - presetn falls while a kernel write request is in flight. The reset
        clears the request with its address and data, but the clk side has
@@ -86,8 +109,9 @@ yet.
      - high
      - A request already raised keeps its registered access through presetn
        until its acknowledge returns, so the write completes once and intact.
-     - ``+test=reset_apb``, presetn in each phase of a table write and every
-       entry checked after it, planned
+     - ``+test=reset_apb`` passes, with presetn falling in 22 phases of a
+       table write, half a pclk cycle apart, and every entry then read
+       through two tiles.
    * - F8
      - After 6x6 and KSCALE 85 are programmed, rst_n alone returns the core
        to its reset window while APB still reads 6x6, and later tiles are
@@ -97,7 +121,9 @@ yet.
      - The clk registers are the only owner of the active configuration and
        are reset by rst_n. APB reads return their values, and presetn leaves
        them.
-     - ``+test=apb``, readback after each reset alone, planned
+     - ``+test=apb`` passes, with 6x6 and KSCALE 85 programmed and every
+       register read back after rst_n alone and after presetn alone,
+       followed by a byte write of KSCALE.
    * - F9
      - A write raised as rst_n asserts waits for an acknowledge that the
        reset clk side never gives, so apb_pready stays low through the reset
@@ -107,8 +133,10 @@ yet.
      - When the core reset reaches pclk the pending access is withdrawn and
        ends with apb_pslverr. The clk side ignores a request raised before
        its reset ended.
-     - ``+test=reset_core``, an APB write in every cycle around rst_n
-       assertion and release, planned
+     - ``+test=reset_core`` passes, with a WINDOW write started at each of
+       16 pclk edges around the assertion of rst_n and 16 around its
+       release. An access that hangs fails the run, and WINDOW is read back
+       after each case.
    * - F10
      - With a separate drain bus from each pair station, about 478 signals
        cross the spine just south of the north strip. A 150 um spine offers
@@ -118,8 +146,10 @@ yet.
      - The drain buses merge in a chain, south station into north station,
        so one bus runs north of it and the cut carries about 331 signals.
        The spine width is derived from the cut count plus the straps.
-     - floorplan check of the cut count against tracks, and global routing
-       without overflow in the spine, planned
+     - The floorplan check (``make check-floorplan``) counted 402 signals
+       at the cut in top-place-1, against 453 tracks at 70%, and the spine
+       is now sized from that count. Global routing without overflow in the
+       spine is planned, because nothing has been routed.
    * - F11
      - Setting STAGE_DEPTH to bring the synthesized top nearest 14,000 cells
        compares a synthesis count with an as-placed estimate, so it always
@@ -127,8 +157,10 @@ yet.
      - medium
      - The depth is set from the top's cells as placed, within 2 to 6, and
        the workload runs at that depth. The credit loop needs at least 2.
-     - cell counts at first synthesis and first placement in runs/, and
-       ``+test=workload`` at the chosen depth, planned
+     - Cell counts at first synthesis and first placement are in Runs,
+       Cell counts. STAGE_DEPTH is 2, set from top-place-1 (Covellite-GRD
+       plan, STAGE_DEPTH), and ``+test=workload`` gives 438 samples per
+       kcycle at that depth.
    * - F12
      - A hub that counts a tile as closed at its last sample sends the first
        sample of a fifth tile, which waits for a lane and blocks the other
@@ -138,16 +170,18 @@ yet.
      - medium
      - The interface specification states that a tile is open until beat 511
        has been taken and that grd_ready never waits on smp_ready.
-     - ``+test=backpressure``, a fifth tile offered early (a stall and no
-       loss), planned
+     - ``+test=backpressure`` passes with a hub that opens a fifth tile as
+       soon as the last sample of an open tile has been sent. The stream
+       must stall for at least 64 cycles, and every tile drains without
+       loss.
    * - F13
      - A lane and its tag are released at the last clear while beats of its
        tile still wait in the output buffer with grd_ready low. A tag looked
        up late labels those beats with the tag of the tile that reuses it.
      - low
      - The tag is latched at grant and travels with the beats.
-     - ``+test=hazard``, grd_ready held low around beat 511 while the tag is
-       reused, planned
+     - ``+test=hazard`` passes, with grd_ready held low for 500 cycles from
+       beat 508 of tag 5 while tag 9 and a new tile of tag 5 open.
    * - F14
      - A valid and ready link from the staging FIFO to a lane whose ready is
        registered takes 6 cycles from the block's input register, over the
@@ -155,14 +189,18 @@ yet.
      - low
      - The FIFO is fall-through, and the lane returns a credit for every
        sample that it takes.
-     - RTL assertion of at most 5 cycles to every lane's input register,
-       planned
+     - Assertion ``sample_latency`` (grd_top.sv) checks that an
+       uncontended sample reaches its lane 4 cycles after the block's input
+       register, and ``a_sent_when_ready`` (grd_lane.sv) that a lane is sent
+       a sample only while its smp_ready is 1. Both hold.
    * - F15
      - A KSCALE above 256 / (W/2 - 2^-9) makes the table index reach 256,
        which wraps to entry 0, the kernel's peak.
      - low
      - A table index of 256 or more gives zero weight.
-     - ``+test=size6``, KSCALE at its boundary values, planned
+     - ``+test=size6`` passes, with KSCALE at 32,800 and 32,801 for 4x4 and
+       at 21,859 and 21,860 for 6x6, on either side of the boundary, and at
+       0 and 65,535.
    * - F16
      - One derivation applied 52% to the lane's cells alone and found a lane
        of 1,420 x 680 um, about half the planned area.
@@ -170,7 +208,9 @@ yet.
      - No change. Utilization counts cells and macros over the core area, as
        the flow and the sign-off figure do, and the 1,420 x 1,320 um
        estimate is at 51.3%. The outline is fixed at RTL freeze.
-     - floorplan check of lane and top-logic utilization, planned
+     - The floorplan check (``make check-floorplan``) reports the lane's
+       cells and macros and the top's logic over their core areas. The top
+       logic is at 56.0% of the strip and spine in top-place-1.
    * - R1
      - rst_n ends while the hub holds smp_valid high. After the 512-cycle
        clear smp_ready rises by itself, samples enter with the kernel table
@@ -180,7 +220,11 @@ yet.
      - CTRL.RUN is held in clk and resets to 0. smp_ready is low while RUN
        is 0, configuration and table writes are taken only while RUN is 0,
        and clearing RUN is taken only when the engine is idle.
-     - ``+test=reset_core``, planned
+     - ``+test=reset_core`` passes. The hub offers a tile from the third
+       cycle of a core reset, and the run fails if smp_ready rises within
+       512 cycles of the release or while RUN is 0. Writes refused at RUN 1
+       and a RUN clear refused while busy are in ``+test=apb``, which
+       passes.
    * - R2
      - After rst_n alone the hub continues tiles that the engine has lost.
        212 samples of 512 make a tile that looks normal, and a drain cut at
@@ -188,7 +232,8 @@ yet.
      - high
      - The hub contract states that a core reset aborts the image and
        resets the hub's stream state.
-     - ``+test=reset_core`` and the Murphi model ``tile_protocol``, planned
+     - ``+test=reset_core``, with core resets in mid-tile and at beat 200
+       of a drain, and the Murphi model ``tile_protocol``. Both pass.
    * - R3
      - Drain credits are undefined across a change of lane. A lane that
        starts its drain with a full count overflows a full output buffer.
@@ -196,7 +241,10 @@ yet.
      - The arbiter holds the only count of free entries and sends exactly
        512 credits per grant, each reserving an entry. A lane starts and
        ends every drain with no credits.
-     - the Murphi model ``tile_protocol``, planned
+     - The Murphi model ``tile_protocol`` passes its credit checks.
+       Assertions ``credit_bound`` and ``no_overflow`` (grd_drain_arb.sv)
+       and ``a_credit_in_drain`` and ``a_no_credit_after_last``
+       (lane_drain.sv) hold.
    * - R4
      - A sample taken at the same edge as a configuration write request is
        not yet seen by the idle test that decides the write.
@@ -204,4 +252,40 @@ yet.
      - On a write request smp_ready is forced low first and the idle test
        is made in the next cycle. With RUN, configuration writes are taken
        only while RUN is 0.
-     - ``+test=apb``, a sample at the edge of a write, planned
+     - ``+test=apb`` passes, with RUN cleared while a sample is released 0
+       to 15 cycles into the access. The write must be refused exactly when
+       the sample has entered.
+   * - M1
+     - A drain ended when tile_done reaches the arbiter lets the next grant
+       latch its tag while beats of the first tile are still on the drain
+       path. A late beat then enters the output buffer with the second
+       tile's tag, or between its beats.
+     - high
+     - tile_done frees the lane in the dispatcher only, and the drain is
+       paced by credits alone. Every lane's round trip from credit to output
+       buffer is equal (the north pair station adds one register), so beats
+       enter the buffer in credit order and the next drain may be granted
+       with the last credit of the current one. Tags are queued at grant and
+       leave the queue with beat 511. The interface specification states
+       this in Lane partition.
+     - ``+test=backpressure`` passes three drain-order cases, in which the
+       first drain is held at beat 0 while the other lanes finish, and equal
+       tiles in strict rotation that finish together under random
+       grd_ready. The RTL assertions ``beats_in_order``
+       (grd_drain_arb.sv) and ``single_drain`` (grd_pair_station.sv) hold in
+       every run, and both fail in that run when the north station's extra
+       register is removed. The Murphi model ``tile_protocol`` checks the
+       stricter rule of granting after beat 511 and does not model the
+       equal round trips.
+   * - M2
+     - A fifth tile opened while all four open tiles still have samples to
+       send deadlocks the stream. Its first sample waits at the dispatcher
+       for a free lane, and the samples that would let a lane finish wait
+       behind it.
+     - medium
+     - The hub contract allows four open tiles, and a fifth only after the
+       last sample of an open tile has been sent (interface specification,
+       Hub contract).
+     - The contract's rule, and the early fifth tile of
+       ``+test=backpressure`` as in F12, which passes. The deadlocking order
+       breaks the contract and is not run.

@@ -414,10 +414,16 @@ entry is freed when the hub takes its beat. For each grant it issues exactly
 512 credits, no more than one per cycle and each reserving one entry, so a
 lane starts and ends every drain with no credits. drn_grant and drn_credit
 travel through the same stations, so a credit never overtakes its grant; a
-credit may come in the cycle of the grant. The arbiter ends a drain, and may
-grant again, only when beat 511 of the granted lane has entered the output
-buffer. tile_done frees the lane in the dispatcher only, because beats of
-the lane can still be on their way to the buffer when it pulses. For each credit the lane reads the next
+credit may come in the cycle of the grant. The round trip from a credit to
+its beat entering the output buffer is the same number of cycles for every
+lane (the north pair station adds one register to match the south path), so
+beats enter the buffer in the order of their credits. The arbiter may
+therefore grant the next drain together with the last credit of the current
+one, and the beats of consecutive drains follow each other without a gap
+and without interleaving. The arbiter queues each tile's tag at grant and
+takes it off the queue with the tile's beat 511. tile_done frees the lane in
+the dispatcher only, because beats of the lane can still be on their way to
+the buffer when it pulses. For each credit the lane reads the next
 beat, in order from 0, sends it with drn_valid after a fixed latency, and
 clears that word of both banks through the write port two cycles after
 reading it. tile_done pulses once the last clear has been written. While a

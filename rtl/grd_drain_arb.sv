@@ -257,6 +257,18 @@ module grd_drain_arb (
 
   assign empty = ~draining & ~grd_valid & (free_count == BUFFER_FREE);
 
+  // beats of consecutive drains must reach the buffer in credit order
+  logic [8:0] expected_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expected_beat <= 9'd0;
+    end else if (beat_valid) begin
+      expected_beat <= beat_number + 9'd1;
+    end
+  end
+
+  beats_in_order : assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || (beat_number == expected_beat));
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || ((write_pointer - read_pointer) != BUFFER_FREE));
   credit_bound : assert property (@(posedge clk) disable iff (!rst_n) free_count <= BUFFER_FREE);
 
