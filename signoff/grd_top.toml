@@ -18,6 +18,10 @@ lef = "build/grd_lane/views/grd_lane.lef"
 gds = "build/grd_lane/6_final.gds"
 lib = { slow = "build/grd_lane/views/grd_lane_slow.lib", typical = "build/grd_lane/views/grd_lane_typ.lib", fast = "build/grd_lane/views/grd_lane_fast.lib" }
 
+[power]
+workload = "test=workload"
+to_ns = "workload_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/grd_top_func.sdc"]

@@ -1122,11 +1122,11 @@ module grd_tb;
     return tile;
   endfunction
 
-  task automatic run_tiles(int count, int samples, int style, int first_tag);
+  task automatic run_tiles(int count, int samples, int style, int first_tag, int limit = 400000);
     for (int i = 0; i < count; i++) begin
       void'(add_tile((first_tag + i) % 128, samples, style));
     end
-    wait_drained(400000);
+    wait_drained(limit);
   endtask
 
   function automatic void default_knobs();
@@ -1209,7 +1209,47 @@ module grd_tb;
     if (steady < 420.0) begin
       fail($sformatf("sustained rate %.1f samples per 1000 cycles is below 420", steady));
     end
+    // the activity for power is taken up to here, ahead of the extra cases
+    $display("FIGURE workload_end_ns %0d", int'($floor($realtime)));
+    workload_tail();
     finish_run();
+  endtask
+
+  // every lane again after the measurement, with a random table
+  task automatic workload_tail();
+    tile_record tile;
+    set_run(1'b0);
+    load_kernel(TABLE_RANDOM);
+
+    // 6x6, then one lane alone at its update rate
+    configure(1'b1, 21845, 12);
+    set_run(1'b1);
+    run_tiles(4, 40, STYLE_EDGES, 40, 20000);
+    hub_limit = 1;
+    tile = add_tile(44, 200, STYLE_CENTER);
+    wait_drained(20000);
+    check_update_rate(tile, 18);
+    hub_limit = 4;
+
+    // saturated contributions of both signs
+    set_run(1'b0);
+    configure(1'b0, 32768, 0);
+    set_run(1'b1);
+    run_tiles(4, 30, STYLE_LOUD, 48, 20000);
+
+    // core reset with sums in every tile memory
+    set_run(1'b0);
+    configure(1'b0, 30000, 14);
+    set_run(1'b1);
+    for (int lane = 0; lane < 4; lane++) begin
+      void'(add_tile(60 + lane, 80, STYLE_UNIFORM));
+    end
+    wait_cycles(400);
+    pulse_core_reset(150.0);
+    wait_clearing();
+    configure(1'b1, 30000, 14);
+    set_run(1'b1);
+    run_tiles(4, 20, STYLE_EDGES, 64, 20000);
   endtask
 
   // window sizes, scaling and saturation
