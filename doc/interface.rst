@@ -202,9 +202,13 @@ The pclk side registers the access (address, write data, strobes, direction)
 in the first access-phase cycle in which the handshake is free, and raises a
 request. The registered access is held stable until the acknowledge
 returns. The clk side sees the request through a two-stage synchronizer. In
-the cycle after it sees the request it forces smp_ready to 0, and in the
-following cycle it decides. In that second cycle the input buffer shows any
-sample that was taken before smp_ready fell, so the idle test is exact. The
+the cycle after it sees the request it forces smp_ready to 0. In the second
+cycle the input buffer shows any sample that was taken before smp_ready
+fell, and the engine state of that cycle (IDLE, CLEARING and LANE_BUSY) is
+registered beside the handshake, because it comes from across the die. The
+clk side decides in the third cycle on that registered state, so the idle
+test is exact, and a read of STATUS returns the state of the second cycle.
+The
 clk side then performs the access, returns read data and an error bit in a
 register that is stable before it raises the acknowledge. smp_ready stays
 at 0 from the cycle after the request is seen until the acknowledge is

@@ -13,7 +13,16 @@ repair_design -slew_margin 20 -cap_margin 20
 global_connect
 
 # legal placement
-detailed_placement
+# repair puts repeaters of long top nets on the straight line, which can lie over a lane,
+# so a repeater may have to move up to a lane's width to reach the spine or the strip
+detailed_placement -max_displacement {3000 800}
+
+# setup repair of functional paths with ideal clocks, scan_en held as in func
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 5
+unset_case_analysis [get_ports scan_en]
+detailed_placement -max_displacement {3000 800}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

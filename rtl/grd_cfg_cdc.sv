@@ -31,14 +31,18 @@ module grd_cfg_cdc (
   // the word is in all four tables before the access ends.
   localparam logic [2:0] KERNEL_SETTLE = 3'd4;
 
-  localparam logic [1:0] STATE_IDLE = 2'd0;
-  localparam logic [1:0] STATE_DECIDE = 2'd1;
-  localparam logic [1:0] STATE_SETTLE = 2'd2;
-  localparam logic [1:0] STATE_DONE = 2'd3;
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+  localparam logic [2:0] STATE_WAIT = 3'd1;
+  localparam logic [2:0] STATE_DECIDE = 3'd2;
+  localparam logic [2:0] STATE_SETTLE = 3'd3;
+  localparam logic [2:0] STATE_DONE = 3'd4;
 
   logic        request_seen;
   logic        armed;
-  logic [1:0]  state;
+  logic [2:0]  state;
+  logic        idle_seen;
+  logic        clearing_seen;
+  logic [3:0]  busy_seen;
   logic [2:0]  settle;
   logic        start;
   logic        decide;
@@ -110,7 +114,22 @@ module grd_cfg_cdc (
   assign mapped = select_ctrl | select_status | select_window | select_kscale | select_pshift | select_kernel;
   assign config_select = select_window | select_kscale | select_pshift | select_kernel;
 
-  // write rules, judged one cycle after smp_ready fell so the idle test is exact
+  // The engine state comes from the pair stations across the die, so it is
+  // registered here first. The copy taken in the cycle after smp_ready fell
+  // shows any sample taken at that edge, and the access is judged on it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_seen <= 1'b0;
+      clearing_seen <= 1'b0;
+      busy_seen <= 4'b0000;
+    end else begin
+      idle_seen <= engine_idle;
+      clearing_seen <= any_clearing;
+      busy_seen <= lane_busy;
+    end
+  end
+
+  // write rules
   always_comb begin
     error = 1'b0;
     if (!mapped) begin
@@ -119,14 +138,14 @@ module grd_cfg_cdc (
       error = 1'b1;
     end else if (write & config_select & run) begin
       error = 1'b1;
-    end else if (write & select_ctrl & strb[0] & run & ~wdata[0] & ~engine_idle) begin
+    end else if (write & select_ctrl & strb[0] & run & ~wdata[0] & ~idle_seen) begin
       error = 1'b1;
     end
   end
 
   assign write_taken = decide & write & ~error;
 
-  assign status = {24'd0, lane_busy, 1'b0, any_clearing, engine_idle, run};
+  assign status = {24'd0, busy_seen, 1'b0, clearing_seen, idle_seen, run};
 
   always_comb begin
     read_data = 32'd0;
@@ -155,8 +174,11 @@ module grd_cfg_cdc (
       case (state)
         STATE_IDLE: begin
           if (start) begin
-            state <= STATE_DECIDE;
+            state <= STATE_WAIT;
           end
+        end
+        STATE_WAIT: begin
+          state <= STATE_DECIDE;
         end
         STATE_DECIDE: begin
           state <= STATE_SETTLE;
