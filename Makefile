@@ -132,21 +132,23 @@ build/%/4_place.odb: build/%/hash/place
 build/grd_top/hash/scan: build/grd_lane/scan_chains.json
 build/%/hash/scan: FORCE build/%/4_place.odb
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/4_place.odb flow/scan_stitch.py $(SCAN_INPUTS_$*) \
-		--set "strip=$(SCAN_STRIP)" "async=$($*_ASYNC_PORTS)"
+		--set "branch=$($*_SCAN_BRANCH_STEP)" "async=$($*_ASYNC_PORTS)"
 
 build/%/5_1_scan.odb: build/%/hash/scan
 	@echo "== $* scan chains"
-	@$(call stage,$*,5_1_scan,SCAN_STRIP=$(SCAN_STRIP) ASYNC_PORTS="$($*_ASYNC_PORTS)" LANE_CHAINS=$(SCAN_INPUTS_$*) \
+	@$(call stage,$*,5_1_scan,SCAN_BRANCH_STEP=$($*_SCAN_BRANCH_STEP) ASYNC_PORTS="$($*_ASYNC_PORTS)" LANE_CHAINS=$(SCAN_INPUTS_$*) \
 		$(OPENROAD_PYTHON) flow/scan_stitch.py build/$*/4_place.odb build/$*/5_1_scan.odb build/$*/scan_chains.json)
 
 build/%/scan_chains.json: build/%/5_1_scan.odb ;
 
 # clock tree, then setup and hold repair
-CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$(CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
-	CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) \
-	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$($*_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+	CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUFFER_DISTANCE=$($*_CTS_BUFFER_DISTANCE) \
+	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
+	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN)
 build/%/hash/cts: FORCE build/%/5_1_scan.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_1_scan.odb flow/common.tcl flow/cts.tcl flow/report.tcl $($*_SDC_FILES) \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_1_scan.odb flow/common.tcl flow/cts.tcl flow/sram_hold.tcl flow/report.tcl \
+		$($*_SDC_FILES) \
 		--set "$(CTS_SETTINGS)" "threads=$(THREADS)" "dont_use=$(PLACE_DONT_USE)" "layers=$($*_ROUTING_LAYERS)"
 
 build/%/5_2_cts.odb: build/%/hash/cts
@@ -156,9 +158,10 @@ build/%/5_2_cts.odb: build/%/hash/cts
 
 # global route, repair on its parasitics, antennas
 GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
-	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
+	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN)
 build/%/hash/grt: FORCE build/%/5_2_cts.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_2_cts.odb flow/common.tcl flow/global_route.tcl flow/report.tcl \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_2_cts.odb flow/common.tcl flow/global_route.tcl flow/sram_hold.tcl flow/report.tcl \
 		$($*_SDC_FILES) --set "$(GRT_SETTINGS)" "threads=$(THREADS)" "dont_use=$(PLACE_DONT_USE)" \
 		"layers=$($*_ROUTING_LAYERS)"
 
@@ -265,3 +268,5 @@ model:
 
 clean:
 	rm -rf build/grd_lane build/grd_top build/tests
+
+include scripts/checks.mk

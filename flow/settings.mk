@@ -77,20 +77,26 @@ grd_top_ROUTING_LAYERS = Metal2 TopMetal1
 grd_lane_PLACE_DENSITY = 0.60
 grd_top_PLACE_DENSITY = 0.62
 
-# scan chains, stitched in strips of rows by location
-SCAN_STRIP = 40
+# scan chains: nearest neighbour, a step into another clock gate's branch counted that much longer (um)
+grd_lane_SCAN_BRANCH_STEP = 200
+grd_top_SCAN_BRANCH_STEP = 50
 grd_lane_ASYNC_PORTS =
 grd_top_ASYNC_PORTS = rst_n presetn
 SCAN_INPUTS_grd_top = build/grd_lane/scan_chains.json
 
 # clock tree and repair after it
 CTS_ROOT_BUFFER = sg13g2_buf_16
-CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
-CTS_BUFFER_DISTANCE = 100
+grd_lane_CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+grd_lane_CTS_BUFFER_DISTANCE = 100
+# the top's gated branches each span the strip, so its tree takes smaller buffers further apart
+grd_top_CTS_BUFFERS = sg13g2_buf_4
+grd_top_CTS_BUFFER_DISTANCE = 200
 SETUP_MARGIN = 0.05
-HOLD_MARGIN = 0.08
+HOLD_MARGIN = 0.1
+SRAM_HOLD_MARGIN = 0.25
+SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
 
 # routing
 grd_lane_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

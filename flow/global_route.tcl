@@ -1,0 +1,86 @@
+source flow/common.tcl
+read_db $build/5_2_cts.odb
+set ::clock_tree_built 1
+read_level_sdc flow
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal [join $::env(ROUTING_LAYERS) -]
+set block [ord::get_db_block]
+
+# buffers that the tree builder and repair put at the centre of their loads can land on a lane, a lane's
+# width from any row, so legalization may move a cell that far
+set legal_displacement {3000 800}
+
+# a hardened lane's abstract states no antenna areas, so a diode stands beside each of its inputs and
+# beside each gate that one of its outputs drives.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "grd_lane"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set places [list [$iterm getBBox]]
+    } else {
+      set places {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $inst} {
+          lappend places [$load getBBox]
+        }
+      }
+    }
+    foreach box $places {
+      set cell [odb::dbInst_create $block $diode "antenna_$diodes"]
+      [$cell findITerm A] connect $net
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+if {$diodes} {
+  puts "antenna diodes at the lane boundaries: $diodes"
+  global_connect
+  detailed_placement -max_displacement $legal_displacement
+}
+
+# routing resources: Metal2 crowds pin access, so global routing leaves it most of its tracks spare
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $build/reports
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# repair on global-route parasitics, rerouting only what moved
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement -max_displacement $legal_displacement
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+set parasitics -global_routing
+source flow/sram_hold.tcl
+delay_sram_inputs $::env(SRAM_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement -max_displacement $legal_displacement
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion_timing.rpt
+
+# antennas from the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/5_3_antennas.txt
+
+estimate_parasitics -global_routing
+source flow/report.tcl
+stage_report 5_3_grt
+write_db $build/5_3_grt.odb

@@ -1,0 +1,102 @@
+# design checks that the sign-off command does not make
+CHECK_SCAN = $(PYTHON) scripts/check_scan.py --liberty $(CELL_LIB_typ) --macro-liberty $(SRAM_LIB_typ)
+FLAT_LIBS = LIBS_slow="$(LIBS_grd_lane_slow)" LIBS_fast="$(LIBS_grd_lane_fast)"
+FLAT_SDC = TOP_SDC_func=$(grd_top_SDC_func) TOP_SDC_scan_shift=$(grd_top_SDC_scan_shift) \
+	LANE_SDC_func=$(grd_lane_SDC_func)
+CHECK_OPENROAD_PYTHON = openroad -python -no_splash -exit
+
+# $(call reject,NAME,COMMAND,TEXT): the check must stop with exit 1 and a FAIL line that contains TEXT
+reject = mkdir -p build/tests; status=0; ( $(2) ) > build/tests/$(1).txt 2>&1 || status=$$?; \
+	grep "^FAIL" build/tests/$(1).txt | head -6; \
+	if [ $$status -ne 1 ] || ! grep "^FAIL" build/tests/$(1).txt | grep -q "$(3)"; then \
+		echo "$(1) did not reject its bad case (exit $$status), see build/tests/$(1).txt"; exit 1; fi; \
+	echo "$(1) rejects its bad case, as it should"
+
+.PHONY: checks checks-selftest flat-sessions
+.PHONY: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em
+.PHONY: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest
+.PHONY: check-tm2-spacing-selftest check-em-selftest
+
+checks: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em
+
+checks-selftest: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest \
+	check-tm2-spacing-selftest check-em-selftest
+
+# four-state simulation of the RTL through both resets
+check-xprop:
+	@echo "== four-state run of the RTL after reset"
+	@scripts/check_xprop.sh build/xprop $(RTL_grd_top)
+
+check-xprop-selftest:
+	@$(call reject,xprop,scripts/check_xprop.sh build/tests/xprop_work tests/cases/xprop_bad_top.sv,smp_ready=x)
+
+# scan shift through every chain of both levels
+check-scan:
+	@echo "== scan shift, grd_lane"
+	@$(CHECK_SCAN) --level grd_lane --work build/scan/grd_lane
+	@echo "== scan shift, grd_top with four lanes"
+	@$(CHECK_SCAN) --level grd_top --work build/scan/grd_top
+
+check-scan-selftest:
+	@$(call reject,scan,$(CHECK_SCAN) --level grd_lane --netlist tests/cases/scan_bad_lane.v \
+		--chains tests/cases/scan_bad_chains.json --work build/tests/scan_work,changed)
+
+# flat timing of the top with its four lanes, one corner a session
+flat-sessions:
+	@echo "== flat timing sessions"
+	@scripts/flat_inputs.sh grd_lane build/flat
+	@scripts/flat_inputs.sh grd_top build/flat
+	@$(FLAT_LIBS) $(FLAT_SDC) scripts/flat_sessions.sh build/flat
+
+check-flat-timing: flat-sessions
+	@$(PYTHON) scripts/check_flat_timing.py build/flat/reports
+
+check-flat-timing-selftest:
+	@$(call reject,flat_timing,rm -rf build/tests/flat && $(PYTHON) tests/cases/flat_bad.py build/tests/flat \
+		&& LIBS_slow=$(CELL_LIB_slow) LIBS_fast=$(CELL_LIB_fast) TOP_SDC_func=build/tests/flat/top.sdc \
+		TOP_SDC_scan_shift=build/tests/flat/top.sdc LANE_SDC_func=build/tests/flat/lane.sdc \
+		scripts/flat_sessions.sh build/tests/flat \
+		&& $(PYTHON) scripts/check_flat_timing.py build/tests/flat/reports,setup at slow)
+
+# clock arrival across the lane boundary, and utilization
+check-clock-boundary: flat-sessions
+	@$(CHECK_OPENROAD_PYTHON) scripts/check_clock_boundary.py build/flat/reports build/grd_lane/6_final.odb \
+		build/grd_top/6_final.odb
+
+check-clock-boundary-selftest:
+	@$(call reject,clock_boundary,mkdir -p build/tests/clock \
+		&& cp tests/cases/clock_boundary_report.txt build/tests/clock/top_func_slow.txt \
+		&& cp tests/cases/clock_boundary_report.txt build/tests/clock/top_func_fast.txt \
+		&& $(CHECK_OPENROAD_PYTHON) scripts/check_clock_boundary.py build/tests/clock build/grd_lane/6_final.odb \
+		build/grd_top/6_final.odb,no clock figures)
+
+# TopMetal2 spacing beside lines wider than 5 um (TM2.bR)
+check-tm2-spacing:
+	@echo "== TopMetal2 spacing of the top"
+	@if [ -f build/grd_top/6_final.gds ]; then \
+		$(PYTHON) scripts/check_tm2_spacing.py --gds build/grd_top/6_final.gds; \
+	else \
+		echo "note: the top has no GDS yet, so TopMetal2 is read from its routed database"; mkdir -p build/tm2; \
+		$(CHECK_OPENROAD_PYTHON) scripts/tm2_boxes.py build/grd_top/6_final.odb build/tm2/boxes.txt \
+		&& $(PYTHON) scripts/check_tm2_spacing.py --boxes build/tm2/boxes.txt; \
+	fi
+
+check-tm2-spacing-selftest:
+	@$(call reject,tm2_spacing,mkdir -p build/tests/tm2 && $(PYTHON) tests/cases/tm2_bad.py build/tests/tm2/bad.gds \
+		&& $(PYTHON) scripts/check_tm2_spacing.py --gds build/tests/tm2/bad.gds,apart over)
+
+# DC current density of every supply segment from the sign-off run's static IR analysis
+check-em:
+	@for level in grd_lane grd_top; do \
+		echo "== current density, $$level"; \
+		currents=$$(ls build/signoff/$$level/ir/*.current.csv 2> /dev/null || true); \
+		if [ -z "$$currents" ]; then \
+			echo "FAIL no build/signoff/$$level/ir/*.current.csv from a full sign-off run"; exit 1; \
+		fi; \
+		$(CHECK_OPENROAD_PYTHON) scripts/check_em.py --lef $(TECH_LEF) --odb build/$$level/6_final.odb $$currents || exit 1; \
+	done
+
+check-em-selftest:
+	@$(call reject,em,TECH_LEF=$(TECH_LEF) $(CHECK_OPENROAD_PYTHON) tests/cases/em_bad.py build/tests/em \
+		&& $(CHECK_OPENROAD_PYTHON) scripts/check_em.py --lef $(TECH_LEF) --odb build/tests/em/grid.odb \
+		build/tests/em/VDD.current.csv,over the limit)
