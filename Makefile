@@ -144,7 +144,7 @@ build/%/scan_chains.json: build/%/5_1_scan.odb ;
 # clock tree, then setup and hold repair
 CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$($*_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
 	CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_BUFFER_DISTANCE=$($*_CTS_BUFFER_DISTANCE) \
-	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
+	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($*_HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
 	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN)
 build/%/hash/cts: FORCE build/%/5_1_scan.odb
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_1_scan.odb flow/common.tcl flow/cts.tcl flow/sram_hold.tcl flow/report.tcl \
@@ -158,7 +158,7 @@ build/%/5_2_cts.odb: build/%/hash/cts
 
 # global route, repair on its parasitics, antennas
 GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
-	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
+	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($*_HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
 	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN)
 build/%/hash/grt: FORCE build/%/5_2_cts.odb
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_2_cts.odb flow/common.tcl flow/global_route.tcl flow/sram_hold.tcl flow/report.tcl \

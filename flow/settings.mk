@@ -94,7 +94,10 @@ grd_lane_CTS_BUFFER_DISTANCE = 100
 grd_top_CTS_BUFFERS = sg13g2_buf_4
 grd_top_CTS_BUFFER_DISTANCE = 200
 SETUP_MARGIN = 0.05
-HOLD_MARGIN = 0.1
+# the lane's hold margin covers the 0.11 ns by which extraction moved its gated branches against the
+# ungated tree (lane-final-2)
+grd_lane_HOLD_MARGIN = 0.15
+grd_top_HOLD_MARGIN = 0.1
 SRAM_HOLD_MARGIN = 0.25
 SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
 

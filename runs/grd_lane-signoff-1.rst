@@ -50,8 +50,13 @@ the two-stage synchronizer asserts that reset only on clock edges, so in the
 first edges after a random start the internal reset can read high over a
 random state. Whether the bench passes on the netlists after that point was
 not seen, since each run stops at the first assertion. The fix belongs in the
-RTL: a reset synchronizer that asserts asynchronously and releases on the
-clock, so that the internal reset is low from the first instant the pin is.
+RTL's reset path. A synchronizer that asserts asynchronously and releases on
+the clock makes the block's internal reset low from the first instant the pin
+is, but the registered copies that carry it to the lanes and inside each lane
+start random too, and the lane's assertions are disabled on those. The reset
+path must therefore assert asynchronously all the way to the registers that
+the assertions use, and the lane's reset port is then an asynchronous input
+with recovery and removal checks.
 
 record. runs/signoff.csv has no row yet, since this run was not made with
 ``--record``.
