@@ -10,15 +10,26 @@ with ideal clocks and before any hold repair. Area is the standard-cell area
 as placed, with the utilization as the floorplan counts it: cells and macros
 over the core in the lane, cells over the strip and spine at the top.
 
-================  =====  ================  ========  ========  =========  ========  =======  ===============
-Run               Level  Stage             WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)
-================  =====  ================  ========  ========  =========  ========  =======  ===============
-`flow-supply`_    lane   global placement  n/a       n/a       n/a        not run   not run  n/a
-`lane-place-1`_   lane   placement         +0.181    0.000     not kept   not run   not run  not kept
-`lane-place-2`_   lane   placement         +0.920    0.000     not kept   not run   not run  not kept
-lane-place-3      lane   placement         +0.890    0.000     -0.422     not run   not run  449,158 (52.8%)
-`top-place-1`_    top    placement         +0.763    0.000     +0.091     not run   not run  465,199 (60.2%)
-================  =====  ================  ========  ========  =========  ========  =======  ===============
+=====================  =====  ================  ========  ========  =========  ========  ========  ===============
+Run                    Level  Stage             WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Area (um2)
+=====================  =====  ================  ========  ========  =========  ========  ========  ===============
+`flow-supply`_         lane   global placement  n/a       n/a       n/a        not run   not run   n/a
+`lane-place-1`_        lane   placement         +0.181    0.000     not kept   not run   not run   not kept
+`lane-place-2`_        lane   placement         +0.920    0.000     not kept   not run   not run   not kept
+lane-place-3           lane   placement         +0.890    0.000     -0.422     not run   not run   449,158 (52.8%)
+`top-place-1`_         top    placement         +0.763    0.000     +0.091     not run   not run   465,199 (60.2%)
+`top-place-2`_         top    placement         +0.377    0.000     +0.097     not run   not run   390,499
+`lane-scan-1`_         lane   global route      +0.394    0.000     see rec.   see rec.  not run   see record
+`lane-cts-2`_          lane   global route      +0.453    0.000     see rec.   see rec.  not run   see record
+`lane-final-1`_        lane   detailed route    +0.735    0.000     -0.063     see rec.  see rec.  see record
+`lane-final-2`_        lane   detailed route    see rec.  0.000     -0.010     see rec.  see rec.  see record
+`grd_lane-signoff-1`_  lane   sign-off          +0.719    0.000     -0.019     n/a       0 (deck)  496,450 (55.1%)
+`top-cts-1`_           top    clock tree        not kept  not kept  not kept   not run   not run   see record
+=====================  =====  ================  ========  ========  =========  ========  ========  ===============
+
+Setup is at the slow corner and hold at the fast corner from the clock tree
+on. grd_lane-signoff-1 is the sign-off command's own figures on the routed
+lane with extracted parasitics; the DRC column there is the kit's deck.
 
 lane-place-3 is lane-place-2 with the repair margin that its record
 describes. The lane's negative hold slack is the SRAMs' own hold time at the
@@ -88,3 +99,10 @@ timing views         15 s
 .. _lane-place-1: lane-place-1.rst
 .. _lane-place-2: lane-place-2.rst
 .. _top-place-1: top-place-1.rst
+.. _top-place-2: top-place-2.rst
+.. _lane-scan-1: lane-scan-1.rst
+.. _lane-cts-2: lane-cts-2.rst
+.. _lane-final-1: lane-final-1.rst
+.. _lane-final-2: lane-final-2.rst
+.. _grd_lane-signoff-1: grd_lane-signoff-1.rst
+.. _top-cts-1: top-cts-1.rst
