@@ -48,7 +48,7 @@ setup WNS, slow, ideal clocks  -1.108 ns   +0.377 ns
 setup TNS                      -2.737 ns   0.000 ns
 hold WNS                       +0.089 ns   +0.097 ns
 cells placed                   17,721      17,704
-utilization, lanes included   96.0%       95.9%
+utilization with the lanes     96.0%       95.9%
 =============================  ==========  ==========
 
 The lane placement is unchanged by the repair (WNS +0.890 ns).
