@@ -87,12 +87,14 @@ SCAN_INPUTS_grd_top = build/grd_lane/scan_chains.json
 # clock tree and repair after it
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
-CTS_CLUSTER_DIAMETER = 60
+grd_lane_CTS_CLUSTER_DIAMETER = 60
 grd_lane_CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 grd_lane_CTS_BUFFER_DISTANCE = 100
-# the top's gated branches each span the strip, so its tree takes smaller buffers further apart
-grd_top_CTS_BUFFERS = sg13g2_buf_4
-grd_top_CTS_BUFFER_DISTANCE = 200
+# the top's gated branches spread over the strip and the spine, so its tree takes wider clusters and
+# buffers further apart (top-cts-1)
+grd_top_CTS_CLUSTER_DIAMETER = 150
+grd_top_CTS_BUFFERS = sg13g2_buf_8
+grd_top_CTS_BUFFER_DISTANCE = 400
 SETUP_MARGIN = 0.05
 # the lane's hold margin covers the 0.11 ns by which extraction moved its gated branches against the
 # ungated tree (lane-final-2)
