@@ -125,7 +125,7 @@ var
   requestOrder: array[0..LaneCount-1] of Lane;
   requestCount: 0..LaneCount;
 
--- helpers
+-- functions
 
 function sampleReady(): boolean;
 begin
