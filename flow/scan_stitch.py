@@ -1,6 +1,5 @@
 import json
 import os
-import re
 import sys
 
 import odb
@@ -31,11 +30,6 @@ def centre(inst):
 
 def pin_centre(bterm):
     box = bterm.getBPins()[0].getBBox()
-    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
-
-
-def iterm_centre(iterm):
-    box = iterm.getBBox()
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
@@ -93,8 +87,9 @@ if unclocked:
     sys.exit("scan stitch: %d registers with no clock port, first %s" % (len(unclocked), unclocked[0]))
 
 # a synchronizer's first stage samples a port or another clock's register, and its Q loads only the second
-# stage. Registers that take held data across the clocks load logic, and are not paired. The second stage follows it in the chain, so that no chain ends on a first stage and the first
-# stage's output reaches nothing else.
+# stage. The second stage follows it in the chain, so that no chain ends on a first stage and the first
+# stage's output reaches nothing else. Registers that take held data across the clocks load logic, and are
+# not paired.
 async_ports = set(os.environ.get("ASYNC_PORTS", "").split())
 follower = {}
 for flop in flops:
@@ -176,7 +171,7 @@ def add_buffer(name, at, input_net, output_net):
     return buffer
 
 
-# input port buffer, then each flop's SCD on the previous Q; returns the net that the last element drives
+# a buffer at each port, and each register's SCD on the previous one's Q
 def stitch(index, elements):
     port = block.findBTerm("scan_in[%d]" % index)
     port_net = port.getNet()
@@ -229,8 +224,9 @@ def record(index, elements, lane_lengths):
         segments[-1]["flops"].append(element.getName())
         flops_in_order.append(element.getName())
     length = len(flops_in_order) + sum(s["length"] or 0 for s in segments if "length" in s)
-    chains.append({"index": index, "name": "chain%d" % index, "clock": clocks_of_chain[index], "scan_in": "scan_in[%d]" % index,
-                   "scan_out": "scan_out[%d]" % index, "length": length, "segments": segments})
+    chains.append({"index": index, "name": "chain%d" % index, "clock": clocks_of_chain[index],
+                   "scan_in": "scan_in[%d]" % index, "scan_out": "scan_out[%d]" % index, "length": length,
+                   "segments": segments})
     print("chain %d (%s): %d registers, %d of them in this level" % (index, clocks_of_chain[index], length,
                                                                      len(flops_in_order)))
 

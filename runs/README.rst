@@ -1,14 +1,18 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Runs go through
-placement only, so there is no global route (overflow) and no detailed route
-(DRC count) yet. Setup slack is taken at the slow corner (1.08 V, 125 C) in
-func, with 5% OCV derates, 0.26 ns setup uncertainty and ideal clocks, through
-the project's SDC. Hold slack is the worst over the slow and fast corners,
-with ideal clocks and before any hold repair. Area is the standard-cell area
-as placed, with the utilization as the floorplan counts it: cells and macros
-over the core in the lane, cells over the strip and spine at the top.
+Each row is a run of the flow that decided something. Setup slack is taken at
+the slow corner (1.08 V, 125 C) in func, with 5% OCV derates, 0.26 ns setup
+uncertainty and scan_en held at 0, through the project's SDC. Up to placement
+the clocks are ideal and hold is the worst over the slow and fast corners,
+before any hold repair. From the clock tree on, the clocks are propagated and
+hold is taken at the fast corner. Rows at the clock tree and global route use
+estimated parasitics, and rows at detailed route use extracted ones.
+Overflow is from global routing, and DRC is the router's own marker count
+after its last pass. Area is the standard-cell area, with the utilization as
+the floorplan counts it: cells and macros over the core in the lane, cells
+over the strip and spine at the top (up to placement) or cells and lanes
+over the core (from the clock tree on).
 
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 Run                    Level  Stage             WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC       Area (um2)
@@ -19,17 +23,27 @@ Run                    Level  Stage             WNS (ns)  TNS (ns)  Hold (ns)  O
 lane-place-3           lane   placement         +0.890    0.000     -0.422     not run   not run   449,158 (52.8%)
 `top-place-1`_         top    placement         +0.763    0.000     +0.091     not run   not run   465,199 (60.2%)
 `top-place-2`_         top    placement         +0.377    0.000     +0.097     not run   not run   390,499
-`lane-scan-1`_         lane   global route      +0.394    0.000     see rec.   see rec.  not run   see record
-`lane-cts-2`_          lane   global route      +0.453    0.000     see rec.   see rec.  not run   see record
-`lane-final-1`_        lane   detailed route    +0.735    0.000     -0.063     see rec.  see rec.  see record
-`lane-final-2`_        lane   detailed route    see rec.  0.000     -0.010     see rec.  see rec.  see record
+`lane-cts-1`_          lane   global route      -0.091    -0.091    +0.076     0         not run   493,114 (54.9%)
+`lane-cts-2`_          lane   global route      +0.453    0.000     +0.080     0         not run   489,668 (54.7%)
+`lane-scan-1`_         lane   global route      +0.394    0.000     +0.082     0         not run   489,776 (54.7%)
+`lane-final-1`_        lane   detailed route    +0.735    0.000     -0.063     0         0         489,803 (54.7%)
+`lane-final-2`_        lane   detailed route    +0.726    0.000     -0.010     0         0         496,452 (55.1%)
 `grd_lane-signoff-1`_  lane   sign-off          +0.719    0.000     -0.019     n/a       0 (deck)  496,450 (55.1%)
+lane-final-3           lane   detailed route    +0.718    0.000     +0.060     0         0         499,974 (55.2%)
 `top-cts-1`_           top    clock tree        not kept  not kept  not kept   not run   not run   see record
+`top-cts-2`_           top    clock tree        -1.101    -2.579    +0.079     not run   not run   482,376 (96.9%)
+`top-grt-1`_           top    global route      not kept  not kept  not kept   no end    not run   482,376 (96.9%)
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
-Setup is at the slow corner and hold at the fast corner from the clock tree
-on. grd_lane-signoff-1 is the sign-off command's own figures on the routed
-lane with extracted parasitics; the DRC column there is the kit's deck.
+grd_lane-signoff-1 gives the sign-off command's own figures on the database of
+lane-final-2, and the DRC column there is the kit's deck. lane-final-3 is
+lane-final-2 with the hold margin that its record describes, and is the
+lane's current database. Its two scan chains hold 1,268 and 1,267 registers,
+its tree 987 buffers, with a latency of 1.62 to 2.22 ns at the slow corner
+and 0.69 to 0.96 ns at the fast one, and at most 0.118 ns of slew at a clock
+pin. Its power estimate is 53.6 mW at the typical corner with a tenth of the
+inputs and registers toggling each cycle, and its static drop 0.28% on VDD
+and 0.36% on VSS, fed over its TopMetal1 pins.
 
 lane-place-3 is lane-place-2 with the repair margin that its record
 describes. The lane's negative hold slack is the SRAMs' own hold time at the
@@ -80,20 +94,28 @@ band between the SRAM rows is 165 um taller and the die 315 um taller.
 Run times
 ---------
 
-Wall-clock times with THREADS=4 on a 15-core machine busy with other jobs.
-Global placement is timing-driven and routability-driven. A rerun with the
-same inputs and thread count gives a bit-identical database.
+Wall-clock times with THREADS=4, and 8 threads for detailed routing, on a
+15-core machine busy with other jobs. Global placement is timing-driven and
+routability-driven. A rerun with the same inputs and thread count gives a
+bit-identical database, so a stage whose inputs come out unchanged stops the
+rebuild there.
 
-===================  ========  ========
-Stage                Lane      Top
-===================  ========  ========
-synthesis            23 s      6 s
-floorplan            5 s       4 s
-power grid           2 s       1 s
-global placement     80-102 s  111-135 s
-placement            18 s      14 s
-timing views         15 s
-===================  ========  ========
+=========================  ==========  ==============
+Stage                      Lane        Top
+=========================  ==========  ==============
+synthesis                  23 s        6 s
+floorplan                  5 s         4 s
+power grid                 2 s         1 s
+global placement           80-102 s    107-135 s
+placement                  16-19 s     14-16 s
+scan chains                1-2 s       3 s
+clock tree and repair      48-61 s     156-168 s
+global route and repair    59-89 s     stopped at 25 min
+detailed route and fill    624-751 s
+final, with extraction     72-104 s
+GDS                        5-7 s
+timing views, a corner     10-15 s
+=========================  ==========  ==============
 
 .. _flow-supply: flow-supply.rst
 .. _lane-place-1: lane-place-1.rst
@@ -106,3 +128,6 @@ timing views         15 s
 .. _lane-final-2: lane-final-2.rst
 .. _grd_lane-signoff-1: grd_lane-signoff-1.rst
 .. _top-cts-1: top-cts-1.rst
+.. _lane-cts-1: lane-cts-1.rst
+.. _top-cts-2: top-cts-2.rst
+.. _top-grt-1: top-grt-1.rst
