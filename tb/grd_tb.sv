@@ -954,9 +954,18 @@ module grd_tb;
   endtask
 
   task automatic power_on();
+    // From a random start, the registers of the reset synchronizers and of the lanes' reset
+    // stages hold random values until a few clock edges have passed, and the assertions,
+    // which are disabled only while the synchronized resets are low, would judge that state.
+    // They are therefore off from time 0 until both resets have been low for several cycles
+    // of each clock, and on again before either reset is released.
+    if ($realtime == 0.0) begin
+      $assertoff;
+    end
     drive_core_reset(1'b0);
     drive_apb_reset(1'b0);
     #(121.3);
+    $asserton;
     drive_apb_reset(1'b1);
     #(37.9);
     drive_core_reset(1'b1);
