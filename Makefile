@@ -38,7 +38,7 @@ session = env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) CORNERS="$(CORNER
 stage = $(call session,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 \
 	|| (tail -40 build/$(1)/logs/$(2).log; exit 1); tail -1 build/$(1)/logs/$(2).log
 
-.PHONY: all lane top views lane-final top-final pictures ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
+.PHONY: all lane top views lane-final top-final pictures top-power-sources ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
 	check-floorplan-selftest model clean FORCE
 .NOTINTERMEDIATE:
 
@@ -50,6 +50,11 @@ views: $(grd_top_MACRO_LEF) $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_typ) $
 lane-final: build/grd_lane/6_final.gds views
 top-final: build/grd_top/6_final.gds
 pictures: runs/grd_lane.png runs/grd_top.png
+
+# the top's feed points for the sign-off's static drop, to be pasted into the [power] table of
+# signoff/grd_top.toml whenever the outline or the grid changes
+top-power-sources: build/grd_top/3_pdn.odb
+	@$(OPENROAD_PYTHON) flow/power_sources.py $< 2>&1 | grep -v ORD-0039
 
 %-synth: build/%/1_synth.v ;
 %-floorplan: build/%/2_floorplan.odb ;

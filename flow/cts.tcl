@@ -20,6 +20,65 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets
+
+# The builder gives a gated branch whose registers lie close together no level above its clusters, so the
+# branch's first buffer drove 16 or 32 cluster buffers at the top, against the kit's fanout limit of 8
+# (top-cts-3). Such loads are split by place, halving the longer side until each group holds at most 8, and
+# each group gets a buffer of its own at its centre.
+proc split_groups {pins} {
+  if {[llength $pins] <= $::env(CTS_CLUSTER_SIZE)} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [sta::pin_location $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$dx >= $dy ? 0 : 1}]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [sta::pin_location $pin] $index] $pin]
+  }
+  set sorted {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+
+proc split_clock_fanout {} {
+  set added 0
+  foreach buffer [get_cells clkbuf_*] {
+    set out [get_pins -of_objects $buffer -filter "direction == output"]
+    set net [get_nets -of_objects $out]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    foreach group [split_groups $loads] {
+      set sx 0.0
+      set sy 0.0
+      foreach pin $group {
+        lassign [sta::pin_location $pin] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set n [llength $group]
+      # sta::pin_location gives metres, and insert_buffer takes microns
+      insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -load_pins $group \
+        -location [list [expr {1e6 * $sx / $n}] [expr {1e6 * $sy / $n}]] -buffer_name clkbuf_split \
+        -net_name clknet_split
+      incr added
+    }
+  }
+  puts "clock buffers added to keep the fanout within $::env(CTS_CLUSTER_SIZE): $added"
+}
+split_clock_fanout
 set_propagated_clock [all_clocks]
 
 # port budgets follow the tree's mean arrival
@@ -32,12 +91,12 @@ report_worst_slack -min -digits 3
 
 # setup, then hold at both corners with a margin for routing
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_setup_as_signoff
 
 set parasitics -placement
 source flow/sram_hold.tcl
 delay_sram_inputs $::env(SRAM_HOLD_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold_as_signoff
 global_connect
 detailed_placement -max_displacement $legal_displacement
 optimize_mirroring

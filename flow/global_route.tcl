@@ -65,11 +65,11 @@ global_route -start_incremental
 detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_setup_as_signoff
 set parasitics -global_routing
 source flow/sram_hold.tcl
 delay_sram_inputs $::env(SRAM_HOLD_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold_as_signoff
 global_route -start_incremental
 detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion_timing.rpt

@@ -47,9 +47,14 @@ grd_top_UTILIZATION = 0.56
 grd_top_STRIP_HEIGHT = 100
 grd_top_CHANNEL = 20
 grd_top_LANE_HALO = 5
-# signals at the spine's busiest cut, as counted on the placed top (top-place-1: 402); the plan's first count was 333
+# signals at the spine's busiest cut, as counted on the placed top (top-place-1: 402); the plan's first count was 333.
+# The track use counts against every vertical track (Metal2, Metal4, TopMetal1: 4.60 a um). Global routing keeps
+# 35% of Metal2 and 85% of Metal4 and TopMetal1 (the layer adjustments below: 2.87 a um), and the signals through
+# the cut may take 60% of those, leaving the rest to the spine's own cells: 0.6 x 2.87 / 4.60 = 0.375 (with
+# Metal4 since at 90%, the spine keeps that width and gains 0.1 tracks a um). At 0.70
+# of all tracks the cut needed every track that the router kept, and global routing did not end (top-grt-1).
 grd_top_SPINE_SIGNALS = 402
-grd_top_SPINE_TRACK_USE = 0.70
+grd_top_SPINE_TRACK_USE = 0.375
 grd_top_NORTH_PIN_PITCH = 2.4
 grd_top_PIN_LAYER_NORTH = Metal2
 grd_top_PIN_LAYER_WEST = Metal3
@@ -105,7 +110,9 @@ SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
 
 # routing
 grd_lane_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-grd_top_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+# Metal4 keeps 90% of its tracks at the top: at 85% one gcell of the spine, beside the north station, stayed
+# one track over through 50 rounds of overflow removal (top-grt-2)
+grd_top_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15 TopMetal1 0.15
 ANTENNA_MARGIN = 30
 ROUTE_END_ITERATION = 64
 ROUTE_THREADS = 8
