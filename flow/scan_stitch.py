@@ -171,6 +171,30 @@ def add_buffer(name, at, input_net, output_net):
     return buffer
 
 
+# A chain that passes from the top's registers into a lane changes tree: the lane's registers hang below
+# its own tree, behind the lane's clock pin. A lockup latch, open while the launching register's clock is
+# low, holds the last bit for the first half of the next cycle, so the shift path into the lane is safe
+# for hold whatever the skew between the two trees.
+lockup_master = db.findMaster("sg13g2_dllrq_1")
+tie_master = db.findMaster("sg13g2_tiehi")
+lockups = []
+
+
+def add_lockup(name, at, clock_net, input_net, output_net):
+    latch = odb.dbInst_create(block, lockup_master, name)
+    latch.findITerm("D").connect(input_net)
+    latch.findITerm("Q").connect(output_net)
+    latch.findITerm("GATE_N").connect(clock_net)
+    tie = odb.dbInst_create(block, tie_master, name + "_tie")
+    high = new_net(name + "_reset_b")
+    tie.findITerm("L_HI").connect(high)
+    latch.findITerm("RESET_B").connect(high)
+    for inst in (latch, tie):
+        inst.setLocation(at[0], at[1])
+        inst.setPlacementStatus("PLACED")
+    lockups.append(name)
+
+
 # a buffer at each port, and each register's SCD on the previous one's Q
 def stitch(index, elements):
     port = block.findBTerm("scan_in[%d]" % index)
@@ -179,6 +203,7 @@ def stitch(index, elements):
         iterm.disconnect()
     previous = new_net("scan_in_buffered_%d" % index)
     add_buffer("scan_in_buffer_%d" % index, pin_centre(port), port_net, previous)
+    previous_clock = None
     for element in elements:
         if isinstance(element, tuple):
             lane, chain = element
@@ -189,7 +214,14 @@ def stitch(index, elements):
                 if not [t for t in old.getITerms() if t.isInputSignal()]:
                     remove_tie(old)
                     odb.dbNet_destroy(old)
+            if previous_clock is not None:
+                name = "scan_lockup_%s_%d" % (lane.getName(), chain)
+                latched = new_net(name + "_q")
+                box = entry.getBBox()
+                add_lockup(name, (box.xMin(), box.yMin()), previous_clock, previous, latched)
+                previous = latched
             entry.connect(previous)
+            previous_clock = None
             exit_pin = lane.findITerm("scan_out[%d]" % chain)
             previous = exit_pin.getNet()
             if previous is None:
@@ -200,6 +232,7 @@ def stitch(index, elements):
         scan_data.disconnect()
         scan_data.connect(previous)
         previous = element.findITerm("Q").getNet()
+        previous_clock = element.findITerm("CLK").getNet()
 
     port = block.findBTerm("scan_out[%d]" % index)
     port_net = port.getNet()
@@ -275,6 +308,8 @@ else:
 placed = [name for c in chains for s in c["segments"] if "flops" in s for name in s["flops"]]
 if sorted(placed) != sorted(f.getName() for f in flops):
     sys.exit("scan stitch: %d registers on chains, %d in the design" % (len(placed), len(flops)))
+
+print("lockup latches: %d %s" % (len(lockups), " ".join(lockups)))
 
 with open(chains_file, "w") as out:
     json.dump({"level": level, "chains": chains}, out, indent=1)

@@ -56,6 +56,11 @@ from = ["response_data[*]_reg", "response_error_reg"]
 reason = "the response is registered in clk before the acknowledge rises and held until the request falls, and pclk samples it only after the synchronized acknowledge"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_u_lane0_0", "scan_lockup_u_lane1_0", "scan_lockup_u_lane2_0", "scan_lockup_u_lane3_0"]
+reason = "lockup latches of the scan chains where each passes from the top's registers into a lane's tree; they lie on the shift path alone and are transparent while clk is low"
+
+[[allow]]
 what = "constant_output"
 names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
 reason = "no register has a field above bit 15, and the interface specification reads those bits as 0"
