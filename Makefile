@@ -22,13 +22,17 @@ LIBS_grd_top_fast = $(CELL_LIB_fast) $(grd_top_MACRO_LIB_fast)
 CORNERS ?= slow fast
 
 TIME = /usr/bin/time -f "%e s elapsed, %M kB peak"
-OPENROAD = $(TIME) openroad -no_init -no_splash -exit -threads $(THREADS)
-OPENROAD_PYTHON = $(TIME) openroad -python -no_splash -exit -threads $(THREADS)
-OPENROAD_ROUTE = $(TIME) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+# a stage repeats exactly only at a fixed thread count, so flow/settings.mk pins each level's counts;
+# THREADS and ROUTE_THREADS serve what has none
+level_threads = $(or $($(1)_THREADS),$(THREADS))
+level_route_threads = $(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS))
+OPENROAD = $(TIME) openroad -no_init -no_splash -exit -threads $(call level_threads,$*)
+OPENROAD_PYTHON = $(TIME) openroad -python -no_splash -exit -threads $(call level_threads,$*)
+OPENROAD_ROUTE = $(TIME) openroad -no_init -no_splash -exit -threads $(call level_route_threads,$*)
 KLAYOUT = $(TIME) klayout -zz
 
 # session environment of a level
-session = env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) CORNERS="$(CORNERS)" \
+session = env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(call level_threads,$(1)) CORNERS="$(CORNERS)" \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	LIBS_slow="$(LIBS_$(1)_slow)" LIBS_typ="$(LIBS_$(1)_typ)" LIBS_fast="$(LIBS_$(1)_fast)" \
 	SDC_func=$($(1)_SDC_func) SDC_scan_shift=$($(1)_SDC_scan_shift) RC_TCL=$(RC_TCL) \
@@ -106,6 +110,10 @@ build/%/2_floorplan.odb: build/%/hash/floorplan
 	@$(call stage,$*,2_4_floorplan,$(OPENROAD) flow/floorplan_finish.tcl)
 
 # power grid
+# the top's timed stages also restart when the lane's views change; the lane's own libraries are the kit's
+STAGE_VIEWS_grd_top = $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_fast)
+STAGE_VIEWS_grd_lane =
+
 build/%/hash/pdn: FORCE build/%/2_floorplan.odb
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/2_floorplan.odb flow/common.tcl flow/pdn_$*.tcl \
 		--set "pitch=$($*_STRAP_PITCH)"
@@ -116,8 +124,8 @@ build/%/3_pdn.odb: build/%/hash/pdn
 
 # placement
 build/%/hash/gplace: FORCE build/%/3_pdn.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/3_pdn.odb flow/common.tcl flow/global_place.tcl $($*_SDC_FILES) \
-		--set "density=$($*_PLACE_DENSITY)" "threads=$(THREADS)" "dont_use=$(PLACE_DONT_USE)" \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/3_pdn.odb flow/common.tcl flow/global_place.tcl $(STAGE_VIEWS_$*) $($*_SDC_FILES) \
+		--set "density=$($*_PLACE_DENSITY)" "threads=$(call level_threads,$*)" "dont_use=$(PLACE_DONT_USE)" \
 		"layers=$($*_ROUTING_LAYERS)"
 
 build/%/4_1_gplace.odb: build/%/hash/gplace
@@ -125,8 +133,8 @@ build/%/4_1_gplace.odb: build/%/hash/gplace
 	@$(call stage,$*,4_1_gplace,PLACE_DENSITY=$($*_PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl)
 
 build/%/hash/place: FORCE build/%/4_1_gplace.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/4_1_gplace.odb flow/common.tcl flow/place.tcl $($*_SDC_FILES) \
-		--set "threads=$(THREADS)" "dont_use=$(PLACE_DONT_USE)" "layers=$($*_ROUTING_LAYERS)"
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/4_1_gplace.odb flow/common.tcl flow/place.tcl $(STAGE_VIEWS_$*) $($*_SDC_FILES) \
+		--set "threads=$(call level_threads,$*)" "dont_use=$(PLACE_DONT_USE)" "layers=$($*_ROUTING_LAYERS)"
 
 build/%/4_place.odb: build/%/hash/place
 	@echo "== $* placement"
@@ -152,9 +160,9 @@ CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$($*_CTS_BUFFERS)
 	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($*_HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
 	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN)
 build/%/hash/cts: FORCE build/%/5_1_scan.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_1_scan.odb flow/common.tcl flow/cts.tcl flow/sram_hold.tcl flow/report.tcl \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_1_scan.odb flow/common.tcl flow/cts.tcl $(STAGE_VIEWS_$*) flow/sram_hold.tcl flow/report.tcl \
 		$($*_SDC_FILES) \
-		--set "$(CTS_SETTINGS)" "threads=$(THREADS)" "dont_use=$(PLACE_DONT_USE)" "layers=$($*_ROUTING_LAYERS)"
+		--set "$(CTS_SETTINGS)" "threads=$(call level_threads,$*)" "dont_use=$(PLACE_DONT_USE)" "layers=$($*_ROUTING_LAYERS)"
 
 build/%/5_2_cts.odb: build/%/hash/cts
 	@echo "== $* clock tree"
@@ -166,8 +174,8 @@ GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(ANTE
 	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($*_HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
 	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN)
 build/%/hash/grt: FORCE build/%/5_2_cts.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_2_cts.odb flow/common.tcl flow/global_route.tcl flow/sram_hold.tcl flow/report.tcl \
-		$($*_SDC_FILES) --set "$(GRT_SETTINGS)" "threads=$(THREADS)" "dont_use=$(PLACE_DONT_USE)" \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_2_cts.odb flow/common.tcl flow/global_route.tcl $(STAGE_VIEWS_$*) flow/sram_hold.tcl flow/report.tcl \
+		$($*_SDC_FILES) --set "$(GRT_SETTINGS)" "threads=$(call level_threads,$*)" "dont_use=$(PLACE_DONT_USE)" \
 		"layers=$($*_ROUTING_LAYERS)"
 
 build/%/5_3_grt.odb: build/%/hash/grt
@@ -178,7 +186,7 @@ build/%/5_3_grt.odb: build/%/hash/grt
 # detailed route and fill
 build/%/hash/route: FORCE build/%/5_3_grt.odb
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_3_grt.odb flow/common.tcl flow/route.tcl \
-		--set "end=$(ROUTE_END_ITERATION)" "threads=$(ROUTE_THREADS)" "layers=$($*_ROUTING_LAYERS)"
+		--set "end=$(ROUTE_END_ITERATION)" "threads=$(call level_route_threads,$*)" "layers=$($*_ROUTING_LAYERS)"
 
 build/%/5_4_route.odb: build/%/hash/route
 	@echo "== $* detailed route"

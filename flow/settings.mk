@@ -116,6 +116,11 @@ grd_top_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15 TopMe
 ANTENNA_MARGIN = 30
 ROUTE_END_ITERATION = 64
 ROUTE_THREADS = 8
+# thread counts of each level's stages: the databases in runs/ were made at these counts
+grd_lane_THREADS = 6
+grd_lane_ROUTE_THREADS = 6
+grd_top_THREADS = 8
+grd_top_ROUTE_THREADS = 8
 
 # final layout and hand-off
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
