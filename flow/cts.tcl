@@ -81,6 +81,27 @@ proc split_clock_fanout {} {
 split_clock_fanout
 set_propagated_clock [all_clocks]
 
+# Sign-off holds the slew at every register's clock pin to 150 ps at the typical corner. The tree leaves a
+# few sinks on long or heavy nets: at the top, the lanes' clock pins (0.119 pF each in the lane's view), the
+# lockup latches and a reset synchronizer read 0.25 to 0.54 ns at the slow corner (top-cts-4). Each clock pin
+# above CLOCK_SINK_SLEW at the slow corner gets a buffer of its own beside it.
+proc repair_clock_sink_slew {} {
+  estimate_parasitics -placement
+  set added 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(CLOCK_SINK_SLEW)} {
+      continue
+    }
+    lassign [sta::pin_location $pin] x y
+    # sta::pin_location gives metres, and insert_buffer takes microns
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [list $pin] \
+      -location [list [expr {1e6 * $x}] [expr {1e6 * $y}]] -buffer_name clkbuf_sink -net_name clknet_sink
+    incr added
+  }
+  puts "clock buffers added beside sinks above $::env(CLOCK_SINK_SLEW) ns of slew: $added"
+}
+repair_clock_sink_slew
+
 # port budgets follow the tree's mean arrival
 set ::clock_tree_built 1
 read_level_sdc flow

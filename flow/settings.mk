@@ -92,6 +92,9 @@ SCAN_INPUTS_grd_top = build/grd_lane/scan_chains.json
 # clock tree and repair after it
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
+# slew at a register's clock pin, slow corner, above which the pin gets a buffer of its own; sign-off allows
+# 0.150 ns at the typical corner, which the slow corner reads about 1.5 times higher
+CLOCK_SINK_SLEW = 0.200
 grd_lane_CTS_CLUSTER_DIAMETER = 60
 grd_lane_CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 grd_lane_CTS_BUFFER_DISTANCE = 100
