@@ -7,6 +7,21 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal [join $::env(ROUTING_LAYERS) -]
 set block [ord::get_db_block]
 
+# At the top, the tree's non-default rules (double spacing) on the gated branches of the drain arbiter met
+# the crowded mouth of the spine, and the router dropped them one net at a time, each drop a further round
+# of overflow removal (over 11 minutes in one incremental pass of top-grt-3). There the rules are taken off
+# before routing; the lane keeps them.
+if {$::env(CLOCK_NDR) eq "none"} {
+  set stripped 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr stripped
+    }
+  }
+  puts "non-default rules taken off $stripped nets"
+}
+
 # buffers that the tree builder and repair put at the centre of their loads can land on a lane, a lane's
 # width from any row, so legalization may move a cell that far
 set legal_displacement {3000 800}

@@ -115,6 +115,9 @@ SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
 grd_lane_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 # Metal4 keeps 90% of its tracks at the top: at 85% one gcell of the spine, beside the north station, stayed
 # one track over through 50 rounds of overflow removal (top-grt-2)
+# the clock tree's non-default rules: kept in the lane, taken off before global routing at the top
+grd_lane_CLOCK_NDR = keep
+grd_top_CLOCK_NDR = none
 grd_top_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15 TopMetal1 0.15
 ANTENNA_MARGIN = 30
 ROUTE_END_ITERATION = 64
