@@ -24,4 +24,36 @@ add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# pdngen fills each plain channel between the north and south lanes with a TopMetal2 pair of its own, 6 um
+# wide and 2 um apart, where lines over 5 um wide must keep 5 um beside each other for over 50 um (found by
+# make check-tm2-spacing on top-final-1). The channels hold no cells, and the regular straps above and below
+# them feed the lanes and the spine, so the pair and its vias are taken out.
+set block [ord::get_db_block]
+set channel_bottom [[[$block findInst u_lane2] getBBox] yMax]
+set channel_top [[[$block findInst u_lane0] getBBox] yMin]
+set removed 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMin] < $channel_bottom || [$box yMax] > $channel_top} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      if {[$layer getName] eq "TopMetal2"} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "TopMetal2 shapes taken out of the channels: $removed"
+
 write_db $build/3_pdn.odb
