@@ -184,13 +184,19 @@ build/%/5_3_grt.odb: build/%/hash/grt
 	@cat build/$*/reports/5_3_grt_summary.txt
 
 # detailed route and fill
+# and, for a level that names flow/eco.tcl (ECO_LEVEL), an ECO on the routed database: the router's database
+# is kept as 5_4_route_routed.odb and the ECO writes 5_4_route.odb
 build/%/hash/route: FORCE build/%/5_3_grt.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_3_grt.odb flow/common.tcl flow/route.tcl \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_3_grt.odb flow/common.tcl flow/route.tcl $(ECO_$*) \
 		--set "end=$(ROUTE_END_ITERATION)" "threads=$(call level_route_threads,$*)" "layers=$($*_ROUTING_LAYERS)"
 
 build/%/5_4_route.odb: build/%/hash/route
 	@echo "== $* detailed route"
 	@$(call stage,$*,5_4_route,ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) $(OPENROAD_ROUTE) flow/route.tcl)
+	$(if $(ECO_$*),@echo "== $* ECO on the routed database")
+	$(if $(ECO_$*),@mv build/$*/5_4_route.odb build/$*/5_4_route_routed.odb)
+	$(if $(ECO_$*),@$(call stage,$*,5_5_eco,ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) RCX_RULES=$(RCX_RULES) \
+		LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" $(OPENROAD_ROUTE) $(ECO_$*)))
 
 # final database, netlist, parasitics, power and IR drop
 build/grd_top/hash/final: build/grd_lane/reports/6_final_power_summary.txt

@@ -17,9 +17,11 @@ foreach module $::env(BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
-# generic synthesis
-synth -top $top -flatten -noabc -run :fine -extra-map $::env(ADDER_MAP)
-synth -top $top -flatten -noabc -run fine: -extra-map $::env(ADDER_MAP)
+# generic synthesis. State machines keep the RTL's encoding: the drain arbiter's lane states, recoded by the
+# fsm pass, left 138 registers of the top without a partner in sign-off's comparison with the RTL
+# (grd_top-signoff-1). The lane's netlist is the same either way.
+synth -top $top -flatten -noabc -nofsm -run :fine -extra-map $::env(ADDER_MAP)
+synth -top $top -flatten -noabc -nofsm -run fine: -extra-map $::env(ADDER_MAP)
 opt -purge
 
 # register names follow the RTL so that equivalence can pair them

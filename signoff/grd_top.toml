@@ -67,6 +67,6 @@ reason = "no register has a field above bit 15, and the interface specification 
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane0/scan_in*", "u_lane1/scan_in*", "u_lane2/scan_in*", "u_lane3/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after placement; the RTL ties scan_out and the lanes' scan_in low"
