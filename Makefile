@@ -172,7 +172,7 @@ build/%/5_2_cts.odb: build/%/hash/cts
 # global route, repair on its parasitics, antennas
 GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
 	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($*_HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
-	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) CLOCK_NDR=$($*_CLOCK_NDR)
+	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) CLOCK_NDR=$($*_CLOCK_NDR) REPAIR_MARGIN=$($*_REPAIR_MARGIN)
 build/%/hash/grt: FORCE build/%/5_2_cts.odb
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_2_cts.odb flow/common.tcl flow/global_route.tcl $(STAGE_VIEWS_$*) flow/sram_hold.tcl flow/report.tcl \
 		$($*_SDC_FILES) --set "$(GRT_SETTINGS)" "threads=$(call level_threads,$*)" "dont_use=$(PLACE_DONT_USE)" \
@@ -184,19 +184,13 @@ build/%/5_3_grt.odb: build/%/hash/grt
 	@cat build/$*/reports/5_3_grt_summary.txt
 
 # detailed route and fill
-# and, for a level that names flow/eco.tcl (ECO_LEVEL), an ECO on the routed database: the router's database
-# is kept as 5_4_route_routed.odb and the ECO writes 5_4_route.odb
 build/%/hash/route: FORCE build/%/5_3_grt.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_3_grt.odb flow/common.tcl flow/route.tcl $(ECO_$*) \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_3_grt.odb flow/common.tcl flow/route.tcl \
 		--set "end=$(ROUTE_END_ITERATION)" "threads=$(call level_route_threads,$*)" "layers=$($*_ROUTING_LAYERS)"
 
 build/%/5_4_route.odb: build/%/hash/route
 	@echo "== $* detailed route"
 	@$(call stage,$*,5_4_route,ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) $(OPENROAD_ROUTE) flow/route.tcl)
-	$(if $(ECO_$*),@echo "== $* ECO on the routed database")
-	$(if $(ECO_$*),@mv build/$*/5_4_route.odb build/$*/5_4_route_routed.odb)
-	$(if $(ECO_$*),@$(call stage,$*,5_5_eco,ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) RCX_RULES=$(RCX_RULES) \
-		LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" $(OPENROAD_ROUTE) $(ECO_$*)))
 
 # final database, netlist, parasitics, power and IR drop
 build/grd_top/hash/final: build/grd_lane/reports/6_final_power_summary.txt

@@ -75,7 +75,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # repair on global-route parasitics, rerouting only what moved
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 global_route -start_incremental
 detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repair.rpt

@@ -121,9 +121,11 @@ grd_top_CLOCK_NDR = none
 grd_top_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15 TopMetal1 0.15
 ANTENNA_MARGIN = 30
 ROUTE_END_ITERATION = 64
-# the ECO on the routed database (flow/eco.tcl): the top only
-ECO_grd_top = flow/eco.tcl
-ECO_grd_lane =
+# margin of the slew and capacitance repair at global route, in percent of Liberty's limits. At 20% the
+# routed top still had 3 pins over their slew limit behind an antenna diode and 7 drivers over 300 fF on
+# extracted parasitics (grd_top-signoff-1); the lane met every limit at 20%.
+grd_lane_REPAIR_MARGIN = 20
+grd_top_REPAIR_MARGIN = 40
 ROUTE_THREADS = 8
 # thread counts of each level's stages: the databases in runs/ were made at these counts
 grd_lane_THREADS = 6
