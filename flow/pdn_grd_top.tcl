@@ -54,6 +54,33 @@ foreach name {VDD VSS} {
     }
   }
 }
-puts "TopMetal2 shapes taken out of the channels: $removed"
+# and the block pin boxes that pdngen made of the pair: each supply's pin is made again without them
+foreach name {VDD VSS} {
+  foreach bterm [[$block findNet $name] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set kept {}
+      set dropped 0
+      foreach box [$pin getBoxes] {
+        if {[$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top} {
+          incr dropped
+        } else {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {$dropped == 0} {
+        continue
+      }
+      set status [$pin getPlacementStatus]
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $bterm]
+      foreach box $kept {
+        odb::dbBox_create $pin {*}$box
+      }
+      $pin setPlacementStatus $status
+      incr removed $dropped
+    }
+  }
+}
+puts "TopMetal2 shapes and pins taken out of the channels: $removed"
 
 write_db $build/3_pdn.odb

@@ -94,7 +94,9 @@ CTS_ROOT_BUFFER = sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 # slew at a register's clock pin, slow corner, above which the pin gets a buffer of its own; sign-off allows
 # 0.150 ns at the typical corner, which the slow corner reads about 1.5 times higher
-CLOCK_SINK_SLEW = 0.200
+grd_lane_CLOCK_SINK_SLEW = 0.200
+# the top's sinks lie further from their buffers: one read 0.220 ns at slow after routing (top-final-2)
+grd_top_CLOCK_SINK_SLEW = 0.150
 grd_lane_CTS_CLUSTER_DIAMETER = 60
 grd_lane_CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 grd_lane_CTS_BUFFER_DISTANCE = 100
@@ -107,7 +109,9 @@ SETUP_MARGIN = 0.05
 # the lane's hold margin covers the 0.11 ns by which extraction moved its gated branches against the
 # ungated tree (lane-final-2)
 grd_lane_HOLD_MARGIN = 0.15
-grd_top_HOLD_MARGIN = 0.1
+# the top's hold margin: at 0.1 ns, top-final-2 missed hold by 0.035 ns at fast after extraction, between
+# the north station's merge branch and a drain buffer entry's gated branch
+grd_top_HOLD_MARGIN = 0.2
 SRAM_HOLD_MARGIN = 0.25
 SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
 
