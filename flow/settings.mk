@@ -47,13 +47,16 @@ grd_top_UTILIZATION = 0.56
 grd_top_STRIP_HEIGHT = 100
 grd_top_CHANNEL = 20
 grd_top_LANE_HALO = 5
-# signals at the spine's busiest cut, as counted on the placed top (top-place-1: 402); the plan's first count was 333.
+# signals at the spine's busiest cut. The count grows with the spine's width, as more of the top's cells sit
+# on either side of the cut: 402 at 138.7 um (top-place-1), 433 at 285.6 um (top-place-5) and 446 in CI's
+# placement of the same outline on the placed lane's views. The spine is sized for 480, which keeps the count
+# within the tracks at the wider spine that 480 gives. The plan's first count was 333.
 # The track use counts against every vertical track (Metal2, Metal4, TopMetal1: 4.60 a um). Global routing keeps
 # 35% of Metal2 and 85% of Metal4 and TopMetal1 (the layer adjustments below: 2.87 a um), and the signals through
 # the cut may take 60% of those, leaving the rest to the spine's own cells: 0.6 x 2.87 / 4.60 = 0.375 (with
-# Metal4 since at 90%, the spine keeps that width and gains 0.1 tracks a um). At 0.70
-# of all tracks the cut needed every track that the router kept, and global routing did not end (top-grt-1).
-grd_top_SPINE_SIGNALS = 402
+# Metal4 since at 90%, the spine keeps that width and gains 0.1 tracks a um). At 0.70 of all tracks the cut
+# needed every track that the router kept, and global routing did not end (top-grt-1).
+grd_top_SPINE_SIGNALS = 480
 grd_top_SPINE_TRACK_USE = 0.375
 grd_top_NORTH_PIN_PITCH = 2.4
 grd_top_PIN_LAYER_NORTH = Metal2
@@ -110,8 +113,9 @@ SETUP_MARGIN = 0.05
 # ungated tree (lane-final-2)
 grd_lane_HOLD_MARGIN = 0.15
 # the top's hold margin: at 0.1 ns, top-final-2 missed hold by 0.035 ns at fast after extraction, between
-# the north station's merge branch and a drain buffer entry's gated branch
-grd_top_HOLD_MARGIN = 0.2
+# the north station's merge branch and a drain buffer entry's gated branch; 0.2 ns took 3,838 hold cells at
+# the tree, against 942 at 0.1 ns
+grd_top_HOLD_MARGIN = 0.15
 SRAM_HOLD_MARGIN = 0.25
 SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1
 

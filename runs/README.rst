@@ -33,7 +33,27 @@ lane-final-3           lane   detailed route    +0.718    0.000     +0.060     0
 `top-cts-1`_           top    clock tree        not kept  not kept  not kept   not run   not run   see record
 `top-cts-2`_           top    clock tree        -1.101    -2.579    +0.079     not run   not run   482,376 (96.9%)
 `top-grt-1`_           top    global route      not kept  not kept  not kept   no end    not run   482,376 (96.9%)
+`top-place-3`_         top    placement         +1.185    0.000     -0.345     not run   not run   387,746
+`top-cts-3`_           top    clock tree        +0.343    0.000     +0.056     not run   not run   456,781
+`top-grt-2`_           top    global route      not kept  not kept  not kept   1 (probe) not run   456,781
+`grd_lane-signoff-3`_  lane   sign-off          +0.452    0.000     +0.056     n/a       0 (deck)  499,974 (55.2%)
+`lane-final-4`_        lane   detailed route    +0.719    0.000     +0.061     0         0         499,965 (55.2%)
+grd_lane-signoff-4     lane   sign-off          +0.707    0.000     +0.057     n/a       0 (deck)  499,965 (55.2%)
+top-place-4            top    placement         +0.974    0.000     -0.341     not run   not run   387,612
+`top-cts-5`_           top    clock tree        +0.572    0.000     +0.080     not run   not run   455,140
+`top-grt-3`_           top    global route      not kept  not kept  not kept   stopped   not run   455,140
+top-grt-4              top    global route      +0.624    0.000     +0.079     0         not run   464,630
+top-final-1            top    detailed route    +0.346    0.000     +0.037     0         0         465,392 (92.1%)
+`grd_top-signoff-1`_   top    sign-off          +0.038    0.000     +0.009     n/a       0 (deck)  465,392 (92.1%)
+`top-final-2`_         top    detailed route    +0.365    0.000     -0.035     0         0         472,831 (92.2%)
+top-place-6            top    placement         +1.649    0.000     -0.318     not run   not run   see top-final-3
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
+
+Rows without a link are described in the record of a neighbouring run:
+grd_lane-signoff-4 in lane-final-4 and the commit that recorded it,
+top-place-4 in top-cts-5, top-grt-4 in top-grt-3, top-final-1 in
+grd_top-signoff-1, and top-place-5 and top-place-6 in top-final-2. From
+top-place-4 on, the top reads the views of lane-final-4.
 
 grd_lane-signoff-1 gives the sign-off command's own figures on the database of
 lane-final-2, and the DRC column there is the kit's deck. lane-final-3 is
@@ -131,3 +151,12 @@ timing views, a corner     10-15 s
 .. _lane-cts-1: lane-cts-1.rst
 .. _top-cts-2: top-cts-2.rst
 .. _top-grt-1: top-grt-1.rst
+.. _top-place-3: top-place-3.rst
+.. _top-cts-3: top-cts-3.rst
+.. _top-grt-2: top-grt-2.rst
+.. _grd_lane-signoff-3: grd_lane-signoff-3.rst
+.. _lane-final-4: lane-final-4.rst
+.. _top-cts-5: top-cts-5.rst
+.. _top-grt-3: top-grt-3.rst
+.. _grd_top-signoff-1: grd_top-signoff-1.rst
+.. _top-final-2: top-final-2.rst

@@ -67,7 +67,8 @@ def readable(netlist, work):
         return "%s%s_cell (" % (match.group(1), match.group(2))
 
     text = re.sub(r"^(\s*sg13g2_\w+\s+)(\S+)\s+\(", rename, text, flags=re.M)
-    copy = work / ("readable_" + Path(netlist).name)
+    # both levels' final netlists are named 6_final.v, so the copy carries the level's folder too
+    copy = work / ("readable_%s_%s" % (Path(netlist).parent.name, Path(netlist).name))
     copy.write_text(text)
     if renamed:
         print("note: %d cells of %s share the name of a net and are renamed in the simulation" % (renamed, netlist))
