@@ -172,7 +172,7 @@ build/%/5_2_cts.odb: build/%/hash/cts
 # global route, repair on its parasitics, antennas
 GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
 	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($*_HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
-	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) CLOCK_NDR=$($*_CLOCK_NDR) REPAIR_MARGIN=$($*_REPAIR_MARGIN)
+	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) CLOCK_NDR=$($*_CLOCK_NDR) REPAIR_MARGIN=$($*_REPAIR_MARGIN) REPAIR_FANOUT=$($*_REPAIR_FANOUT)
 build/%/hash/grt: FORCE build/%/5_2_cts.odb
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_2_cts.odb flow/common.tcl flow/global_route.tcl $(STAGE_VIEWS_$*) flow/sram_hold.tcl flow/report.tcl \
 		$($*_SDC_FILES) --set "$(GRT_SETTINGS)" "threads=$(call level_threads,$*)" "dont_use=$(PLACE_DONT_USE)" \

@@ -75,6 +75,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # repair on global-route parasitics, rerouting only what moved
+# the kit's fanout limit of 8 at the top: a repeater that repair put on a long net drove 25 pins
+# (grd_top-signoff-2)
+if {$::env(REPAIR_FANOUT) ne "none"} {
+  set_max_fanout $::env(REPAIR_FANOUT) [current_design]
+}
 repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 global_route -start_incremental
 detailed_placement -max_displacement $legal_displacement

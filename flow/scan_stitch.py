@@ -178,6 +178,8 @@ def add_buffer(name, at, input_net, output_net):
 lockup_master = db.findMaster("sg13g2_dllrq_1")
 tie_master = db.findMaster("sg13g2_tiehi")
 lockups = []
+gate_master = db.findMaster("sg13g2_and2_1")
+scan_enable = block.findBTerm("scan_en").getNet()
 
 
 def add_lockup(name, at, clock_net, input_net, output_net):
@@ -214,13 +216,23 @@ def stitch(index, elements):
                 if not [t for t in old.getITerms() if t.isInputSignal()]:
                     remove_tie(old)
                     odb.dbNet_destroy(old)
+            box = entry.getBBox()
             if previous_clock is not None:
                 name = "scan_lockup_%s_%d" % (lane.getName(), chain)
                 latched = new_net(name + "_q")
-                box = entry.getBBox()
                 add_lockup(name, (box.xMin(), box.yMin()), previous_clock, previous, latched)
                 previous = latched
-            entry.connect(previous)
+            # a lane's scan input reads 0 while scan_en is 0, as the RTL ties it, so that the chain's bits
+            # do not reach the lane outside shift
+            gate_name = "scan_gate_%s_%d" % (lane.getName(), chain)
+            gated = new_net(gate_name + "_x")
+            gate = odb.dbInst_create(block, gate_master, gate_name)
+            gate.findITerm("A").connect(previous)
+            gate.findITerm("B").connect(scan_enable)
+            gate.findITerm("X").connect(gated)
+            gate.setLocation(box.xMin(), box.yMin())
+            gate.setPlacementStatus("PLACED")
+            entry.connect(gated)
             previous_clock = None
             exit_pin = lane.findITerm("scan_out[%d]" % chain)
             previous = exit_pin.getNet()

@@ -134,6 +134,9 @@ ROUTE_END_ITERATION = 64
 # extracted parasitics (grd_top-signoff-1); the lane met every limit at 20%.
 grd_lane_REPAIR_MARGIN = 20
 grd_top_REPAIR_MARGIN = 40
+# fanout limit set for that repair: the top only, the lane meets the kit's 8 without it
+grd_lane_REPAIR_FANOUT = none
+grd_top_REPAIR_FANOUT = 8
 ROUTE_THREADS = 8
 # thread counts of each level's stages: the databases in runs/ were made at these counts
 grd_lane_THREADS = 6

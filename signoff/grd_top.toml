@@ -67,6 +67,6 @@ reason = "no register has a field above bit 15, and the interface specification 
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane0/scan_in*", "u_lane1/scan_in*", "u_lane2/scan_in*", "u_lane3/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out and the lanes' scan_in low"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low, and the lanes' scan_in, which the chains reach through an AND with scan_en, read 0 as in the RTL while scan_en is 0"
