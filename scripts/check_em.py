@@ -51,6 +51,17 @@ class Shapes:
         return [box for box in self.buckets[layer, int(x // BUCKET_UM), int(y // BUCKET_UM)]
                 if box[0] - tolerance <= x <= box[2] + tolerance and box[1] - tolerance <= y <= box[3] + tolerance]
 
+    def across(self, layer, x0, y0, x1, y1):
+        # shapes that meet the rectangle spanned by two points
+        low_x, high_x, low_y, high_y = min(x0, x1), max(x0, x1), min(y0, y1), max(y0, y1)
+        found = []
+        for bx in range(int(low_x // BUCKET_UM), int(high_x // BUCKET_UM) + 1):
+            for by in range(int(low_y // BUCKET_UM), int(high_y // BUCKET_UM) + 1):
+                found += [box for box in self.buckets[layer, bx, by]
+                          if box[0] <= high_x and low_x <= box[2] and box[1] <= high_y and low_y <= box[3]
+                          and box not in found]
+        return found
+
 
 def net_shapes(block, net_name, cut_layers):
     dbu = block.getDbUnitsPerMicron()
@@ -140,6 +151,10 @@ def main():
                     # the cut layer between the two metals, and the cuts of the via at that point
                     layer = cut_between(list(kinds), kinds, layer0, layer1)
                     found = vias.at(layer, x0, y0) or vias.at(layer, x1, y1)
+                    # the solver may put a via's two nodes on its two layers' own grids, up to a few um apart:
+                    # then the via between them, with the fewest cuts where several meet that span
+                    if not found:
+                        found = sorted(vias.across(layer, x0, y0, x1, y1), key=lambda box: box[4])
                     size, unit = (found[0][4] if found else 0), "mA/cut"
                 limit = limits.get(layer, 0.0) * size
                 if limit <= 0:
