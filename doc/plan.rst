@@ -252,7 +252,11 @@ to clocks are given in the Covellite-GRD interface specification, Scan. Chains
 0 to 3 run in clk. Chain i passes through the two chains of lane i (u_lane0
 for chain 0, and so on) and a share of the top's clk flip-flops, chosen so
 that the four chains are of about equal length. Chain 4 holds the pclk flip-flops. The lane's chains are
-stitched at the lane level and joined at the top.
+stitched at the lane level and joined at the top. Where a chain passes from
+the top's registers into a lane's tree, a lockup latch (sg13g2_dllrq_1, open
+while the launching clock is low) holds the last bit for half a cycle, and
+each lane's scan input is reached through an AND with scan_en, so that it
+reads 0 outside shift, as the RTL ties it.
 
 The clock gates' test enable is scan_en. While scan_en is 1 the SRAMs' memory
 enables are held off, so a shift writes no SRAM. The wrappers tie every BIST
@@ -448,6 +452,54 @@ With a margin of about 30 um on each side for the core rings, the die is near
 3.0 x 2.9 mm (estimate). The outline is fixed at RTL freeze from the
 synthesized areas.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+flow/outline.py derives both outlines from the synthesized netlists, with
+every flip-flop counted at its scan cell's area and the synthesis buffers
+left out. The figures below are those of lane-final-4 and top-place-6.
+
+The lane: 430,036 um2 of cells and 652,089 um2 of SRAMs at 52% need a core of
+2,081,000 um2. The SRAM rows with their 40 um halos set the width, and the
+height follows, rounded up to whole rows (2,085,730 um2):
+
+=========================  ==============================================
+Figure                     Lane
+=========================  ==============================================
+die                        1,420.80 x 1,485.54 um (2.111 mm2)
+core                       1,411.20 x 1,477.98 um (2.086 mm2)
+utilization                51.9% at the floorplan, 55.2% routed
+=========================  ==============================================
+
+The top: four lanes in two rows with a plain channel of 18.90 um between
+them, the north strip of 102.06 um, and the spine between the west and east
+lanes. The spine is the larger of two widths. Its busiest cut lies just
+south of the north strip. Global routing keeps 35% of Metal2's tracks and
+90% of Metal4's and 85% of TopMetal1's, and the cut may take 60% of those
+(0.375 of every vertical track), the rest being left to the spine's own
+cells. The count at the cut grows with the spine's width, as more of the
+top's cells sit on either side of it: 402 signals at a spine of 138.7 um,
+433 at 285.6 um, and 446 in CI's placement of that outline. The spine is
+sized for 480 signals, which needs 340.5 um. The top's own cells (365,547
+um2 at synthesis, scan cells counted) at 56% over the strip and spine would
+need a spine of only 117.3 um. The spine is therefore set by its cut, at
+340.8 um, and the top's logic fills 27% of the strip and spine:
+
+=========================  ==============================================
+Figure                     Top
+=========================  ==============================================
+die                        3,202.56 x 3,114.72 um (9.975 mm2)
+core                       3,182.40 x 3,092.04 um
+spine                      340.80 x 2,989.98 um
+north strip                3,182.40 x 102.06 um
+channel                    18.90 um between the north and south lanes
+logic utilization          27.2% of the strip and spine at the floorplan
+=========================  ==============================================
+
+A spine sized at 70% of every vertical track (138.7 um, top-place-2) left
+global routing without an end (top-grt-1), which is why the cut is counted
+against the tracks that the router keeps.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -470,6 +522,12 @@ lane and 1.0% in the top. The current density in every strap, ring and via
 stays within the technology's DC electromigration limits. TopMetal2 lines wider
 than 5 um that run side by side for more than 50 um, straps and rings
 included, are kept 5 um apart.
+
+As built, the top's TopMetal2 straps are 6 um wide, a VDD and a VSS strap
+6 um apart in each 75.6 um pitch, and the block is fed at both ends of every
+strap, on the west and east edges of the core, where a chip's ring or grid
+meets them. Those ends are the feed points of the sign-off's drop analysis.
+The plain channels between the north and south lanes carry no TopMetal2.
 
 Budgets
 -------
@@ -567,5 +625,8 @@ clear and reset. ``make model`` runs both outside CI.
 RTL freeze
 ----------
 
-RTL freeze has not been declared. At freeze the outline is fixed from the
-synthesized areas.
+RTL freeze is declared at the commit that carries this section: the RTL under
+rtl/ is that of commit "Register the engine state beside the configuration
+handshake", the last change that a report called for. From here on an RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit message. The outline above is fixed with it.

@@ -47,13 +47,21 @@ top-final-1            top    detailed route    +0.346    0.000     +0.037     0
 `grd_top-signoff-1`_   top    sign-off          +0.038    0.000     +0.009     n/a       0 (deck)  465,392 (92.1%)
 `top-final-2`_         top    detailed route    +0.365    0.000     -0.035     0         0         472,831 (92.2%)
 top-place-6            top    placement         +1.649    0.000     -0.318     not run   not run   see top-final-3
+top-final-3            top    detailed route    +0.701    0.000     -0.036     0         0         485,127 (90.7%)
+`grd_top-signoff-2`_   top    sign-off          +0.286    0.000     -0.046     n/a       0 (deck)  485,127 (90.7%)
+top-final-4            top    detailed route    -0.301    -0.301    +0.016     0         0         484,626 (90.7%)
+`grd_top-signoff-3`_   top    sign-off          -0.884    -1.843    +0.017     n/a       0 (deck)  484,626 (90.7%)
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
 Rows without a link are described in the record of a neighbouring run:
 grd_lane-signoff-4 in lane-final-4 and the commit that recorded it,
 top-place-4 in top-cts-5, top-grt-4 in top-grt-3, top-final-1 in
-grd_top-signoff-1, and top-place-5 and top-place-6 in top-final-2. From
-top-place-4 on, the top reads the views of lane-final-4.
+grd_top-signoff-1, top-place-5 and top-place-6 in top-final-2, and
+top-final-3 and top-final-4 in the sign-off runs on them. From top-place-4
+on, the top reads the views of lane-final-4. top-final-4 is the top's
+current database, and grd_top-signoff-3 its sign-off run; flat-1 and flat-2
+are the own flat timing runs (make check-flat-timing) on top-final-3 and
+top-final-4, described in grd_top-signoff-2 and grd_top-signoff-3.
 
 grd_lane-signoff-1 gives the sign-off command's own figures on the database of
 lane-final-2, and the DRC column there is the kit's deck. lane-final-3 is
@@ -114,8 +122,8 @@ band between the SRAM rows is 165 um taller and the die 315 um taller.
 Run times
 ---------
 
-Wall-clock times with THREADS=4, and 8 threads for detailed routing, on a
-15-core machine busy with other jobs. Global placement is timing-driven and
+Wall-clock times on a 15-core machine busy with other jobs: the lane at 4
+to 8 threads (6 from lane-final-4), the top at 8. Global placement is timing-driven and
 routability-driven. A rerun with the same inputs and thread count gives a
 bit-identical database, so a stage whose inputs come out unchanged stops the
 rebuild there.
@@ -129,11 +137,11 @@ power grid                 2 s         1 s
 global placement           80-102 s    107-135 s
 placement                  16-19 s     14-16 s
 scan chains                1-2 s       3 s
-clock tree and repair      48-61 s     156-168 s
-global route and repair    59-89 s     stopped at 25 min
-detailed route and fill    624-751 s
-final, with extraction     72-104 s
-GDS                        5-7 s
+clock tree and repair      48-71 s     47-101 s (156-168 s before top-cts-4)
+global route and repair    59-89 s     51-75 s (no end before top-grt-4)
+detailed route and fill    624-838 s   11 to 13 min, with up to three antenna rounds
+final, with extraction     72-104 s    36-58 s
+GDS                        5-7 s       6-7 s
 timing views, a corner     10-15 s
 =========================  ==========  ==============
 
@@ -160,3 +168,5 @@ timing views, a corner     10-15 s
 .. _top-grt-3: top-grt-3.rst
 .. _grd_top-signoff-1: grd_top-signoff-1.rst
 .. _top-final-2: top-final-2.rst
+.. _grd_top-signoff-2: grd_top-signoff-2.rst
+.. _grd_top-signoff-3: grd_top-signoff-3.rst
