@@ -20,3 +20,7 @@ name = ["*"]
 modes = ["func"]
 period_ns = 8.70
 uncertainty_ns = [0.05, 0.26]
+
+[[goal]]
+figure = "die_area_um2"
+max = 2111000

@@ -63,3 +63,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 420
+
+[[goal]]
+figure = "die_area_um2"
+max = 9280000
