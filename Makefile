@@ -35,14 +35,14 @@ KLAYOUT = $(TIME) klayout -zz
 session = env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(call level_threads,$(1)) CORNERS="$(CORNERS)" \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	LIBS_slow="$(LIBS_$(1)_slow)" LIBS_typ="$(LIBS_$(1)_typ)" LIBS_fast="$(LIBS_$(1)_fast)" \
-	SDC_func=$($(1)_SDC_func) SDC_scan_shift=$($(1)_SDC_scan_shift) RC_TCL=$(RC_TCL) \
+	SDC_func=$($(1)_SDC_func) SDC_scan_shift=$($(1)_SDC_scan_shift) RC_TCL=$(or $($(1)_RC_TCL),$(RC_TCL)) PLATFORM_RC=$(RC_TCL) \
 	DONT_USE="$(PLACE_DONT_USE)" ROUTING_LAYERS="$($(1)_ROUTING_LAYERS)" $(FLOORPLAN_ENV_$(1))
 
 # $(call stage,LEVEL,LOG,COMMAND): run a tool with its output in the level's log, shown in part on failure
 stage = $(call session,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 \
 	|| (tail -40 build/$(1)/logs/$(2).log; exit 1); tail -1 build/$(1)/logs/$(2).log
 
-.PHONY: all lane top views lane-final top-final pictures top-power-sources ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
+.PHONY: all lane top views lane-final top-final pictures top-power-sources top-rc-fit ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
 	check-floorplan-selftest model clean FORCE
 .NOTINTERMEDIATE:
 
@@ -59,6 +59,12 @@ pictures: runs/grd_lane.png runs/grd_top.png
 # signoff/grd_top.toml whenever the outline or the grid changes
 top-power-sources: build/grd_top/3_pdn.odb
 	@$(OPENROAD_PYTHON) flow/power_sources.py $< 2>&1 | grep -v ORD-0039
+
+# the top's wire capacitance per layer, fitted to the extraction of its routed layout; written again whenever
+# the outline or the routing layers change, and committed
+top-rc-fit: build/grd_top/6_final.odb
+	@$(OPENROAD_PYTHON) flow/rc_fit.py $< build/grd_top/6_final.spef $(RC_TCL) $(grd_top_RC_TCL) \
+		"$(RC_FIT_SOURCE)" 2>&1 | grep -v ORD-0039
 
 %-synth: build/%/1_synth.v ;
 %-floorplan: build/%/2_floorplan.odb ;
@@ -110,8 +116,9 @@ build/%/2_floorplan.odb: build/%/hash/floorplan
 	@$(call stage,$*,2_4_floorplan,$(OPENROAD) flow/floorplan_finish.tcl)
 
 # power grid
-# the top's timed stages also restart when the lane's views change; the lane's own libraries are the kit's
-STAGE_VIEWS_grd_top = $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_fast)
+# the top's timed stages also restart when the lane's views change; the lane's own libraries are the kit's.
+# Its wire estimates are fitted to its extraction, the lane's are the platform's.
+STAGE_VIEWS_grd_top = $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_fast) $(grd_top_RC_TCL)
 STAGE_VIEWS_grd_lane =
 
 build/%/hash/pdn: FORCE build/%/2_floorplan.odb
@@ -158,7 +165,7 @@ build/%/scan_chains.json: build/%/5_1_scan.odb ;
 CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$($*_CTS_BUFFERS)" CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CLOCK_SINK_SLEW=$($*_CLOCK_SINK_SLEW) \
 	CTS_CLUSTER_DIAMETER=$($*_CTS_CLUSTER_DIAMETER) CTS_BUFFER_DISTANCE=$($*_CTS_BUFFER_DISTANCE) \
 	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($*_HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
-	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN)
+	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) PORT_SKEW_LIMIT=$($*_PORT_SKEW_LIMIT)
 build/%/hash/cts: FORCE build/%/5_1_scan.odb
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_1_scan.odb flow/common.tcl flow/cts.tcl $(STAGE_VIEWS_$*) flow/sram_hold.tcl flow/report.tcl \
 		$($*_SDC_FILES) \
@@ -170,7 +177,7 @@ build/%/5_2_cts.odb: build/%/hash/cts
 	@cat build/$*/reports/5_2_cts_summary.txt
 
 # global route, repair on its parasitics, antennas
-GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(ANTENNA_MARGIN) \
+GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$($*_ANTENNA_MARGIN) \
 	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($*_HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
 	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) CLOCK_NDR=$($*_CLOCK_NDR) REPAIR_MARGIN=$($*_REPAIR_MARGIN) REPAIR_FANOUT=$($*_REPAIR_FANOUT)
 build/%/hash/grt: FORCE build/%/5_2_cts.odb

@@ -11,7 +11,7 @@ set ::timing_view 1
 if {$stage eq "6_final"} {
   set ::clock_tree_built 1
   read_level_sdc flow
-  read_spef $build/6_final.spef
+  read_spef [expr {$corner eq "typ" ? "$build/6_final.spef" : "$build/6_final_$corner.spef"}]
   set_propagated_clock [all_clocks]
 } else {
   read_level_sdc flow

@@ -105,6 +105,105 @@ repair_clock_sink_slew
 # port budgets follow the tree's mean arrival
 set ::clock_tree_built 1
 read_level_sdc flow
+
+# Sign-off holds every register that a port reaches to within 0.5 ns of the mean clock arrival. The top's
+# tree reached its core reset synchronizer 0.68 ns after the mean (grd_top-signoff-3), at the end of a deep
+# branch. A port register further than PORT_SKEW_LIMIT from the mean at the slow corner takes its clock from
+# the nearest leaf net whose registers arrive close to the mean.
+proc arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+proc port_registers {clock} {
+  set found {}
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk pclk scan_en}} {
+      lappend ports [list -from $port]
+    }
+  }
+  foreach port [all_outputs] {
+    lappend ports [list -to $port]
+  }
+  foreach item $ports {
+    lassign $item direction port
+    if {$direction eq "-from"} {
+      set pins [all_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [all_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[[sta::sta_to_db_inst $cell] getMaster] eq "NULL" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        continue
+      }
+      set clock_pin [lindex [get_pins -of_objects $cell -filter "is_clock"] 0]
+      if {$clock_pin ne "" && [lsearch [get_full_name [get_property $clock_pin clocks]] $clock] >= 0} {
+        dict set found [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc balance_port_registers {clock limit} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival $clock slow]
+
+  # leaf nets whose registers arrive within a third of the limit from the mean, with room for one more pin
+  set leaves {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {abs([arrival $pin] - $mean) > $limit / 3.0} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set leaves [$net getName] [list $net {*}[[$iterm getInst] getLocation]]
+      }
+    }
+  }
+
+  set moved 0
+  foreach pin [port_registers $clock] {
+    set offset [expr {[arrival $pin] - $mean}]
+    if {abs($offset) <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set nearest 1e30
+    dict for {name leaf} $leaves {
+      lassign $leaf net lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance < $nearest && [llength [$net getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
+        set nearest $distance
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: no leaf net to take"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: clocked from [$best getName],\
+      [format %.0f [expr {$nearest / [$block getDbUnitsPerMicron]}]] um away"
+    incr moved
+  }
+  puts "port registers moved to leaf nets near the mean arrival ($mean ns): $moved"
+}
+if {$::env(PORT_SKEW_LIMIT) ne "none"} {
+  balance_port_registers clk $::env(PORT_SKEW_LIMIT)
+}
 detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

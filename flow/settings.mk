@@ -12,6 +12,8 @@ SRAM_LIB_slow = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_LIB_typ = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 SRAM_LIB_fast = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+# the top's wire estimates, fitted to the extraction of its routed layout by `make top-rc-fit`
+grd_top_RC_TCL = flow/rc_grd_top.tcl
 
 # levels
 grd_lane_SDC_func = constraints/grd_lane_func.sdc
@@ -100,6 +102,10 @@ CTS_CLUSTER_SIZE = 8
 grd_lane_CLOCK_SINK_SLEW = 0.200
 # the top's sinks lie further from their buffers: one read 0.220 ns at slow after routing (top-final-2)
 grd_top_CLOCK_SINK_SLEW = 0.150
+# clock arrival of a port's registers from the mean, slow corner, beyond which one takes another leaf net;
+# sign-off allows 0.5 ns beside the lanes, and routing moved arrivals by up to 0.15 ns
+grd_lane_PORT_SKEW_LIMIT = none
+grd_top_PORT_SKEW_LIMIT = 0.30
 grd_lane_CTS_CLUSTER_DIAMETER = 60
 grd_lane_CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 grd_lane_CTS_BUFFER_DISTANCE = 100
@@ -127,7 +133,10 @@ grd_lane_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 grd_lane_CLOCK_NDR = keep
 grd_top_CLOCK_NDR = none
 grd_top_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15 TopMetal1 0.15
-ANTENNA_MARGIN = 30
+# margin of the antenna repair at global route, in percent of the ratio. At 30% the top's detailed routes
+# left 69 nets over the ratio for the route stage's own rounds, and 3 after the third (grd_top-signoff-3).
+grd_lane_ANTENNA_MARGIN = 30
+grd_top_ANTENNA_MARGIN = 60
 ROUTE_END_ITERATION = 64
 # margin of the slew and capacitance repair at global route, in percent of Liberty's limits. At 20% the
 # routed top still had 3 pins over their slew limit behind an antenna diode and 7 drivers over 300 fF on
