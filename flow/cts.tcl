@@ -114,35 +114,42 @@ proc arrival {pin} {
   return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
 
+# registers that a data port reaches through logic, found on the netlist: inputs forward, outputs backward
 proc port_registers {clock} {
+  set block [ord::get_db_block]
   set found {}
-  set ports {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk pclk scan_en}} {
-      lappend ports [list -from $port]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk pclk scan_en} || [$net getSigType] ne "SIGNAL"} {
+      continue
     }
-  }
-  foreach port [all_outputs] {
-    lappend ports [list -to $port]
-  }
-  foreach item $ports {
-    lassign $item direction port
-    if {$direction eq "-from"} {
-      set pins [all_fanout -from $port -endpoints_only -flat]
-    } else {
-      set pins [all_fanin -to $port -startpoints_only -flat]
-    }
-    foreach pin $pins {
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      if {[[sta::sta_to_db_inst $cell] getMaster] eq "NULL" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-        continue
-      }
-      set clock_pin [lindex [get_pins -of_objects $cell -filter "is_clock"] 0]
-      if {$clock_pin ne "" && [lsearch [get_full_name [get_property $clock_pin clocks]] $clock] >= 0} {
-        dict set found [get_full_name $clock_pin] $clock_pin
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen [dict create [$net getName] 1]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || $forward != [$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match sg13g2_*df* [$master getName]] || [string match sg13g2_dl* [$master getName]]} {
+          set pin [sta::get_port_pin_error pin [$inst getName]/CLK]
+          if {[lsearch [get_full_name [get_property $pin clocks]] $clock] >= 0} {
+            dict set found [$inst getName] $pin
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next eq "NULL" || [$other isInputSignal] == $forward || [$next getSigType] ne "SIGNAL"
+              || [dict exists $seen [$next getName]]} {
+            continue
+          }
+          dict set seen [$next getName] 1
+          lappend queue $next
+        }
       }
     }
   }

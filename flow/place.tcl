@@ -1,5 +1,80 @@
 source flow/common.tcl
 read_db $build/4_1_gplace.odb
+
+# Every flip-flop of the kit has a reset pin, and repair_tie_fanout gives each tied pin a tie cell of its
+# own: 4,353 at the top, one beside nearly every flip-flop (top-final-4). Ties of one kind within
+# TIE_DISTANCE of each other share one cell, up to TIE_FANOUT pins.
+proc share_ties {fanout distance} {
+  set block [ord::get_db_block]
+  set reach [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set removed 0
+  foreach master {sg13g2_tiehi sg13g2_tielo} {
+    set buckets {}
+    set ties {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $master} {
+        lassign [$inst getLocation] x y
+        lappend ties [list $inst $x $y]
+        dict lappend buckets "[expr {$x / $reach}] [expr {$y / $reach}]" [list $inst $x $y]
+      }
+    }
+    set gone {}
+    foreach tie $ties {
+      lassign $tie keeper x y
+      if {[dict exists $gone $keeper]} {
+        continue
+      }
+      set net [[lindex [$keeper getITerms] [lsearch -exact [lmap i [$keeper getITerms] {$i isOutputSignal}] 1]] getNet]
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      lassign [list [expr {$x / $reach}] [expr {$y / $reach}]] bx by
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set key "[expr {$bx + $dx}] [expr {$by + $dy}]"
+          if {![dict exists $buckets $key]} {
+            continue
+          }
+          foreach other [dict get $buckets $key] {
+            lassign $other inst ox oy
+            if {$inst eq $keeper || [dict exists $gone $inst]
+                || abs($ox - $x) + abs($oy - $y) > $reach} {
+              continue
+            }
+            set output ""
+            foreach iterm [$inst getITerms] {
+              if {[$iterm isOutputSignal]} {
+                set output $iterm
+              }
+            }
+            set other_net [$output getNet]
+            set moving {}
+            foreach iterm [$other_net getITerms] {
+              if {$iterm ne $output} {
+                lappend moving $iterm
+              }
+            }
+            if {$loads + [llength $moving] > $fanout} {
+              continue
+            }
+            foreach iterm $moving {
+              $iterm disconnect
+              $iterm connect $net
+            }
+            incr loads [llength $moving]
+            dict set gone $inst 1
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $other_net
+            incr removed
+          }
+        }
+      }
+    }
+  }
+  puts "tie cells shared: $removed removed"
+}
+if {$::env(TIE_FANOUT) ne "none"} {
+  share_ties $::env(TIE_FANOUT) $::env(TIE_DISTANCE)
+}
+
 read_level_sdc flow
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
@@ -24,6 +99,7 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 5
 unset_case_analysis [get_ports scan_en]
 detailed_placement -max_displacement {3000 800}
 optimize_mirroring
+
 check_placement -verbose
 estimate_parasitics -placement
 

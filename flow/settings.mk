@@ -86,6 +86,10 @@ grd_lane_ROUTING_LAYERS = Metal2 Metal5
 grd_top_ROUTING_LAYERS = Metal2 TopMetal1
 grd_lane_PLACE_DENSITY = 0.60
 grd_top_PLACE_DENSITY = 0.62
+# tie cells shared by nearby pins at the top, up to the kit's fanout limit; the lane keeps one a pin
+grd_lane_TIE_FANOUT = none
+grd_top_TIE_FANOUT = 8
+grd_top_TIE_DISTANCE = 30
 
 # scan chains: nearest neighbour, a step into another clock gate's branch counted that much longer (um)
 grd_lane_SCAN_BRANCH_STEP = 200
