@@ -140,13 +140,15 @@ build/%/4_1_gplace.odb: build/%/hash/gplace
 	@$(call stage,$*,4_1_gplace,PLACE_DENSITY=$($*_PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl)
 
 build/%/hash/place: FORCE build/%/4_1_gplace.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/4_1_gplace.odb flow/common.tcl flow/place.tcl $(STAGE_VIEWS_$*) $($*_SDC_FILES) \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/4_1_gplace.odb flow/common.tcl flow/share_ties.py flow/place.tcl $(STAGE_VIEWS_$*) $($*_SDC_FILES) \
 		--set "threads=$(call level_threads,$*)" "dont_use=$(PLACE_DONT_USE)" "layers=$($*_ROUTING_LAYERS)" \
 		"ties=$($*_TIE_FANOUT) $($*_TIE_DISTANCE)"
 
 build/%/4_place.odb: build/%/hash/place
 	@echo "== $* placement"
-	@$(call stage,$*,4_place,TIE_FANOUT=$($*_TIE_FANOUT) TIE_DISTANCE=$($*_TIE_DISTANCE) $(OPENROAD) flow/place.tcl)
+	@$(call stage,$*,4_1_ties,$(OPENROAD_PYTHON) flow/share_ties.py build/$*/4_1_gplace.odb build/$*/4_1_ties.odb \
+		$($*_TIE_FANOUT) $($*_TIE_DISTANCE))
+	@$(call stage,$*,4_place,$(OPENROAD) flow/place.tcl)
 	@cat build/$*/reports/4_place_summary.txt
 
 # scan chains: full scan, by location, each chain in one clock; the top joins the lanes' chains
