@@ -111,7 +111,7 @@ read_level_sdc flow
 # branch. A port register further than PORT_SKEW_LIMIT from the mean at the slow corner takes its clock from
 # the nearest leaf net whose registers arrive close to the mean.
 proc arrival {pin} {
-  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  return [get_property $pin arrival_max_rise]
 }
 
 # registers that a data port reaches through logic, found on the netlist: inputs forward, outputs backward
@@ -156,15 +156,46 @@ proc port_registers {clock} {
   return [dict values $found]
 }
 
+# the clock gate or port at the head of a clock net, behind the tree's buffers
+proc clock_domain {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 proc balance_port_registers {clock limit} {
   estimate_parasitics -placement
   set block [ord::get_db_block]
-  set mean [mean_clock_arrival $clock slow]
+  # late arrivals at the slow corner, the mean over the clock's own registers
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[lsearch [get_full_name [get_property $pin clocks]] $clock] >= 0} {
+      lappend arrivals [arrival $pin]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
   # leaf nets whose registers arrive within a third of the limit from the mean, with room for one more pin
   set leaves {}
   foreach pin [sta::all_registers -clock_pins] {
-    if {abs([arrival $pin] - $mean) > $limit / 3.0} {
+    if {[lsearch [get_full_name [get_property $pin clocks]] $clock] < 0 || abs([arrival $pin] - $mean) > $limit / 3.0} {
       continue
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -173,7 +204,7 @@ proc balance_port_registers {clock limit} {
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict set leaves [$net getName] [list $net {*}[[$iterm getInst] getLocation]]
+        dict set leaves [$net getName] [list $net [clock_domain $net] {*}[[$iterm getInst] getLocation]]
       }
     }
   }
@@ -185,19 +216,23 @@ proc balance_port_registers {clock limit} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
+    set domain [clock_domain [$iterm getNet]]
     lassign [[$iterm getInst] getLocation] x y
     set best ""
     set nearest 1e30
     dict for {name leaf} $leaves {
-      lassign $leaf net lx ly
+      lassign $leaf net leaf_domain lx ly
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-      if {$distance < $nearest && [llength [$net getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
+      # a register keeps its own clock gate
+      if {$leaf_domain eq $domain && $distance < $nearest && $distance < $::env(PORT_LEAF_DISTANCE) * [$block getDbUnitsPerMicron]
+          && [llength [$net getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
         set nearest $distance
         set best $net
       }
     }
     if {$best eq ""} {
-      puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: no leaf net to take"
+      puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: no leaf net under $domain\
+        within $::env(PORT_LEAF_DISTANCE) um"
       continue
     }
     $iterm disconnect
@@ -206,7 +241,7 @@ proc balance_port_registers {clock limit} {
       [format %.0f [expr {$nearest / [$block getDbUnitsPerMicron]}]] um away"
     incr moved
   }
-  puts "port registers moved to leaf nets near the mean arrival ($mean ns): $moved"
+  puts "port registers moved to leaf nets near the mean arrival ([format %.3f $mean] ns): $moved"
 }
 if {$::env(PORT_SKEW_LIMIT) ne "none"} {
   balance_port_registers clk $::env(PORT_SKEW_LIMIT)

@@ -107,9 +107,11 @@ grd_lane_CLOCK_SINK_SLEW = 0.200
 # the top's sinks lie further from their buffers: one read 0.220 ns at slow after routing (top-final-2)
 grd_top_CLOCK_SINK_SLEW = 0.150
 # clock arrival of a port's registers from the mean, slow corner, beyond which one takes another leaf net;
-# sign-off allows 0.5 ns beside the lanes, and routing moved arrivals by up to 0.15 ns
+# sign-off allows 0.5 ns beside the lanes, and routing moved arrivals by up to 0.1 ns. A register keeps its
+# clock gate and takes a leaf within PORT_LEAF_DISTANCE um
 grd_lane_PORT_SKEW_LIMIT = none
-grd_top_PORT_SKEW_LIMIT = 0.30
+grd_top_PORT_SKEW_LIMIT = 0.40
+PORT_LEAF_DISTANCE = 150
 grd_lane_CTS_CLUSTER_DIAMETER = 60
 grd_lane_CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 grd_lane_CTS_BUFFER_DISTANCE = 100
