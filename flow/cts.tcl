@@ -105,6 +105,17 @@ repair_clock_sink_slew
 # port budgets follow the tree's mean arrival
 set ::clock_tree_built 1
 read_level_sdc flow
+detailed_placement -max_displacement $legal_displacement
+
+# The tree builder strings its delay buffers from the root towards the register tree along a straight line,
+# which can cross a lane, and legalization then moves a buffer hundreds of microns off the chain: one wire
+# of the top's chain took 1.46 ns at slow and pushed every register of the root's branch late. Clock wires
+# longer than CLOCK_WIRE_LENGTH after legalization get buffers of their own.
+if {$::env(CLOCK_WIRE_LENGTH) ne "none"} {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+  detailed_placement -max_displacement $legal_displacement
+}
 
 # Sign-off holds every register that a port reaches to within 0.5 ns of the mean clock arrival. The top's
 # tree reached its core reset synchronizer 0.68 ns after the mean (grd_top-signoff-3), at the end of a deep
@@ -246,7 +257,6 @@ proc balance_port_registers {clock limit} {
 if {$::env(PORT_SKEW_LIMIT) ne "none"} {
   balance_port_registers clk $::env(PORT_SKEW_LIMIT)
 }
-detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -8,14 +8,14 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
 
-# extracted parasitics, one file a corner: sign-off reads the slow corner at 12% more RC than the
-# extraction and the fast corner at 12% less
+# extracted parasitics, one file a corner: sign-off reads the slow corner at 12% more capacitance than the
+# extraction and the fast corner at 12% less, with the same resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/6_final.spef
-adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build/6_final_slow.spef
-adjust_rc -res_factor [expr {0.88 / 1.12}] -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $build/6_final_fast.spef
 foreach corner $corners {
   read_spef -corner $corner [expr {$corner eq "typ" ? "$build/6_final.spef" : "$build/6_final_$corner.spef"}]

@@ -5,7 +5,7 @@ Usage: openroad -python flow/rc_fit.py ODB SPEF PLATFORM_RC OUT_TCL SOURCE_NAME
 The platform's estimates put Metal5 at half the capacitance that extraction gives a routed top, so global
 route read long horizontal nets at a third of their extracted load. Each net's extracted total is fitted by
 least squares to its routed length on each layer. Resistances stay the platform's. Sign-off reads the slow
-corner at 12% more RC than the extraction and the fast corner at 12% less, and so does the estimate.
+corner at 12% more capacitance than the extraction and the fast corner at 12% less, and so does the estimate.
 """
 import collections
 import re
@@ -102,15 +102,15 @@ lines.append("# fitted capacitance (fF/um) and share of routed length: " + ", ".
     "%s %.4f %.0f%%" % (layer, value, 100 * part) for layer, value, part in zip(LAYERS, fit, share)))
 for corner, factor in CORNERS.items():
     lines.append("")
-    lines.append("# %s: %.2f times the extraction" % (corner, factor))
+    lines.append("# %s: %.2f times the extracted capacitance" % (corner, factor))
     lines.append("if {\"%s\" in $::env(CORNERS)} {" % corner)
     for layer, value in zip(LAYERS, fit):
         lines.append("  set_layer_rc -corner %s -layer %s -resistance %.5E -capacitance %.5E"
-                     % (corner, layer, resistance[layer] * factor, value * 1e-3 * factor))
+                     % (corner, layer, resistance[layer], value * 1e-3 * factor))
     lines.append("  set_wire_rc -corner %s -signal -resistance %.5E -capacitance %.5E"
-                 % (corner, signal_resistance * factor, average * 1e-3 * factor))
+                 % (corner, signal_resistance, average * 1e-3 * factor))
     lines.append("  set_wire_rc -corner %s -clock -resistance %.5E -capacitance %.5E"
-                 % (corner, clock_resistance * factor, average * 1e-3 * factor))
+                 % (corner, clock_resistance, average * 1e-3 * factor))
     lines.append("}")
 open(out_path, "w").write("\n".join(lines) + "\n")
 print("\n".join(lines[:2]))

@@ -2,18 +2,18 @@
 source $::env(PLATFORM_RC)
 # fitted capacitance (fF/um) and share of routed length: Metal2 0.1272 3%, Metal3 0.1490 12%, Metal4 0.1753 65%, Metal5 0.1893 14%, TopMetal1 0.1284 6%
 
-# slow: 1.12 times the extraction
+# slow: 1.12 times the extracted capacitance
 if {"slow" in $::env(CORNERS)} {
-  set_layer_rc -corner slow -layer Metal2 -resistance 2.83941E-03 -capacitance 1.42412E-04
-  set_layer_rc -corner slow -layer Metal3 -resistance 1.72848E-03 -capacitance 1.66901E-04
-  set_layer_rc -corner slow -layer Metal4 -resistance 7.07195E-04 -capacitance 1.96295E-04
-  set_layer_rc -corner slow -layer Metal5 -resistance 7.66137E-04 -capacitance 2.11964E-04
-  set_layer_rc -corner slow -layer TopMetal1 -resistance 1.43415E-05 -capacitance 1.43774E-04
-  set_wire_rc -corner slow -signal -resistance 2.32130E-03 -capacitance 1.89763E-04
-  set_wire_rc -corner slow -clock -resistance 2.78435E-03 -capacitance 1.89763E-04
+  set_layer_rc -corner slow -layer Metal2 -resistance 2.53519E-03 -capacitance 1.42412E-04
+  set_layer_rc -corner slow -layer Metal3 -resistance 1.54329E-03 -capacitance 1.66901E-04
+  set_layer_rc -corner slow -layer Metal4 -resistance 6.31424E-04 -capacitance 1.96295E-04
+  set_layer_rc -corner slow -layer Metal5 -resistance 6.84051E-04 -capacitance 2.11964E-04
+  set_layer_rc -corner slow -layer TopMetal1 -resistance 1.28049E-05 -capacitance 1.43774E-04
+  set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 1.89763E-04
+  set_wire_rc -corner slow -clock -resistance 2.48603E-03 -capacitance 1.89763E-04
 }
 
-# typ: 1.00 times the extraction
+# typ: 1.00 times the extracted capacitance
 if {"typ" in $::env(CORNERS)} {
   set_layer_rc -corner typ -layer Metal2 -resistance 2.53519E-03 -capacitance 1.27153E-04
   set_layer_rc -corner typ -layer Metal3 -resistance 1.54329E-03 -capacitance 1.49019E-04
@@ -24,13 +24,13 @@ if {"typ" in $::env(CORNERS)} {
   set_wire_rc -corner typ -clock -resistance 2.48603E-03 -capacitance 1.69431E-04
 }
 
-# fast: 0.88 times the extraction
+# fast: 0.88 times the extracted capacitance
 if {"fast" in $::env(CORNERS)} {
-  set_layer_rc -corner fast -layer Metal2 -resistance 2.23097E-03 -capacitance 1.11895E-04
-  set_layer_rc -corner fast -layer Metal3 -resistance 1.35810E-03 -capacitance 1.31136E-04
-  set_layer_rc -corner fast -layer Metal4 -resistance 5.55653E-04 -capacitance 1.54231E-04
-  set_layer_rc -corner fast -layer Metal5 -resistance 6.01965E-04 -capacitance 1.66543E-04
-  set_layer_rc -corner fast -layer TopMetal1 -resistance 1.12683E-05 -capacitance 1.12965E-04
-  set_wire_rc -corner fast -signal -resistance 1.82388E-03 -capacitance 1.49100E-04
-  set_wire_rc -corner fast -clock -resistance 2.18771E-03 -capacitance 1.49100E-04
+  set_layer_rc -corner fast -layer Metal2 -resistance 2.53519E-03 -capacitance 1.11895E-04
+  set_layer_rc -corner fast -layer Metal3 -resistance 1.54329E-03 -capacitance 1.31136E-04
+  set_layer_rc -corner fast -layer Metal4 -resistance 6.31424E-04 -capacitance 1.54231E-04
+  set_layer_rc -corner fast -layer Metal5 -resistance 6.84051E-04 -capacitance 1.66543E-04
+  set_layer_rc -corner fast -layer TopMetal1 -resistance 1.28049E-05 -capacitance 1.12965E-04
+  set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 1.49100E-04
+  set_wire_rc -corner fast -clock -resistance 2.48603E-03 -capacitance 1.49100E-04
 }

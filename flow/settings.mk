@@ -112,6 +112,9 @@ grd_top_CLOCK_SINK_SLEW = 0.150
 grd_lane_PORT_SKEW_LIMIT = none
 grd_top_PORT_SKEW_LIMIT = 0.40
 PORT_LEAF_DISTANCE = 150
+# longest clock wire after the tree is legalized (um); the lane's tree stays within its own floorplan
+grd_lane_CLOCK_WIRE_LENGTH = none
+grd_top_CLOCK_WIRE_LENGTH = 300
 grd_lane_CTS_CLUSTER_DIAMETER = 60
 grd_lane_CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 grd_lane_CTS_BUFFER_DISTANCE = 100
