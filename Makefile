@@ -231,7 +231,8 @@ $(LANE_VIEWS)/grd_lane_%.lib: build/grd_lane/hash/views
 	@echo "== grd_lane $* view from $(LANE_VIEW_STAGE)"
 	@$(call stage,grd_lane,6_view_$*,CORNERS=$* VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/abstract.tcl)
 
-$(LANE_VIEWS)/grd_lane.lef: $(LANE_VIEWS)/grd_lane_typ.lib ;
+$(LANE_VIEWS)/grd_lane.lef: $(LANE_VIEWS)/grd_lane_typ.lib flow/lef_antenna.py
+	@$(call stage,grd_lane,6_view_antenna,$(OPENROAD_PYTHON) flow/lef_antenna.py build/grd_lane/$(LANE_VIEW_STAGE).odb $@ $@)
 
 # checks
 # CI stays within placement, so the top reads views of the placed lane
