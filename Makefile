@@ -284,3 +284,4 @@ clean:
 	rm -rf build/grd_lane build/grd_top build/tests
 
 include scripts/checks.mk
+include scripts/handoff.mk

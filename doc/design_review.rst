@@ -274,9 +274,11 @@ marked planned names the test that is missing.
        grd_ready. The RTL assertions ``beats_in_order``
        (grd_drain_arb.sv) and ``single_drain`` (grd_pair_station.sv) hold in
        every run, and both fail in that run when the north station's extra
-       register is removed. The Murphi model ``tile_protocol`` checks the
-       stricter rule of granting after beat 511 and does not model the
-       equal round trips.
+       register is removed. The Murphi model ``tile_protocol`` checks this
+       hand-over with clocked, equal round trips and finds no
+       counterexample: every beat enters the buffer with its own tile's tag,
+       drains never interleave and every tile drains. Its variant without
+       the extra register fails in the north merge.
    * - M2
      - A fifth tile opened while all four open tiles still have samples to
        send deadlocks the stream. Its first sample waits at the dispatcher

@@ -2,6 +2,7 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 TIMEOUT ?= timeout 300
+THREADS := 2
 BUILD ?= $(abspath ../../build/murphi)
 
 # $(1) run, $(2) model, $(3) sed script that selects a variant
@@ -9,7 +10,7 @@ define generate
 	@mkdir -p $(BUILD)
 	sed -e '$(3)' $(2).m > $(BUILD)/$(1).m
 	@test -z '$(3)' || ! cmp -s $(2).m $(BUILD)/$(1).m || { echo "$(1): variant script changed nothing"; exit 1; }
-	$(RUMUR) --quiet --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	$(RUMUR) --quiet --threads $(THREADS) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
 	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
 	$(TIMEOUT) $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1; echo $$? > $(BUILD)/$(1).rc
 endef
@@ -41,7 +42,9 @@ tile_protocol: tools
 	$(call generate,tile_protocol_late_count,tile_protocol,s/^  HubMode: 0;/  HubMode: 1;/)
 	$(call expect_pass,tile_protocol_late_count)
 	$(call generate,tile_protocol_drain_end_done,tile_protocol,s/^  DrainEnd: 1;/  DrainEnd: 0;/)
-	$(call expect_error,tile_protocol_drain_end_done,beat from a lane that holds no grant)
+	$(call expect_error,tile_protocol_drain_end_done,beat carries the tag of another tile)
+	$(call generate,tile_protocol_north_direct,tile_protocol,s/^  NorthLate: 1;/  NorthLate: 0;/)
+	$(call expect_error,tile_protocol_north_direct,beats of two lanes meet in the north station merge)
 	$(call generate,tile_protocol_open_limit,tile_protocol,s/^  HubMode: 0;/  HubMode: 2;/)
 	$(call expect_error,tile_protocol_open_limit,deadlock)
 

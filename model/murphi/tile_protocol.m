@@ -10,14 +10,20 @@ const
   LaneHold: 2;
   BeatCount: 3;
   BufferDepth: 2;
+  TagDepth: 2;
+  ForwardMax: 2;
 
 -- variants
 -- HubMode 0 keeps the hub contract. HubMode 1 stops counting a tile as open
 -- at its last sample, and HubMode 2 opens tiles beyond OpenMax at any time.
--- DrainEnd 1 ends a drain when its last beat enters the output buffer, and
--- DrainEnd 0 when the lane's tile_done reaches the arbiter.
+-- DrainEnd 1 grants the next drain with the last credit of the current one
+-- and queues the tags, as built. DrainEnd 0 ends a drain when the lane's
+-- tile_done reaches the arbiter, which then overwrites its one tag register.
+-- NorthLate 1 keeps the north station's extra grant and credit register, and
+-- NorthLate 0 removes it.
   HubMode: 0;
   DrainEnd: 1;
+  NorthLate: 1;
 
 type
   Lane: 0..LaneCount-1;
@@ -27,7 +33,7 @@ type
   Beat: 0..BeatCount-1;
   BeatTotal: 0..BeatCount;
   Credits: 0..BufferDepth;
-  CreditTotal: 0..2 * BufferDepth + LaneCount * (2 * BufferDepth + BeatCount);
+  CreditTotal: 0..2 * BufferDepth + LaneCount * (ForwardMax + 1) + 2;
 
   Sample: record
     tag: Tag;
@@ -35,14 +41,21 @@ type
     last: boolean;
   end;
 
-  -- beat on a lane's drain path, with the tile it came from
-  LaneBeat: record
+  -- drain path register, with the tile the beat came from
+  DrainSlot: record
+    full: boolean;
     beat: Beat;
     owner: Tag;
     samples: SampleCount;
   end;
 
-  -- output buffer entry, tag as latched by the arbiter
+  -- grant and credit register on the way to a lane
+  ForwardSlot: record
+    grant: boolean;
+    credit: boolean;
+  end;
+
+  -- output buffer entry, tag as read from the arbiter's queue
   GridBeat: record
     tag: Tag;
     beat: Beat;
@@ -73,9 +86,7 @@ type
     samples: SampleCount;
     lastSeen: boolean;
     pending: 0..LaneHold;
-    credits: Credits;
     reads: BeatTotal;
-    clears: BeatTotal;
   end;
 
 var
@@ -103,21 +114,24 @@ var
   -- lanes
   lane: array[Lane] of LaneEntry;
 
-  -- drain paths between the lanes and the arbiter
-  grantPath: array[Lane] of boolean;
-  creditPath: array[Lane] of Credits;
-  drainPath: array[Lane] of array[0..BeatCount-1] of LaneBeat;
-  drainCount: array[Lane] of BeatTotal;
+  -- drain path, advanced only by the clock edge
+  forward: array[Lane] of array[0..ForwardMax-1] of ForwardSlot;
+  laneOut: array[Lane] of DrainSlot;
+  southMerge: DrainSlot;
+  northMerge: DrainSlot;
+
+  -- tile_done on its way
   doneToDispatch: array[Lane] of boolean;
   doneToArbiter: array[Lane] of boolean;
 
   -- drain arbiter and output buffer
   arbiterBusy: boolean;
   arbiterLane: Lane;
-  arbiterTag: Tag;
   arbiterCredits: BeatTotal;
   arbiterFree: Credits;
   arbiterOldest: Lane;
+  tagQueue: array[0..TagDepth-1] of Tag;
+  tagCount: 0..TagDepth;
   buffer: array[0..BufferDepth-1] of GridBeat;
   bufferCount: 0..BufferDepth;
 
@@ -126,6 +140,20 @@ var
   requestCount: 0..LaneCount;
 
 -- functions
+
+function north(l: Lane): boolean;
+begin
+  return l < LaneCount / 2;
+end;
+
+-- registers from the arbiter's credit register to the lane's input
+function forwardLength(l: Lane): 1..ForwardMax;
+begin
+  if north(l) then
+    return 1 + NorthLate;
+  endif;
+  return 1;
+end;
 
 function sampleReady(): boolean;
 begin
@@ -192,19 +220,72 @@ begin
   return l;
 end;
 
+function grantOnTheWay(l: Lane): boolean;
+begin
+  return exists i: 0..ForwardMax-1 do forward[l][i].grant end;
+end;
+
+function creditsOnTheWay(l: Lane): 0..ForwardMax;
+var n: 0..ForwardMax;
+begin
+  n := 0;
+  for i: 0..ForwardMax-1 do
+    if forward[l][i].credit then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
 function requesting(l: Lane): boolean;
 begin
-  return lane[l].state = LaneRequest & !grantPath[l];
+  return lane[l].state = LaneRequest & !grantOnTheWay(l);
+end;
+
+function beatsOnTheWay(): 0..LaneCount + 2;
+var n: 0..LaneCount + 2;
+begin
+  n := 0;
+  for l: Lane do
+    if laneOut[l].full then
+      n := n + 1;
+    endif;
+  endfor;
+  if southMerge.full then
+    n := n + 1;
+  endif;
+  if northMerge.full then
+    n := n + 1;
+  endif;
+  return n;
 end;
 
 function outputCredits(): CreditTotal;
 var n: CreditTotal;
 begin
-  n := arbiterFree + bufferCount;
+  n := arbiterFree + bufferCount + beatsOnTheWay();
   for l: Lane do
-    n := n + creditPath[l] + lane[l].credits + drainCount[l];
+    n := n + creditsOnTheWay(l);
   endfor;
   return n;
+end;
+
+function mayIssue(): boolean;
+begin
+  return arbiterBusy & arbiterCredits > 0 & arbiterFree > 0;
+end;
+
+function mayGrant(): boolean;
+begin
+  return !isundefined(arbiterOldest)
+    & (!arbiterBusy | (DrainEnd = 1 & mayIssue() & arbiterCredits = 1));
+end;
+
+-- an edge that would change nothing is left out
+function drainPathBusy(): boolean;
+begin
+  return mayIssue() | mayGrant() | beatsOnTheWay() > 0
+    | exists l: Lane do grantOnTheWay(l) | creditsOnTheWay(l) > 0 end;
 end;
 
 function hubIdle(): boolean;
@@ -234,9 +315,23 @@ begin
   undefine lane[l].samples;
   undefine lane[l].lastSeen;
   lane[l].pending := 0;
-  lane[l].credits := 0;
   undefine lane[l].reads;
-  undefine lane[l].clears;
+end;
+
+procedure emptySlot(var s: DrainSlot);
+begin
+  s.full := false;
+  undefine s.beat;
+  undefine s.owner;
+  undefine s.samples;
+end;
+
+procedure emptyForward(l: Lane);
+begin
+  for i: 0..ForwardMax-1 do
+    forward[l][i].grant := false;
+    forward[l][i].credit := false;
+  endfor;
 end;
 
 -- core reset, engine and hub stream state together
@@ -262,28 +357,128 @@ begin
     stageCount[l] := 0;
     creditReturn[l] := 0;
     clearLane(l, LaneClear);
-    grantPath[l] := false;
-    creditPath[l] := 0;
-    undefine drainPath[l];
-    drainCount[l] := 0;
+    emptyForward(l);
+    emptySlot(laneOut[l]);
     doneToDispatch[l] := false;
     doneToArbiter[l] := false;
   endfor;
   stationFull := false;
   undefine stationLane;
   undefine stationSample;
+  emptySlot(southMerge);
+  emptySlot(northMerge);
 
   arbiterBusy := false;
   undefine arbiterLane;
-  undefine arbiterTag;
   arbiterCredits := 0;
   arbiterFree := BufferDepth;
   undefine arbiterOldest;
+  undefine tagQueue;
+  tagCount := 0;
   undefine buffer;
   bufferCount := 0;
 
   undefine requestOrder;
   requestCount := 0;
+end;
+
+-- lane side of a clock edge, the grant before the credit of the same edge
+procedure laneGrant(l: Lane);
+begin
+  if lane[l].state != LaneRequest then
+    error "grant to a lane that is not requesting";
+  endif;
+  lane[l].state := LaneDrain;
+  lane[l].reads := 0;
+end;
+
+procedure laneRead(l: Lane);
+begin
+  if lane[l].state != LaneDrain then
+    error "drain credit to a lane that is not draining";
+  endif;
+  if lane[l].reads = BeatCount then
+    error "lane got more credits than beats";
+  endif;
+  laneOut[l].full := true;
+  laneOut[l].beat := lane[l].reads;
+  laneOut[l].owner := lane[l].tag;
+  laneOut[l].samples := lane[l].samples;
+  lane[l].reads := lane[l].reads + 1;
+end;
+
+procedure enterBuffer(b: DrainSlot);
+begin
+  if tagCount = 0 then
+    error "beat enters the output buffer with no tag queued";
+  endif;
+  if bufferCount = BufferDepth then
+    error "output buffer overflow";
+  endif;
+  buffer[bufferCount].tag := tagQueue[0];
+  buffer[bufferCount].beat := b.beat;
+  buffer[bufferCount].owner := b.owner;
+  buffer[bufferCount].samples := b.samples;
+  bufferCount := bufferCount + 1;
+
+  if DrainEnd = 1 & b.beat = BeatCount - 1 then
+    for i: 0..TagDepth-2 do
+      if i + 1 < tagCount then
+        tagQueue[i] := tagQueue[i + 1];
+      endif;
+    endfor;
+    undefine tagQueue[tagCount - 1];
+    tagCount := tagCount - 1;
+  endif;
+end;
+
+procedure grantOldest();
+var l: Lane;
+begin
+  l := arbiterOldest;
+  if !requesting(l) then
+    error "arbiter's oldest request is not pending";
+  endif;
+
+  if requestCount = 0 | requestOrder[0] != l then
+    error "drain granted out of request order";
+  endif;
+  for i: 0..LaneCount-2 do
+    if i + 1 < requestCount then
+      requestOrder[i] := requestOrder[i + 1];
+    endif;
+  endfor;
+  undefine requestOrder[requestCount - 1];
+  requestCount := requestCount - 1;
+
+  undefine arbiterOldest;
+  for k: Lane do
+    if k != l & requesting(k) then
+      arbiterOldest := k;
+    endif;
+  endfor;
+
+  if dispatch[l].state != DispatchClosed then
+    error "grant to a lane whose tile is still open";
+  endif;
+  if creditsOnTheWay(l) > 0 then
+    error "grant to a lane with drain credits on the way";
+  endif;
+  arbiterBusy := true;
+  arbiterLane := l;
+  arbiterCredits := BeatCount;
+  forward[l][0].grant := true;
+
+  if DrainEnd = 0 then
+    tagQueue[0] := dispatch[l].tag;
+    tagCount := 1;
+  else
+    if tagCount = TagDepth then
+      error "tag queue overflow";
+    endif;
+    tagQueue[tagCount] := dispatch[l].tag;
+    tagCount := tagCount + 1;
+  endif;
 end;
 
 startstate
@@ -317,6 +512,7 @@ ruleset t: Tag; last: boolean do
   end;
 end;
 
+-- grd_ready is free, so the hub may take any number of beats between edges
 rule "hub takes a beat"
   bufferCount > 0
 ==>
@@ -518,64 +714,19 @@ ruleset l: Lane do
     requestCount := requestCount + 1;
   end;
 
-  rule "grant reaches the lane"
-    grantPath[l]
+  -- The words are cleared behind the reads, and only the last clear is
+  -- seen here. It is not tied to the clock, so a lane can be free again
+  -- while its last beats are still on the drain path.
+  rule "lane clears its last word"
+    lane[l].state = LaneDrain & lane[l].reads = BeatCount
   ==>
   begin
-    if lane[l].state != LaneRequest then
-      error "grant to a lane that is not requesting";
+    if creditsOnTheWay(l) > 0 then
+      error "lane ends a drain with drain credits on the way";
     endif;
-    if lane[l].credits != 0 then
-      error "lane starts a drain holding credits";
-    endif;
-    grantPath[l] := false;
-    lane[l].state := LaneDrain;
-    lane[l].reads := 0;
-    lane[l].clears := 0;
-  end;
-
-  -- grant and credits share one path, so no credit overtakes its grant
-  rule "drain credit reaches the lane"
-    creditPath[l] > 0 & !grantPath[l]
-  ==>
-  begin
-    if lane[l].state != LaneDrain then
-      error "drain credit to a lane that is not draining";
-    endif;
-    if lane[l].reads + lane[l].credits >= BeatCount then
-      error "lane got more credits than beats";
-    endif;
-    creditPath[l] := creditPath[l] - 1;
-    lane[l].credits := lane[l].credits + 1;
-  end;
-
-  rule "lane reads a beat"
-    lane[l].state = LaneDrain & lane[l].credits > 0
-  ==>
-  var n: BeatTotal;
-  begin
-    n := drainCount[l];
-    drainPath[l][n].beat := lane[l].reads;
-    drainPath[l][n].owner := lane[l].tag;
-    drainPath[l][n].samples := lane[l].samples;
-    drainCount[l] := n + 1;
-    lane[l].reads := lane[l].reads + 1;
-    lane[l].credits := lane[l].credits - 1;
-  end;
-
-  rule "lane clears a word"
-    lane[l].state = LaneDrain & lane[l].clears < lane[l].reads
-  ==>
-  begin
-    lane[l].clears := lane[l].clears + 1;
-    if lane[l].clears = BeatCount then
-      if lane[l].credits != 0 | creditPath[l] != 0 then
-        error "lane ends a drain holding credits";
-      endif;
-      clearLane(l, LaneFree);
-      doneToDispatch[l] := true;
-      doneToArbiter[l] := DrainEnd = 0;
-    endif;
+    clearLane(l, LaneFree);
+    doneToDispatch[l] := true;
+    doneToArbiter[l] := DrainEnd = 0;
   end;
 
   rule "lane finishes its clear after reset"
@@ -583,90 +734,6 @@ ruleset l: Lane do
   ==>
   begin
     clearLane(l, LaneFree);
-  end;
-end;
-
--- drain arbiter
-
-rule "arbiter grants the oldest request"
-  !arbiterBusy & !isundefined(arbiterOldest)
-==>
-var l: Lane;
-begin
-  l := arbiterOldest;
-  if !requesting(l) then
-    error "arbiter's oldest request is not pending";
-  endif;
-
-  if requestCount = 0 | requestOrder[0] != l then
-    error "drain granted out of request order";
-  endif;
-  for i: 0..LaneCount-2 do
-    if i + 1 < requestCount then
-      requestOrder[i] := requestOrder[i + 1];
-    endif;
-  endfor;
-  undefine requestOrder[requestCount - 1];
-  requestCount := requestCount - 1;
-
-  undefine arbiterOldest;
-  for k: Lane do
-    if k != l & requesting(k) then
-      arbiterOldest := k;
-    endif;
-  endfor;
-
-  if dispatch[l].state != DispatchClosed then
-    error "grant to a lane whose tile is still open";
-  endif;
-  arbiterBusy := true;
-  arbiterLane := l;
-  arbiterTag := dispatch[l].tag;
-  arbiterCredits := BeatCount;
-  grantPath[l] := true;
-end;
-
-rule "arbiter issues a drain credit"
-  arbiterBusy & arbiterCredits > 0 & arbiterFree > 0
-==>
-begin
-  arbiterFree := arbiterFree - 1;
-  arbiterCredits := arbiterCredits - 1;
-  creditPath[arbiterLane] := creditPath[arbiterLane] + 1;
-end;
-
-ruleset l: Lane do
-  rule "beat enters the output buffer"
-    drainCount[l] > 0
-  ==>
-  var b: LaneBeat;
-  begin
-    b := drainPath[l][0];
-    for i: 0..BeatCount-2 do
-      if i + 1 < drainCount[l] then
-        drainPath[l][i] := drainPath[l][i + 1];
-      endif;
-    endfor;
-    undefine drainPath[l][drainCount[l] - 1];
-    drainCount[l] := drainCount[l] - 1;
-
-    if !arbiterBusy | arbiterLane != l then
-      error "beat from a lane that holds no grant";
-    endif;
-    if bufferCount = BufferDepth then
-      error "output buffer overflow";
-    endif;
-    buffer[bufferCount].tag := arbiterTag;
-    buffer[bufferCount].beat := b.beat;
-    buffer[bufferCount].owner := b.owner;
-    buffer[bufferCount].samples := b.samples;
-    bufferCount := bufferCount + 1;
-
-    if DrainEnd = 1 & b.beat = BeatCount - 1 then
-      arbiterBusy := false;
-      undefine arbiterLane;
-      undefine arbiterTag;
-    endif;
   end;
 
   rule "tile_done reaches the arbiter"
@@ -679,8 +746,92 @@ ruleset l: Lane do
     doneToArbiter[l] := false;
     arbiterBusy := false;
     undefine arbiterLane;
-    undefine arbiterTag;
   end;
+end;
+
+-- clock edge of the drain path
+-- Every register moves at once, so a beat takes the same number of edges
+-- from its credit to the output buffer on every lane, and no beat can pass
+-- another. Registers are updated from the output side back, so each one
+-- takes the old value of the one before it.
+rule "clock edge"
+  drainPathBusy()
+==>
+var issue: boolean;
+    grant: boolean;
+    last: 1..ForwardMax;
+    slot: DrainSlot;
+begin
+  issue := mayIssue();
+  grant := mayGrant();
+
+  -- output buffer write
+  if northMerge.full then
+    enterBuffer(northMerge);
+  endif;
+
+  -- north station merge
+  emptySlot(slot);
+  for l: Lane do
+    if north(l) & laneOut[l].full then
+      if slot.full then
+        error "beats of two lanes meet in the north station merge";
+      endif;
+      slot := laneOut[l];
+    endif;
+  endfor;
+  if southMerge.full then
+    if slot.full then
+      error "beats of two lanes meet in the north station merge";
+    endif;
+    slot := southMerge;
+  endif;
+  northMerge := slot;
+
+  -- south station merge
+  emptySlot(slot);
+  for l: Lane do
+    if !north(l) & laneOut[l].full then
+      if slot.full then
+        error "beats of two lanes meet in the south station merge";
+      endif;
+      slot := laneOut[l];
+    endif;
+  endfor;
+  southMerge := slot;
+
+  -- lanes and stations
+  for l: Lane do
+    emptySlot(laneOut[l]);
+    last := forwardLength(l);
+    if forward[l][last - 1].grant then
+      laneGrant(l);
+    endif;
+    if forward[l][last - 1].credit then
+      laneRead(l);
+    endif;
+    for i: 1..ForwardMax-1 do
+      if i < last then
+        forward[l][last - i] := forward[l][last - i - 1];
+      endif;
+    endfor;
+    forward[l][0].grant := false;
+    forward[l][0].credit := false;
+  endfor;
+
+  -- arbiter, the last credit to the old lane and the grant to the new one
+  if issue then
+    forward[arbiterLane][0].credit := true;
+    arbiterFree := arbiterFree - 1;
+    arbiterCredits := arbiterCredits - 1;
+    if DrainEnd = 1 & arbiterCredits = 0 then
+      arbiterBusy := false;
+      undefine arbiterLane;
+    endif;
+  endif;
+  if grant then
+    grantOldest();
+  endif;
 end;
 
 -- ownership
@@ -717,9 +868,9 @@ invariant "staging credits balance"
 invariant "output buffer credits balance"
   outputCredits() = BufferDepth;
 
-invariant "only a draining lane holds drain credits"
+invariant "only a draining lane has drain credits on the way"
   forall l: Lane do
-    (lane[l].credits > 0 | creditPath[l] > 0) -> (lane[l].state = LaneDrain | grantPath[l])
+    creditsOnTheWay(l) > 0 -> (lane[l].state = LaneDrain | grantOnTheWay(l))
   end;
 
 -- progress
