@@ -1,0 +1,306 @@
+Covellite-GRD integration guide
+===============================
+
+Covellite-GRD (``grd_top``) is delivered as a hard block of |die|
+(|die_area|) in IHP SG13G2. It holds four placements of the lane partition
+``grd_lane`` (|lane_size| each, five SRAMs each) around a spine of logic, with
+the rest of the top's logic in a strip along the north edge. The memory
+hub abuts the north edge, which carries both streams. APB, clocks, resets
+and scan are on the west edge. The block draws its supply from TopMetal2
+straps that cross the whole die from west to east and are fed at both ends.
+
+Figures in this guide that depend on the layout come from the routed top
+and are written by ``make integration-doc``. The hand-off files are written
+by ``make handoff`` and listed with their checksums in the hand-off's
+manifest.
+
+.. include:: integration_pins.rst
+   :end-before: .. part lanes
+
+Outline
+-------
+
+The block is placed as drawn (R0), with its origin at the lower left corner
+of the die. The core is inset from the die by |margin|, and that margin
+holds nothing but the pins and the strap ends.
+
+==================  ==========================================
+Region              Extent
+==================  ==========================================
+die                 |die|
+core                |core|
+spine               |spine|
+north strip         |strip|
+channel             |channel|, between the north and south lanes
+==================  ==========================================
+
+.. include:: integration_pins.rst
+   :start-after: .. part lanes
+   :end-before: .. part north pins
+
+The east lanes are mirrored (MY), so every lane has its pins on the edge
+that faces the spine. The outline follows the spine's width, which is set
+by the signal count at its busiest cut (Covellite-GRD plan, Outline at RTL
+freeze) and may still shrink.
+
+Pins
+----
+
+Pins sit on the north and west edges only. The north edge carries
+|north_pins|, and the west edge carries |west_pins|, all within the north
+strip. Every pin is a rectangle of |pin_shape| (width along the edge by depth
+into the die) that touches the die edge.
+
+The north pins follow the hub's order from west to east, with bit 0
+westmost in every bus. The tables below are the requirement, and
+``make check-pins-budgets`` holds the placed top to them.
+
+.. table:: Pin order on the north edge
+
+   ====  ================  =========  ======
+   Rank  Port              Direction  Layer
+   ====  ================  =========  ======
+   1     grd_data[127:0]   out        Metal2
+   2     grd_tile[15:0]    out        Metal2
+   3     grd_valid         out        Metal2
+   4     grd_ready         in         Metal2
+   5     smp_data[95:0]    in         Metal2
+   6     smp_valid         in         Metal2
+   7     smp_ready         out        Metal2
+   ====  ================  =========  ======
+
+The west pins are placed from the top of the strip downwards in the order
+below, and every one of them lies within the north strip.
+
+.. table:: West pins
+
+   ================  =========  ======
+   Port              Direction  Layer
+   ================  =========  ======
+   apb_psel          in         Metal3
+   apb_penable       in         Metal3
+   apb_pwrite        in         Metal3
+   apb_paddr[11:2]   in         Metal3
+   apb_pwdata[31:0]  in         Metal3
+   apb_pstrb[3:0]    in         Metal3
+   apb_prdata[31:0]  out        Metal3
+   apb_pready        out        Metal3
+   apb_pslverr       out        Metal3
+   pclk              in         Metal3
+   presetn           in         Metal3
+   clk               in         Metal3
+   rst_n             in         Metal3
+   scan_en           in         Metal3
+   scan_in[4:0]      in         Metal3
+   scan_out[4:0]     out        Metal3
+   ================  =========  ======
+
+The positions of every pin as placed follow.
+
+.. include:: integration_pins.rst
+   :start-after: .. part north pins
+   :end-before: .. part west pins
+
+.. include:: integration_pins.rst
+   :start-after: .. part west pins
+   :end-before: .. part scan chains
+
+Clocks, resets and modes
+------------------------
+
+clk and pclk are asynchronous to each other and meet only in the
+configuration handshake, whose crossings are bounded to one clk period.
+Both clocks enter at the west pins and are buffered inside the block. The
+chip's clock tree must balance against the mean insertion delay from each
+clock pin to the block's registers, because the port budgets count from
+that arrival:
+
+==========  ===========  =======================================================
+Clock       Period       Mean insertion delay to the registers (range)
+==========  ===========  =======================================================
+clk         8.70 ns      |clk_latency|
+pclk        20.0 ns      |pclk_latency|
+==========  ===========  =======================================================
+
+The block has two modes. In func, scan_en is held at 0. In scan_shift,
+scan_en is held at 1, both clocks run at 40 ns from the tester, every clock
+gate is open and the SRAMs' memory enables are held off, so a shift writes no
+SRAM. Both modes are timed with a setup uncertainty of 0.26 ns, a hold
+uncertainty of 0.05 ns and 5% early and late derates on cells and nets.
+
+rst_n and presetn are active low and asynchronous at the pins. Each enters
+its domain through a two-stage synchronizer, and each must be held low for
+at least 4 cycles of pclk (80 ns). The assertion is bounded to one clk
+period from the pin, and no hold check applies to them.
+
+Chains 0 to 3 shift on clk and chain 4 on pclk. Each clk chain runs through
+the two chains of one lane, entered behind a lockup latch and an AND with
+scan_en. The chains as stitched are:
+
+.. include:: integration_pins.rst
+   :start-after: .. part scan chains
+   :end-before: .. part end
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS at 1.20 V nominal, with
+|straps|. Each VDD strap sits |strap_spacing| from its VSS partner, and the
+pairs repeat at a pitch of |strap_pitch|, from |strap_first| up to
+|strap_last|. |strap_holes| The straps run over
+|strap_span|, the core's full width, and they are the block's supply pins.
+Inside, they drop onto the top's TopMetal1 straps and Metal1 rails and onto
+each lane's TopMetal1 supply straps.
+
+The chip must feed every strap at both ends, on the west and east edges of
+the core (|feed_points|), from a ring or grid on TopMetal2. The ends lie
+inside the die by the core margin, so the chip's TopMetal2 must reach in
+over that margin at the full strap width. The sign-off drop analysis takes
+exactly these ends as ideal sources, 1 um inside each end.
+
+Static IR drop is limited to 3% of the supply per rail at full load,
+measured from the feed points. The limit is used up inside the block, 2.0%
+within each lane and 1.0% in the top's grid above it (Covellite-GRD plan,
+Power). No share of it is left to the chip, whose drop up to the feed points
+comes on top of the block's 3%.
+
+Keep-outs and routing layers
+----------------------------
+
+The block uses every metal layer. Signals are routed on Metal1 to Metal5,
+and on TopMetal1 outside the lanes, and the supply straps cover the die on
+TopMetal2. The chip must therefore keep its cells and its routes off the die
+on every layer, apart from the connections to the pins at the die edge and
+the strap extensions at the core's west and east edges. The pins are
+reached on their own layer from outside the die. The block needs no halo of
+its own, because its core margin already keeps its cells and routes away
+from the die edge, but chip routing beside the pins must keep the layer's
+spacing to them.
+
+TopMetal2 lines wider than 5 um that run beside each other for more than
+50 um must stay 5 um apart. The strap extensions and the chip's ring must
+keep this spacing to the block's straps and to each other.
+
+SRAM test ports
+---------------
+
+The block contains 20 SRAMs, one RM_IHPSG13_1P_256x32_c2_bm_bist and four
+RM_IHPSG13_2P_512x32_c2_bm_bist in each lane. Their BIST ports are not
+brought out. The wrappers tie them inactive in both modes, and the SRAMs are
+reached only through the lane's own logic:
+
+======================================  ===========  ============================
+SRAM pins                               Tied to      Macros
+======================================  ===========  ============================
+A_BIST_EN, A_BIST_CLK, A_BIST_MEN,      0            both
+A_BIST_WEN, A_BIST_REN
+A_BIST_ADDR, A_BIST_DIN, A_BIST_BM      all 0        both
+B_BIST_EN, B_BIST_CLK, B_BIST_MEN,      0            2P 512x32
+B_BIST_WEN, B_BIST_REN
+B_BIST_ADDR, B_BIST_DIN, B_BIST_BM      all 0        2P 512x32
+A_DLY, B_DLY                            1            A_DLY both, B_DLY 2P 512x32
+======================================  ===========  ============================
+
+Port budgets
+------------
+
+Every input and output delay counts from the mean clock arrival at the
+block's registers in the same mode and corner. Inputs are driven by
+sg13g2_buf_4 and outputs see 10 fF, except the APB outputs, which see 20
+fF. A maximum given in percent is a share of the period of the row's clock
+in that mode. The minimum is the hold side. ``make check-pins-budgets`` holds
+both constraint sets, as the timing tool reads them, to the two tables below.
+
+.. table:: Block port budgets
+
+   =========  =====  ==========  ======  ====  =====================================================
+   Direction  Clock  Modes       Max     Min   Ports
+   =========  =====  ==========  ======  ====  =====================================================
+   in         clk    func        3.5 ns  0     smp_data smp_valid grd_ready
+   out        clk    func        3.5 ns  0     smp_ready grd_data grd_tile grd_valid
+   in         pclk   func        10 ns   0     apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata
+                                                apb_pstrb
+   out        pclk   func        10 ns   0     apb_prdata apb_pready apb_pslverr
+   in         clk    scan_shift  50%     0     smp_data smp_valid grd_ready
+   out        clk    scan_shift  50%     0     smp_ready grd_data grd_tile grd_valid
+   in         pclk   scan_shift  50%     0     apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata
+                                                apb_pstrb
+   out        pclk   scan_shift  50%     0     apb_prdata apb_pready apb_pslverr
+   in         clk    both        50%     0     scan_en scan_in[3:0]
+   in         pclk   both        50%     0     scan_en scan_in[4]
+   out        clk    both        50%     0     scan_out[3:0]
+   out        pclk   both        50%     0     scan_out[4]
+   in         none   both        none    none  rst_n presetn
+   =========  =====  ==========  ======  ====  =====================================================
+
+grd_ready is the one input that is not registered first. It drives the
+output buffer's read pointer and the load enable of the grid output
+register in the same cycle, leaving 8.70 - 3.5 - 0.26 = 4.94 ns inside the
+block. Every other stream port is registered at the pins.
+
+Inside the block, every lane port is registered at the lane boundary, and
+one constraint set serves all four placements. The lane's budget gives the
+block's stations and wires 60% of the period on each side of a lane port, and
+the lane keeps the other 40%:
+
+.. table:: Lane port budgets
+
+   =========  =====  =====  ===  ===  ==============================================================
+   Direction  Clock  Modes  Max  Min  Ports
+   =========  =====  =====  ===  ===  ==============================================================
+   in         clk    both   60%  0    rst_n smp_valid smp_data cfg_size6 cfg_kscale cfg_pshift
+                                      kw_valid kw_addr kw_data kw_strb drn_grant drn_credit
+   out        clk    both   60%  0    smp_ready drn_req drn_valid drn_beat drn_data tile_done
+                                      clearing
+   in         clk    both   50%  0    scan_en scan_in
+   out        clk    both   50%  0    scan_out
+   =========  =====  =====  ===  ===  ==============================================================
+
+The flat timing of the routed top with its four lanes must give each lane's
+boundary paths at least the slack that the lane reaches alone at these
+budgets, at slow for setup and at fast for hold, so that the top keeps
+within its 60%. ``make checks`` compares the two.
+
+Hand-off
+--------
+
+``make handoff`` writes the hand-off into build/handoff from the routed
+layouts of both levels as they stand, and rebuilds none of them:
+
+==============  ===============================================================
+Kind            Content
+==============  ===============================================================
+GDS             the top with the four lanes' layouts merged, and the lane alone
+LEF             the lane's abstract with pins, obstructions and the antenna
+                figures of each pin, from flow/lef_antenna.py
+Liberty         the lane at slow, typical and fast
+netlists        both levels, with every cell and the supply pins, and without
+                the physical-only cells (fill, decap, tap and antenna diodes)
+SPEF            both levels, from the final stage's one extraction
+SDC             both levels in func and scan_shift, written by the timing tool
+                after reading the project's constraints, so that none is
+                sourced from elsewhere
+timing          flat path reports of the top with its lanes, setup at slow and
+                hold at fast in both modes
+==============  ===============================================================
+
+The antenna figures are not written by the abstract writer, so
+flow/lef_antenna.py adds them to the lane's abstract from the lane's
+database. An input pin carries the gate area of every cell pin on its net
+inside the lane, and a diode's diffusion where one sits on the net. An output
+pin carries the diffusion of its driver. The lane's tile tag inputs
+(smp_data[94:88]) are unread and carry none.
+
+Open items
+----------
+
+- The block's own abstract and timing model (a LEF and a Liberty of
+  ``grd_top``) are not part of the hand-off.
+- The supply straps end at the core edge, and the chip draws their
+  extension over the core margin.
+- On top-final-4 the lanes' output paths in the flat timing have less slack
+  than the lane alone at its budgets, in setup and in hold, so the block's
+  stations take more than their 60% there.
+- The flow's own static drop analysis of top-final-4 reads more than the
+  top's 1.0% on VDD, while sign-off's reads less. The two are not yet
+  reconciled.
