@@ -242,7 +242,7 @@ ci:
 	signoff run signoff/grd_lane.toml --only lock,design,bench --out build/signoff/ci-grd_lane
 	$(MAKE) ci-checks LANE_VIEW_STAGE=4_place
 
-ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest
+ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest check-pins-budgets
 
 ci-flow: build/grd_lane/4_1_gplace.odb
 	@echo "== grd_lane flow checks"

@@ -16,11 +16,13 @@ reject = mkdir -p build/tests; status=0; ( $(2) ) > build/tests/$(1).txt 2>&1 ||
 .PHONY: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em
 .PHONY: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest
 .PHONY: check-tm2-spacing-selftest check-em-selftest
+.PHONY: check-pins-budgets check-pins-budgets-flat check-pins-budgets-selftest
 
-checks: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em
+checks: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em \
+	check-pins-budgets-flat
 
 checks-selftest: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest \
-	check-tm2-spacing-selftest check-em-selftest
+	check-tm2-spacing-selftest check-em-selftest check-pins-budgets-selftest lef-antenna-selftest
 
 # four-state simulation of the RTL through both resets
 check-xprop:
@@ -100,3 +102,33 @@ check-em-selftest:
 	@$(call reject,em,TECH_LEF=$(TECH_LEF) $(CHECK_OPENROAD_PYTHON) tests/cases/em_bad.py build/tests/em \
 		&& $(CHECK_OPENROAD_PYTHON) scripts/check_em.py --lef $(TECH_LEF) --odb build/tests/em/grid.odb \
 		build/tests/em/VDD.current.csv,over the limit)
+
+# north pin order, west pins and both levels' port budgets against the integration guide, on the databases of
+# PINS_STAGE as they stand: CI's placed ones, which check-floorplan has built by then, or the routed ones
+PINS_STAGE ?= 4_place
+pins_sdc = $(call session,$(2)) ODB=build/$(2)/$(PINS_STAGE).odb SPEF= MODE=$(3) SDC_OUT=$(1)/$(2)_$(3).sdc \
+	openroad -no_init -no_splash -exit scripts/sdc_as_read.tcl > $(1)/$(2)_$(3).log 2>&1 \
+	|| { grep -v "^Warning" $(1)/$(2)_$(3).log | tail -20; echo "FAIL the $(3) constraints of $(2) were not read"; exit 1; }
+# $(call pins_budgets,GUIDE,FOLDER,OPTIONS)
+pins_budgets = mkdir -p $(2) && $(call pins_sdc,$(2),grd_lane,func) && $(call pins_sdc,$(2),grd_lane,scan_shift) \
+	&& $(call pins_sdc,$(2),grd_top,func) && $(call pins_sdc,$(2),grd_top,scan_shift) \
+	&& $(CHECK_OPENROAD_PYTHON) scripts/check_pins_budgets.py --doc $(1) --top-db build/grd_top/$(PINS_STAGE).odb \
+	--lane-db build/grd_lane/$(PINS_STAGE).odb --sdc $(2) $(3) 2>&1 | grep -v ORD-0039
+
+check-pins-budgets:
+	@echo "== pin order and port budgets, $(PINS_STAGE)"
+	@$(call pins_budgets,doc/integration.rst,build/pins_budgets/$(PINS_STAGE))
+
+# the same on the routed layouts, and each lane's boundary in the flat timing against the lane alone
+check-pins-budgets-flat: PINS_STAGE = 6_final
+check-pins-budgets-flat: flat-sessions
+	@echo "== pin order and port budgets, $(PINS_STAGE), and the lanes' boundary in the flat timing"
+	@$(call pins_budgets,doc/integration.rst,build/pins_budgets/$(PINS_STAGE),--flat build/flat/reports)
+
+PINS_CASES = build/tests/pins_budgets
+check-pins-budgets-selftest:
+	@mkdir -p $(PINS_CASES)
+	@$(PYTHON) tests/cases/pins_budgets_bad.py doc/integration.rst $(PINS_CASES)
+	@$(call reject,pins_order,$(call pins_budgets,$(PINS_CASES)/swapped.rst,$(PINS_CASES)/sdc),the hub's order puts)
+	@$(call reject,pins_budget,$(call pins_budgets,$(PINS_CASES)/budget.rst,$(PINS_CASES)/sdc),(55%))
+	@$(call reject,pins_flat,$(call pins_budgets,doc/integration.rst,$(PINS_CASES)/sdc,--flat $(PINS_CASES)/flat),u_lane2 setup out)
