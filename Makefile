@@ -242,7 +242,8 @@ $(LANE_VIEWS)/grd_lane_%.lib: build/grd_lane/hash/views
 	@echo "== grd_lane $* view from $(LANE_VIEW_STAGE)"
 	@$(call stage,grd_lane,6_view_$*,CORNERS=$* VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/abstract.tcl)
 
-$(LANE_VIEWS)/grd_lane.lef: $(LANE_VIEWS)/grd_lane_typ.lib ;
+$(LANE_VIEWS)/grd_lane.lef: $(LANE_VIEWS)/grd_lane_typ.lib flow/lef_antenna.py
+	@$(call stage,grd_lane,6_view_antenna,$(OPENROAD_PYTHON) flow/lef_antenna.py build/grd_lane/$(LANE_VIEW_STAGE).odb $@ $@)
 
 # checks
 # CI stays within placement, so the top reads views of the placed lane
@@ -252,7 +253,7 @@ ci:
 	signoff run signoff/grd_lane.toml --only lock,design,bench --out build/signoff/ci-grd_lane
 	$(MAKE) ci-checks LANE_VIEW_STAGE=4_place
 
-ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest
+ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest check-pins-budgets
 
 ci-flow: build/grd_lane/4_1_gplace.odb
 	@echo "== grd_lane flow checks"
@@ -294,3 +295,4 @@ clean:
 	rm -rf build/grd_lane build/grd_top build/tests
 
 include scripts/checks.mk
+include scripts/handoff.mk
