@@ -42,7 +42,7 @@ session = env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(call level_threads,$(1)) C
 stage = $(call session,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 \
 	|| (tail -40 build/$(1)/logs/$(2).log; exit 1); tail -1 build/$(1)/logs/$(2).log
 
-.PHONY: all lane top views lane-final top-final pictures top-power-sources top-rc-fit ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
+.PHONY: all lane top views lane-final top-final pictures cell-reports top-power-sources top-rc-fit ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
 	check-floorplan-selftest model clean FORCE
 .NOTINTERMEDIATE:
 
@@ -54,6 +54,12 @@ views: $(grd_top_MACRO_LEF) $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_typ) $
 lane-final: build/grd_lane/6_final.gds views
 top-final: build/grd_top/6_final.gds
 pictures: runs/grd_lane.png runs/grd_top.png
+
+# cells of each level by kind, as routed
+cell-reports: build/grd_lane/6_final.odb build/grd_top/6_final.odb
+	@for level in grd_lane grd_top; do echo "== $$level"; \
+		openroad -python -no_splash -exit flow/cell_kinds.py build/$$level/6_final.odb \
+		build/$$level/reports/6_final_cells.txt 2>&1 | grep -v ORD-0039; done
 
 # the top's feed points for the sign-off's static drop, to be pasted into the [power] table of
 # signoff/grd_top.toml whenever the outline or the grid changes
