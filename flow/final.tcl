@@ -27,6 +27,21 @@ source flow/report.tcl
 stage_report 6_final
 check_antennas -report_file $reports/6_final_antennas.txt
 
+# enable slack of every clock gate at the slow corner in func, worst first
+set_case_analysis 0 [get_ports scan_en]
+set gates {}
+foreach pin [get_pins -hierarchical */GATE] {
+  set slack [get_property $pin slack_max]
+  lappend gates [list $slack [get_full_name $pin]]
+}
+set file [open $reports/6_final_clock_gates.txt w]
+puts $file "clock gate enable slack at slow, func (ns)"
+foreach item [lsort -real -index 0 $gates] {
+  puts $file [format "%8.3f  %s" {*}$item]
+}
+close $file
+unset_case_analysis [get_ports scan_en]
+
 # power at the typical corner, with a tenth of the inputs and registers toggling each cycle
 set_case_analysis 0 [get_ports scan_en]
 set_power_activity -global -activity $::env(POWER_ACTIVITY)
