@@ -30,7 +30,7 @@ check_antennas -report_file $reports/6_final_antennas.txt
 # enable slack of every clock gate at the slow corner in func, worst first
 set_case_analysis 0 [get_ports scan_en]
 set gates {}
-foreach pin [get_pins -hierarchical */GATE] {
+foreach pin [get_pins */GATE] {
   set slack [get_property $pin slack_max]
   lappend gates [list $slack [get_full_name $pin]]
 }
