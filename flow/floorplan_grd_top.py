@@ -38,6 +38,22 @@ for name, (x, y, orient) in outline["lanes"].items():
 for x0, y0, x1, y1 in outline["channels"]:
     odb.dbBlockage_create(block, um(x0), um(y0), um(x1), um(y1))
 
+# The output buffer's entries and the grid output registers stay in the north strip. Placed freely, the
+# entries spilled into the spine, and their read selects crossed the spine's busiest cut: 212 of its 423
+# signals at top-place-6.
+fence = os.environ.get("STRIP_FENCE", "")
+if fence:
+    region = odb.dbRegion_create(block, "north_strip")
+    region.setRegionType("INCLUSIVE")
+    x0, y0, x1, y1 = outline["strip"]
+    odb.dbBox_create(region, um(x0), um(y0), um(x1), um(y1))
+    fenced = 0
+    for inst in block.getInsts():
+        if re.match(fence, inst.getName()):
+            region.addInst(inst)
+            fenced += 1
+    print("instances fenced in the north strip: %d" % fenced)
+
 # no top route passes over a lane, on any layer that the top routes.
 signal_layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 for lane in lanes.values():

@@ -61,6 +61,8 @@ grd_top_LANE_HALO = 5
 grd_top_SPINE_SIGNALS = 480
 grd_top_SPINE_TRACK_USE = 0.375
 grd_top_NORTH_PIN_PITCH = 2.4
+# registers held in the north strip: the output buffer and the grid output register
+grd_top_STRIP_FENCE =
 grd_top_PIN_LAYER_NORTH = Metal2
 grd_top_PIN_LAYER_WEST = Metal3
 
@@ -71,7 +73,7 @@ OUTLINE_ARGS_grd_top = --utilization $(grd_top_UTILIZATION) --strip-height $(grd
 	--track-use $(grd_top_SPINE_TRACK_USE) --strap-pitch $(grd_top_STRAP_PITCH) --margin-x 10.08 --margin-y 11.34
 FLOORPLAN_ENV_grd_lane = SRAM_HALO=$(grd_lane_SRAM_HALO) PIN_LAYER=$(grd_lane_PIN_LAYER) \
 	UTILIZATION=$(grd_lane_UTILIZATION)
-FLOORPLAN_ENV_grd_top = LANE_HALO=$(grd_top_LANE_HALO) NORTH_PIN_PITCH=$(grd_top_NORTH_PIN_PITCH) \
+FLOORPLAN_ENV_grd_top = LANE_HALO=$(grd_top_LANE_HALO) NORTH_PIN_PITCH=$(grd_top_NORTH_PIN_PITCH) STRIP_FENCE='$(grd_top_STRIP_FENCE)' \
 	PIN_LAYER_NORTH=$(grd_top_PIN_LAYER_NORTH) PIN_LAYER_WEST=$(grd_top_PIN_LAYER_WEST) \
 	UTILIZATION=$(grd_top_UTILIZATION)
 
