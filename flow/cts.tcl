@@ -235,16 +235,19 @@ proc balance_port_registers {clock limit} {
       lassign $leaf net leaf_domain lx ly
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
       # a register keeps its own clock gate
-      if {$leaf_domain eq $domain && $distance < $nearest && $distance < $::env(PORT_LEAF_DISTANCE) * [$block getDbUnitsPerMicron]
-          && [llength [$net getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
+      if {$leaf_domain eq $domain && $distance < $nearest && [llength [$net getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
         set nearest $distance
         set best $net
       }
     }
     if {$best eq ""} {
-      puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: no leaf net under $domain\
-        within $::env(PORT_LEAF_DISTANCE) um"
+      puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: no leaf net under $domain"
       continue
+    }
+    # a register far from every such leaf moves beside the leaf's buffer, and legalization finds it a site
+    if {$nearest > $::env(PORT_LEAF_DISTANCE) * [$block getDbUnitsPerMicron]} {
+      lassign [dict get $leaves [$best getName]] net leaf_domain lx ly
+      [$iterm getInst] setLocation $lx $ly
     }
     $iterm disconnect
     $iterm connect $best

@@ -110,7 +110,7 @@ grd_lane_CLOCK_SINK_SLEW = 0.200
 grd_top_CLOCK_SINK_SLEW = 0.150
 # clock arrival of a port's registers from the mean, slow corner, beyond which one takes another leaf net;
 # sign-off allows 0.5 ns beside the lanes, and routing moved arrivals by up to 0.1 ns. A register keeps its
-# clock gate and takes a leaf within PORT_LEAF_DISTANCE um
+# clock gate, and moves beside the leaf's buffer when that is more than PORT_LEAF_DISTANCE um away
 grd_lane_PORT_SKEW_LIMIT = none
 grd_top_PORT_SKEW_LIMIT = 0.40
 PORT_LEAF_DISTANCE = 150
