@@ -145,7 +145,7 @@ proc port_registers {clock} {
         if {[$master isBlock] || $forward != [$iterm isInputSignal]} {
           continue
         }
-        if {[string match sg13g2_*df* [$master getName]] || [string match sg13g2_dl* [$master getName]]} {
+        if {[string match sg13g2_*df* [$master getName]] || [string match {sg13g2_dl[lh]*} [$master getName]]} {
           set pin [sta::get_port_pin_error pin [$inst getName]/CLK]
           if {[lsearch [get_full_name [get_property $pin clocks]] $clock] >= 0} {
             dict set found [$inst getName] $pin
@@ -203,10 +203,10 @@ proc balance_port_registers {clock limit} {
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-  # leaf nets whose registers arrive within a third of the limit from the mean, with room for one more pin
+  # leaf nets with room for one more pin, by the arrival of their registers
   set leaves {}
   foreach pin [sta::all_registers -clock_pins] {
-    if {[lsearch [get_full_name [get_property $pin clocks]] $clock] < 0 || abs([arrival $pin] - $mean) > $limit / 3.0} {
+    if {[lsearch [get_full_name [get_property $pin clocks]] $clock] < 0} {
       continue
     }
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -215,7 +215,8 @@ proc balance_port_registers {clock limit} {
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict set leaves [$net getName] [list $net [clock_domain $net] {*}[[$iterm getInst] getLocation]]
+        dict set leaves [$net getName] [list $net [clock_domain $net] {*}[[$iterm getInst] getLocation] \
+          [expr {abs([arrival $pin] - $mean)}]]
       }
     }
   }
@@ -231,17 +232,27 @@ proc balance_port_registers {clock limit} {
     lassign [[$iterm getInst] getLocation] x y
     set best ""
     set nearest 1e30
+    # the nearest leaf under the register's own clock gate within a third of the limit from the mean, else
+    # the one closest to the mean
+    set closest 1e30
     dict for {name leaf} $leaves {
-      lassign $leaf net leaf_domain lx ly
+      lassign $leaf net leaf_domain lx ly off
+      if {$leaf_domain ne $domain || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
+        continue
+      }
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-      # a register keeps its own clock gate
-      if {$leaf_domain eq $domain && $distance < $nearest && [llength [$net getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
+      set rank [expr {$off <= $limit / 3.0 ? 0.0 : $off}]
+      if {$rank < $closest || ($rank == $closest && $distance < $nearest)} {
+        set closest $rank
         set nearest $distance
         set best $net
       }
     }
+    if {$best ne "" && $closest >= abs($offset)} {
+      set best ""
+    }
     if {$best eq ""} {
-      puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: no leaf net under $domain"
+      puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: no better leaf net under $domain"
       continue
     }
     # a register far from every such leaf moves beside the leaf's buffer, and legalization finds it a site
