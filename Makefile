@@ -69,6 +69,7 @@ top-power-sources: build/grd_top/3_pdn.odb
 %-cts: build/%/5_2_cts.odb ;
 %-grt: build/%/5_3_grt.odb ;
 %-route: build/%/5_4_route.odb ;
+%-eco: build/%/5_5_eco.odb ;
 %-gds: build/%/6_final.gds ;
 
 build/%/.dirs:
@@ -191,6 +192,21 @@ build/%/hash/route: FORCE build/%/5_3_grt.odb
 build/%/5_4_route.odb: build/%/hash/route
 	@echo "== $* detailed route"
 	@$(call stage,$*,5_4_route,ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) $(OPENROAD_ROUTE) flow/route.tcl)
+
+# ECO on the routed database: a check on extracted parasitics, then a repair session only if it finds
+# misses; without any, the routed database is copied through
+ECO_SETTINGS = RCX_RULES=$(RCX_RULES) REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) \
+	HOLD_MARGIN=$(ECO_HOLD_MARGIN) LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+OPENROAD_ECO = $(TIME) openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
+build/%/hash/eco: FORCE build/%/5_4_route.odb
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_4_route.odb flow/common.tcl flow/eco.tcl flow/report.tcl $(STAGE_VIEWS_$*) \
+		$($*_SDC_FILES) $(RCX_RULES) --set "$(ECO_SETTINGS)" "threads=$(ECO_THREADS)" "dont_use=$(PLACE_DONT_USE)" \
+		"layers=$($*_ROUTING_LAYERS)"
+
+build/%/5_5_eco.odb: build/%/hash/eco
+	@echo "== $* ECO"
+	@$(call stage,$*,5_5_eco_check,$(ECO_SETTINGS) ECO_STEP=check $(OPENROAD_ECO) flow/eco.tcl)
+	@test -f $@ || { $(call stage,$*,5_5_eco,$(ECO_SETTINGS) ECO_STEP=repair $(OPENROAD_ECO) flow/eco.tcl); }
 
 # final database, netlist, parasitics, power and IR drop
 build/grd_top/hash/final: build/grd_lane/reports/6_final_power_summary.txt

@@ -144,6 +144,14 @@ grd_lane_ROUTE_THREADS = 6
 grd_top_THREADS = 8
 grd_top_ROUTE_THREADS = 8
 
+# ECO on the routed database (flow/eco.tcl)
+# slew and capacitance margin on extracted parasitics, in percent of Liberty's limits: sign-off's extraction
+# read request_strb[0]_reg/Q at 373.7 fF where the flow's read 330 fF, 13% less (grd_top-signoff-3)
+ECO_REPAIR_MARGIN = 20
+# hold margin: flat timing read the top's worst hold path 0.027 ns below the flow's own view (flat-2)
+ECO_HOLD_MARGIN = 0.05
+ECO_THREADS = 4
+
 # final layout and hand-off
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 POWER_ACTIVITY = 0.1

@@ -1,0 +1,234 @@
+source flow/common.tcl
+read_db $build/5_4_route.odb
+set ::clock_tree_built 1
+read_level_sdc flow
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal [join $::env(ROUTING_LAYERS) -]
+source flow/report.tcl
+set block [ord::get_db_block]
+set reports $build/reports
+set step $::env(ECO_STEP)
+
+# Extraction rewrites the routed wires in memory: it merges each net's segments into its own RC segments
+# and drops the router's patches, so that a jog to an off-track lane pin becomes a diagonal wire. A router
+# run after it in the same session stops on those (DRT-1010). The misses before the ECO are therefore read
+# in a session of their own (step check), whose parasitics the repair session reads back, and the repair
+# session extracts only once its database is written.
+define_process_corner -ext_model_index 0 X
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# misses as sign-off counts them, added to the stage report's summary
+proc report_misses {stage antennas} {
+  global build
+  set reports $build/reports
+  stage_report $stage
+
+  set fast [sta::find_scene fast]
+  set_case_analysis 1 [get_ports scan_en]
+  report_checks -path_delay min -scenes fast -group_path_count 1 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 3 > $reports/${stage}_hold_shift.txt
+  set shift_hold [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+  unset_case_analysis [get_ports scan_en]
+
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set check ""
+  foreach line [split [exec cat $reports/${stage}_electrical.txt] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+      set check $kind
+    } elseif {$check ne "" && [string match "*(VIOLATED)" $line]} {
+      dict incr counts $check
+    }
+  }
+
+  set summary [open $reports/${stage}_summary.txt a]
+  puts $summary "hold_wns_fast_shift_ns [format %.3f $shift_hold]"
+  dict for {kind count} $counts {
+    puts $summary "max_${kind}_violations $count"
+  }
+  puts $summary "antenna_nets $antennas"
+  close $summary
+
+  set values [dict create]
+  foreach line [split [exec cat $reports/${stage}_summary.txt] \n] {
+    if {[llength $line] == 2} {
+      dict set values {*}$line
+    }
+  }
+  return $values
+}
+
+# what the repair is for: setup at slow, hold at fast in both modes, slew, capacitance and antennas.
+# Fanout is reported only, because the route stage's diodes count as loads.
+proc misses {values} {
+  set count 0
+  foreach name {setup_wns_slow_ns hold_wns_fast_ns hold_wns_fast_shift_ns} {
+    if {[dict get $values $name] < 0} {
+      incr count
+    }
+  }
+  foreach name {max_slew_violations max_capacitance_violations antenna_nets} {
+    incr count [dict get $values $name]
+  }
+  return $count
+}
+
+if {$step eq "check"} {
+  file delete $build/5_5_eco.odb
+  set antennas [check_antennas -report_file $reports/5_5_eco_before_antennas.txt]
+  extract $build/5_5_eco_before.spef
+  set before [report_misses 5_5_eco_before $antennas]
+  set count [misses $before]
+  puts "misses before the ECO: $count"
+  if {$count == 0} {
+    file copy -force $build/5_4_route.odb $build/5_5_eco.odb
+    puts "nothing to repair, the routed database is copied through"
+  }
+  exit
+}
+
+# Nets that the repair changes are estimated from placement, the rest keep their extracted parasitics. With
+# no source of estimates, the changed nets were timed on wire load models without wire, and setup read
+# +0.252 ns in repair against -0.197 ns once extracted (top-eco-1). estimate_parasitics -placement ahead of
+# read_spef stops repair_design with EST-0104 once global routing has started, so the source is set alone.
+read_spef $build/5_5_eco_before.spef
+est::set_parasitics_src placement
+
+# pins of each net as routed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+set routed [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set routed [$net getName] [net_pins $net]
+  }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# A net that is over the kit's fanout limit of 8 only through the route stage's antenna diodes is kept
+# from repair_design, which would otherwise buffer the diodes away from the gates that they protect.
+set diode sg13g2_antennanp
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq $diode} {
+        incr diodes
+      }
+    }
+  }
+  if {$loads > 8 && $loads - $diodes <= 8} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "nets over the fanout limit through diodes alone, kept from repair: [llength $held]"
+
+# repair on the extracted parasitics
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
+foreach net $held {
+  $net setDoNotTouch 0
+}
+repair_setup_as_signoff
+repair_hold_as_signoff
+
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {3000 800}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# each net whose pins changed or moved loses its wires and is routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "nets routed again: $rerouted"
+global_route -end_incremental -congestion_report_file $reports/5_5_eco_congestion.rpt
+
+# detailed route and antenna rounds as in the route stage
+set route_args [list -output_drc $reports/5_5_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas $diode -iterations 1
+  detailed_route {*}$route_args
+}
+set antennas [check_antennas -report_file $reports/5_5_eco_antennas.txt]
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+set markers 0
+if {[file exists $reports/5_5_eco_drc.rpt]} {
+  set markers [regexp -all -line {^violation type} [exec cat $reports/5_5_eco_drc.rpt]]
+}
+puts "router markers after the ECO: $markers"
+if {$markers} {
+  utl::error FLW 2 "the ECO's routing left $markers markers, see $reports/5_5_eco_drc.rpt"
+}
+write_db $build/5_5_eco.odb
+
+# the figures after, on a fresh extraction
+extract $build/5_5_eco.spef
+set after [report_misses 5_5_eco $antennas]
+set before [dict create]
+foreach line [split [exec cat $reports/5_5_eco_before_summary.txt] \n] {
+  if {[llength $line] == 2} {
+    dict set before {*}$line
+  }
+}
+foreach name {setup_wns_slow_ns setup_tns_slow_ns hold_wns_fast_ns hold_wns_fast_shift_ns max_slew_violations
+    max_capacitance_violations max_fanout_violations antenna_nets cells cell_area_um2} {
+  puts [format "%-28s %12s %12s" $name [dict get $before $name] [dict get $after $name]]
+}
