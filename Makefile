@@ -210,8 +210,8 @@ build/%/5_5_eco.odb: build/%/hash/eco
 
 # final database, netlist, parasitics, power and IR drop
 build/grd_top/hash/final: build/grd_lane/reports/6_final_power_summary.txt
-build/%/hash/final: FORCE build/%/5_4_route.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_4_route.odb flow/common.tcl flow/final.tcl flow/report.tcl \
+build/%/hash/final: FORCE build/%/5_5_eco.odb
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_5_eco.odb flow/common.tcl flow/final.tcl flow/report.tcl \
 		$($*_SDC_FILES) $(RCX_RULES) $(FINAL_INPUTS_$*) --set "activity=$(POWER_ACTIVITY)"
 
 build/%/6_final.odb: build/%/hash/final

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/5_4_route.odb
+read_db $build/5_5_eco.odb
 set reports $build/reports
 set block [ord::get_db_block]
 
