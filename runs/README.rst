@@ -51,6 +51,8 @@ top-final-3            top    detailed route    +0.701    0.000     -0.036     0
 `grd_top-signoff-2`_   top    sign-off          +0.286    0.000     -0.046     n/a       0 (deck)  485,127 (90.7%)
 top-final-4            top    detailed route    -0.301    -0.301    +0.016     0         0         484,626 (90.7%)
 `grd_top-signoff-3`_   top    sign-off          -0.884    -1.843    +0.017     n/a       0 (deck)  484,626 (90.7%)
+`top-eco-1`_           top    ECO               -0.197    -0.360    +0.051     n/a       0         485,082 (90.7%)
+`top-eco-2`_           top    ECO               +0.611    0.000     +0.051     n/a       0         485,033 (90.7%)
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
 Rows without a link are described in the record of a neighbouring run:
@@ -62,6 +64,8 @@ on, the top reads the views of lane-final-4. top-final-4 is the top's
 current database, and grd_top-signoff-3 its sign-off run; flat-1 and flat-2
 are the own flat timing runs (make check-flat-timing) on top-final-3 and
 top-final-4, described in grd_top-signoff-2 and grd_top-signoff-3.
+top-eco-1 and top-eco-2 are the ECO stage on top-final-4's routed
+database, and the final stage runs on top-eco-2's.
 
 grd_lane-signoff-1 gives the sign-off command's own figures on the database of
 lane-final-2, and the DRC column there is the kit's deck. lane-final-3 is
@@ -140,10 +144,14 @@ scan chains                1-2 s       3 s
 clock tree and repair      48-71 s     47-101 s (156-168 s before top-cts-4)
 global route and repair    59-89 s     51-75 s (no end before top-grt-4)
 detailed route and fill    624-838 s   11 to 13 min, with up to three antenna rounds
-final, with extraction     72-104 s    36-58 s
+ECO after routing          22 s (a)    550 s (4 threads, 21 s of it the check)
+final, with extraction     72-104 s    36-59 s
 GDS                        5-7 s       6-7 s
 timing views, a corner     10-15 s
 =========================  ==========  ==============
+
+(a) the check alone, which finds no miss and copies the routed database
+through.
 
 .. _flow-supply: flow-supply.rst
 .. _lane-place-1: lane-place-1.rst
@@ -170,3 +178,5 @@ timing views, a corner     10-15 s
 .. _top-final-2: top-final-2.rst
 .. _grd_top-signoff-2: grd_top-signoff-2.rst
 .. _grd_top-signoff-3: grd_top-signoff-3.rst
+.. _top-eco-1: top-eco-1.rst
+.. _top-eco-2: top-eco-2.rst
