@@ -49,20 +49,21 @@ grd_top_UTILIZATION = 0.56
 grd_top_STRIP_HEIGHT = 100
 grd_top_CHANNEL = 20
 grd_top_LANE_HALO = 5
-# signals at the spine's busiest cut. The count grows with the spine's width, as more of the top's cells sit
-# on either side of the cut: 402 at 138.7 um (top-place-1), 433 at 285.6 um (top-place-5) and 446 in CI's
-# placement of the same outline on the placed lane's views. The spine is sized for 480, which keeps the count
-# within the tracks at the wider spine that 480 gives. The plan's first count was 333.
+# signals at the spine's busiest cut. The structural cut is the sample broadcast, the drain chain, the
+# configuration and control, about 325 signals; the rest are local nets of units whose cells sit on both
+# sides, foremost the output buffer's read selects (212 of 423 at top-place-6). With the output buffer
+# fenced in the strip, a spine for 325 signals (230.9 um) overflowed (top-outline-2), one for 360 (255.7 um)
+# did not converge (top-outline-4), and one for 400 (284.2 um) routed without overflow (top-outline-3).
 # The track use counts against every vertical track (Metal2, Metal4, TopMetal1: 4.60 a um). Global routing keeps
 # 35% of Metal2 and 85% of Metal4 and TopMetal1 (the layer adjustments below: 2.87 a um), and the signals through
 # the cut may take 60% of those, leaving the rest to the spine's own cells: 0.6 x 2.87 / 4.60 = 0.375 (with
 # Metal4 since at 90%, the spine keeps that width and gains 0.1 tracks a um). At 0.70 of all tracks the cut
 # needed every track that the router kept, and global routing did not end (top-grt-1).
-grd_top_SPINE_SIGNALS = 480
+grd_top_SPINE_SIGNALS = 400
 grd_top_SPINE_TRACK_USE = 0.375
 grd_top_NORTH_PIN_PITCH = 2.4
 # registers held in the north strip: the output buffer and the grid output register
-grd_top_STRIP_FENCE =
+grd_top_STRIP_FENCE = ^(u_drain_arb[.]|grd_data|grd_tile|grd_valid)
 grd_top_PIN_LAYER_NORTH = Metal2
 grd_top_PIN_LAYER_WEST = Metal3
 
