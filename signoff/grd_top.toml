@@ -23,8 +23,8 @@ workload = "test=workload"
 to_ns = "workload_end_ns"
 # feed points: both ends of every TopMetal2 strap, written by flow/power_sources.py from the top's power grid
 # (build/grd_top/3_pdn.odb); write them again whenever the outline or the grid changes
-sources.VDD = [["TopMetal2", 11.08, 36.94], ["TopMetal2", 3191.48, 36.94], ["TopMetal2", 11.08, 112.54], ["TopMetal2", 3191.48, 112.54], ["TopMetal2", 11.08, 188.14], ["TopMetal2", 3191.48, 188.14], ["TopMetal2", 11.08, 263.74], ["TopMetal2", 3191.48, 263.74], ["TopMetal2", 11.08, 339.34], ["TopMetal2", 3191.48, 339.34], ["TopMetal2", 11.08, 414.94], ["TopMetal2", 3191.48, 414.94], ["TopMetal2", 11.08, 490.54], ["TopMetal2", 3191.48, 490.54], ["TopMetal2", 11.08, 566.14], ["TopMetal2", 3191.48, 566.14], ["TopMetal2", 11.08, 641.74], ["TopMetal2", 3191.48, 641.74], ["TopMetal2", 11.08, 717.34], ["TopMetal2", 3191.48, 717.34], ["TopMetal2", 11.08, 792.94], ["TopMetal2", 3191.48, 792.94], ["TopMetal2", 11.08, 868.54], ["TopMetal2", 3191.48, 868.54], ["TopMetal2", 11.08, 944.14], ["TopMetal2", 3191.48, 944.14], ["TopMetal2", 11.08, 1019.74], ["TopMetal2", 3191.48, 1019.74], ["TopMetal2", 11.08, 1095.34], ["TopMetal2", 3191.48, 1095.34], ["TopMetal2", 11.08, 1170.94], ["TopMetal2", 3191.48, 1170.94], ["TopMetal2", 11.08, 1246.54], ["TopMetal2", 3191.48, 1246.54], ["TopMetal2", 11.08, 1322.14], ["TopMetal2", 3191.48, 1322.14], ["TopMetal2", 11.08, 1397.74], ["TopMetal2", 3191.48, 1397.74], ["TopMetal2", 11.08, 1473.34], ["TopMetal2", 3191.48, 1473.34], ["TopMetal2", 11.08, 1548.94], ["TopMetal2", 3191.48, 1548.94], ["TopMetal2", 11.08, 1624.54], ["TopMetal2", 3191.48, 1624.54], ["TopMetal2", 11.08, 1700.14], ["TopMetal2", 3191.48, 1700.14], ["TopMetal2", 11.08, 1775.74], ["TopMetal2", 3191.48, 1775.74], ["TopMetal2", 11.08, 1851.34], ["TopMetal2", 3191.48, 1851.34], ["TopMetal2", 11.08, 1926.94], ["TopMetal2", 3191.48, 1926.94], ["TopMetal2", 11.08, 2002.54], ["TopMetal2", 3191.48, 2002.54], ["TopMetal2", 11.08, 2078.14], ["TopMetal2", 3191.48, 2078.14], ["TopMetal2", 11.08, 2153.74], ["TopMetal2", 3191.48, 2153.74], ["TopMetal2", 11.08, 2229.34], ["TopMetal2", 3191.48, 2229.34], ["TopMetal2", 11.08, 2304.94], ["TopMetal2", 3191.48, 2304.94], ["TopMetal2", 11.08, 2380.54], ["TopMetal2", 3191.48, 2380.54], ["TopMetal2", 11.08, 2456.14], ["TopMetal2", 3191.48, 2456.14], ["TopMetal2", 11.08, 2531.74], ["TopMetal2", 3191.48, 2531.74], ["TopMetal2", 11.08, 2607.34], ["TopMetal2", 3191.48, 2607.34], ["TopMetal2", 11.08, 2682.94], ["TopMetal2", 3191.48, 2682.94], ["TopMetal2", 11.08, 2758.54], ["TopMetal2", 3191.48, 2758.54], ["TopMetal2", 11.08, 2834.14], ["TopMetal2", 3191.48, 2834.14], ["TopMetal2", 11.08, 2909.74], ["TopMetal2", 3191.48, 2909.74], ["TopMetal2", 11.08, 2985.34], ["TopMetal2", 3191.48, 2985.34], ["TopMetal2", 11.08, 3060.94], ["TopMetal2", 3191.48, 3060.94]]
-sources.VSS = [["TopMetal2", 11.08, 24.94], ["TopMetal2", 3191.48, 24.94], ["TopMetal2", 11.08, 100.54], ["TopMetal2", 3191.48, 100.54], ["TopMetal2", 11.08, 176.14], ["TopMetal2", 3191.48, 176.14], ["TopMetal2", 11.08, 251.74], ["TopMetal2", 3191.48, 251.74], ["TopMetal2", 11.08, 327.34], ["TopMetal2", 3191.48, 327.34], ["TopMetal2", 11.08, 402.94], ["TopMetal2", 3191.48, 402.94], ["TopMetal2", 11.08, 478.54], ["TopMetal2", 3191.48, 478.54], ["TopMetal2", 11.08, 554.14], ["TopMetal2", 3191.48, 554.14], ["TopMetal2", 11.08, 629.74], ["TopMetal2", 3191.48, 629.74], ["TopMetal2", 11.08, 705.34], ["TopMetal2", 3191.48, 705.34], ["TopMetal2", 11.08, 780.94], ["TopMetal2", 3191.48, 780.94], ["TopMetal2", 11.08, 856.54], ["TopMetal2", 3191.48, 856.54], ["TopMetal2", 11.08, 932.14], ["TopMetal2", 3191.48, 932.14], ["TopMetal2", 11.08, 1007.74], ["TopMetal2", 3191.48, 1007.74], ["TopMetal2", 11.08, 1083.34], ["TopMetal2", 3191.48, 1083.34], ["TopMetal2", 11.08, 1158.94], ["TopMetal2", 3191.48, 1158.94], ["TopMetal2", 11.08, 1234.54], ["TopMetal2", 3191.48, 1234.54], ["TopMetal2", 11.08, 1310.14], ["TopMetal2", 3191.48, 1310.14], ["TopMetal2", 11.08, 1385.74], ["TopMetal2", 3191.48, 1385.74], ["TopMetal2", 11.08, 1461.34], ["TopMetal2", 3191.48, 1461.34], ["TopMetal2", 11.08, 1536.94], ["TopMetal2", 3191.48, 1536.94], ["TopMetal2", 11.08, 1612.54], ["TopMetal2", 3191.48, 1612.54], ["TopMetal2", 11.08, 1688.14], ["TopMetal2", 3191.48, 1688.14], ["TopMetal2", 11.08, 1763.74], ["TopMetal2", 3191.48, 1763.74], ["TopMetal2", 11.08, 1839.34], ["TopMetal2", 3191.48, 1839.34], ["TopMetal2", 11.08, 1914.94], ["TopMetal2", 3191.48, 1914.94], ["TopMetal2", 11.08, 1990.54], ["TopMetal2", 3191.48, 1990.54], ["TopMetal2", 11.08, 2066.14], ["TopMetal2", 3191.48, 2066.14], ["TopMetal2", 11.08, 2141.74], ["TopMetal2", 3191.48, 2141.74], ["TopMetal2", 11.08, 2217.34], ["TopMetal2", 3191.48, 2217.34], ["TopMetal2", 11.08, 2292.94], ["TopMetal2", 3191.48, 2292.94], ["TopMetal2", 11.08, 2368.54], ["TopMetal2", 3191.48, 2368.54], ["TopMetal2", 11.08, 2444.14], ["TopMetal2", 3191.48, 2444.14], ["TopMetal2", 11.08, 2519.74], ["TopMetal2", 3191.48, 2519.74], ["TopMetal2", 11.08, 2595.34], ["TopMetal2", 3191.48, 2595.34], ["TopMetal2", 11.08, 2670.94], ["TopMetal2", 3191.48, 2670.94], ["TopMetal2", 11.08, 2746.54], ["TopMetal2", 3191.48, 2746.54], ["TopMetal2", 11.08, 2822.14], ["TopMetal2", 3191.48, 2822.14], ["TopMetal2", 11.08, 2897.74], ["TopMetal2", 3191.48, 2897.74], ["TopMetal2", 11.08, 2973.34], ["TopMetal2", 3191.48, 2973.34], ["TopMetal2", 11.08, 3048.94], ["TopMetal2", 3191.48, 3048.94]]
+sources.VDD = [["TopMetal2", 11.08, 36.94], ["TopMetal2", 3134.84, 36.94], ["TopMetal2", 11.08, 112.54], ["TopMetal2", 3134.84, 112.54], ["TopMetal2", 11.08, 188.14], ["TopMetal2", 3134.84, 188.14], ["TopMetal2", 11.08, 263.74], ["TopMetal2", 3134.84, 263.74], ["TopMetal2", 11.08, 339.34], ["TopMetal2", 3134.84, 339.34], ["TopMetal2", 11.08, 414.94], ["TopMetal2", 3134.84, 414.94], ["TopMetal2", 11.08, 490.54], ["TopMetal2", 3134.84, 490.54], ["TopMetal2", 11.08, 566.14], ["TopMetal2", 3134.84, 566.14], ["TopMetal2", 11.08, 641.74], ["TopMetal2", 3134.84, 641.74], ["TopMetal2", 11.08, 717.34], ["TopMetal2", 3134.84, 717.34], ["TopMetal2", 11.08, 792.94], ["TopMetal2", 3134.84, 792.94], ["TopMetal2", 11.08, 868.54], ["TopMetal2", 3134.84, 868.54], ["TopMetal2", 11.08, 944.14], ["TopMetal2", 3134.84, 944.14], ["TopMetal2", 11.08, 1019.74], ["TopMetal2", 3134.84, 1019.74], ["TopMetal2", 11.08, 1095.34], ["TopMetal2", 3134.84, 1095.34], ["TopMetal2", 11.08, 1170.94], ["TopMetal2", 3134.84, 1170.94], ["TopMetal2", 11.08, 1246.54], ["TopMetal2", 3134.84, 1246.54], ["TopMetal2", 11.08, 1322.14], ["TopMetal2", 3134.84, 1322.14], ["TopMetal2", 11.08, 1397.74], ["TopMetal2", 3134.84, 1397.74], ["TopMetal2", 11.08, 1473.34], ["TopMetal2", 3134.84, 1473.34], ["TopMetal2", 11.08, 1548.94], ["TopMetal2", 3134.84, 1548.94], ["TopMetal2", 11.08, 1624.54], ["TopMetal2", 3134.84, 1624.54], ["TopMetal2", 11.08, 1700.14], ["TopMetal2", 3134.84, 1700.14], ["TopMetal2", 11.08, 1775.74], ["TopMetal2", 3134.84, 1775.74], ["TopMetal2", 11.08, 1851.34], ["TopMetal2", 3134.84, 1851.34], ["TopMetal2", 11.08, 1926.94], ["TopMetal2", 3134.84, 1926.94], ["TopMetal2", 11.08, 2002.54], ["TopMetal2", 3134.84, 2002.54], ["TopMetal2", 11.08, 2078.14], ["TopMetal2", 3134.84, 2078.14], ["TopMetal2", 11.08, 2153.74], ["TopMetal2", 3134.84, 2153.74], ["TopMetal2", 11.08, 2229.34], ["TopMetal2", 3134.84, 2229.34], ["TopMetal2", 11.08, 2304.94], ["TopMetal2", 3134.84, 2304.94], ["TopMetal2", 11.08, 2380.54], ["TopMetal2", 3134.84, 2380.54], ["TopMetal2", 11.08, 2456.14], ["TopMetal2", 3134.84, 2456.14], ["TopMetal2", 11.08, 2531.74], ["TopMetal2", 3134.84, 2531.74], ["TopMetal2", 11.08, 2607.34], ["TopMetal2", 3134.84, 2607.34], ["TopMetal2", 11.08, 2682.94], ["TopMetal2", 3134.84, 2682.94], ["TopMetal2", 11.08, 2758.54], ["TopMetal2", 3134.84, 2758.54], ["TopMetal2", 11.08, 2834.14], ["TopMetal2", 3134.84, 2834.14], ["TopMetal2", 11.08, 2909.74], ["TopMetal2", 3134.84, 2909.74], ["TopMetal2", 11.08, 2985.34], ["TopMetal2", 3134.84, 2985.34], ["TopMetal2", 11.08, 3060.94], ["TopMetal2", 3134.84, 3060.94]]
+sources.VSS = [["TopMetal2", 11.08, 24.94], ["TopMetal2", 3134.84, 24.94], ["TopMetal2", 11.08, 100.54], ["TopMetal2", 3134.84, 100.54], ["TopMetal2", 11.08, 176.14], ["TopMetal2", 3134.84, 176.14], ["TopMetal2", 11.08, 251.74], ["TopMetal2", 3134.84, 251.74], ["TopMetal2", 11.08, 327.34], ["TopMetal2", 3134.84, 327.34], ["TopMetal2", 11.08, 402.94], ["TopMetal2", 3134.84, 402.94], ["TopMetal2", 11.08, 478.54], ["TopMetal2", 3134.84, 478.54], ["TopMetal2", 11.08, 554.14], ["TopMetal2", 3134.84, 554.14], ["TopMetal2", 11.08, 629.74], ["TopMetal2", 3134.84, 629.74], ["TopMetal2", 11.08, 705.34], ["TopMetal2", 3134.84, 705.34], ["TopMetal2", 11.08, 780.94], ["TopMetal2", 3134.84, 780.94], ["TopMetal2", 11.08, 856.54], ["TopMetal2", 3134.84, 856.54], ["TopMetal2", 11.08, 932.14], ["TopMetal2", 3134.84, 932.14], ["TopMetal2", 11.08, 1007.74], ["TopMetal2", 3134.84, 1007.74], ["TopMetal2", 11.08, 1083.34], ["TopMetal2", 3134.84, 1083.34], ["TopMetal2", 11.08, 1158.94], ["TopMetal2", 3134.84, 1158.94], ["TopMetal2", 11.08, 1234.54], ["TopMetal2", 3134.84, 1234.54], ["TopMetal2", 11.08, 1310.14], ["TopMetal2", 3134.84, 1310.14], ["TopMetal2", 11.08, 1385.74], ["TopMetal2", 3134.84, 1385.74], ["TopMetal2", 11.08, 1461.34], ["TopMetal2", 3134.84, 1461.34], ["TopMetal2", 11.08, 1536.94], ["TopMetal2", 3134.84, 1536.94], ["TopMetal2", 11.08, 1612.54], ["TopMetal2", 3134.84, 1612.54], ["TopMetal2", 11.08, 1688.14], ["TopMetal2", 3134.84, 1688.14], ["TopMetal2", 11.08, 1763.74], ["TopMetal2", 3134.84, 1763.74], ["TopMetal2", 11.08, 1839.34], ["TopMetal2", 3134.84, 1839.34], ["TopMetal2", 11.08, 1914.94], ["TopMetal2", 3134.84, 1914.94], ["TopMetal2", 11.08, 1990.54], ["TopMetal2", 3134.84, 1990.54], ["TopMetal2", 11.08, 2066.14], ["TopMetal2", 3134.84, 2066.14], ["TopMetal2", 11.08, 2141.74], ["TopMetal2", 3134.84, 2141.74], ["TopMetal2", 11.08, 2217.34], ["TopMetal2", 3134.84, 2217.34], ["TopMetal2", 11.08, 2292.94], ["TopMetal2", 3134.84, 2292.94], ["TopMetal2", 11.08, 2368.54], ["TopMetal2", 3134.84, 2368.54], ["TopMetal2", 11.08, 2444.14], ["TopMetal2", 3134.84, 2444.14], ["TopMetal2", 11.08, 2519.74], ["TopMetal2", 3134.84, 2519.74], ["TopMetal2", 11.08, 2595.34], ["TopMetal2", 3134.84, 2595.34], ["TopMetal2", 11.08, 2670.94], ["TopMetal2", 3134.84, 2670.94], ["TopMetal2", 11.08, 2746.54], ["TopMetal2", 3134.84, 2746.54], ["TopMetal2", 11.08, 2822.14], ["TopMetal2", 3134.84, 2822.14], ["TopMetal2", 11.08, 2897.74], ["TopMetal2", 3134.84, 2897.74], ["TopMetal2", 11.08, 2973.34], ["TopMetal2", 3134.84, 2973.34], ["TopMetal2", 11.08, 3048.94], ["TopMetal2", 3134.84, 3048.94]]
 
 [[mode]]
 name = "func"
