@@ -52,7 +52,7 @@ grd_top_LANE_HALO = 5
 # signals at the spine's busiest cut. The structural cut is the sample broadcast, the drain chain, the
 # configuration and control, about 325 signals; the rest are local nets of units whose cells sit on both
 # sides, foremost the output buffer's read selects (212 of 423 at top-place-6). With the output buffer
-# fenced in the strip, a spine for 325 signals (230.9 um) overflowed (top-outline-2), one for 360 (255.7 um)
+# fenced in the strip, a spine for 325 signals (230.9 um) overflowed (top-outline-2), one for 360 (255.8 um)
 # did not converge (top-outline-4), and one for 400 (284.2 um) routed without overflow (top-outline-3).
 # The track use counts against every vertical track (Metal2, Metal4, TopMetal1: 4.60 a um). Global routing keeps
 # 35% of Metal2 and 85% of Metal4 and TopMetal1 (the layer adjustments below: 2.87 a um), and the signals through
