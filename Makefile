@@ -43,7 +43,7 @@ stage = $(call session,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 \
 	|| (tail -40 build/$(1)/logs/$(2).log; exit 1); tail -1 build/$(1)/logs/$(2).log
 
 .PHONY: all lane top views lane-final top-final pictures cell-reports top-power-sources top-rc-fit ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
-	check-floorplan-selftest model clean FORCE
+	check-floorplan-selftest model signoff signoff-lane signoff-top release-check clean FORCE
 .NOTINTERMEDIATE:
 
 all: lane-final top-final
@@ -312,6 +312,38 @@ check-floorplan-selftest:
 
 model:
 	$(MAKE) -C model/murphi
+
+# the release run: both levels from a clean checkout to GDS, sign-off of each with --record (the lane first,
+# since the top's LVS takes the lane as signed off), the project's own checks and the hand-off views. Every
+# step runs, and the target fails at the end if any of them failed; build/release/status lists each.
+SIGNOFF_JOBS ?= 7
+signoff-lane: lane-final
+	@mkdir -p build/release
+	@echo "== sign-off, grd_lane"
+	@status=0; signoff run signoff/grd_lane.toml -j $(SIGNOFF_JOBS) --record | tee build/release/grd_lane.txt \
+		|| status=$$?; echo "grd_lane sign-off exit $$status" > build/release/grd_lane.status
+
+signoff-top: top-final signoff-lane
+	@echo "== sign-off, grd_top"
+	@status=0; signoff run signoff/grd_top.toml -j $(SIGNOFF_JOBS) --record | tee build/release/grd_top.txt \
+		|| status=$$?; echo "grd_top sign-off exit $$status" > build/release/grd_top.status
+
+signoff: signoff-top
+	@status=0; $(MAKE) checks > build/release/checks.txt 2>&1 || status=$$?; \
+		echo "checks exit $$status" > build/release/checks.status; tail -40 build/release/checks.txt
+	@status=0; $(MAKE) handoff > build/release/handoff.txt 2>&1 || status=$$?; \
+		echo "handoff exit $$status" > build/release/handoff.status; tail -5 build/release/handoff.txt
+	@cat build/release/*.status | tee build/release/status
+	@grep -h "SIGNOFF" build/release/grd_lane.txt build/release/grd_top.txt
+	@! grep -qv " exit 0$$" build/release/status
+
+# the release bars at both levels, where nothing may stand open
+release-check: lane-final top-final
+	@mkdir -p build/release
+	@status=0; signoff run signoff/grd_lane.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-grd_lane \
+		| tee build/release/release-grd_lane.txt || status=$$?; echo "grd_lane release exit $$status"
+	@status=0; signoff run signoff/grd_top.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-grd_top \
+		| tee build/release/release-grd_top.txt || status=$$?; echo "grd_top release exit $$status"
 
 clean:
 	rm -rf build/grd_lane build/grd_top build/tests

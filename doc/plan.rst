@@ -473,27 +473,60 @@ utilization                51.9% at the floorplan, 55.2% routed
 
 The top: four lanes in two rows with a plain channel of 18.90 um between
 them, the north strip of 102.06 um, and the spine between the west and east
-lanes. The spine is the larger of two widths. Its busiest cut lies just
-south of the north strip. Global routing keeps 35% of Metal2's tracks and
-90% of Metal4's and 85% of TopMetal1's, and the cut may take 60% of those
-(0.375 of every vertical track), the rest being left to the spine's own
-cells. The count at the cut grows with the spine's width, as more of the
-top's cells sit on either side of it: 402 signals at a spine of 138.7 um,
-433 at 285.6 um, and 446 in CI's placement of that outline. The spine is
-sized for 480 signals, which needs 340.5 um. The top's own cells (365,547
-um2 at synthesis, scan cells counted) at 56% over the strip and spine would
-need a spine of only 117.3 um. The spine is therefore set by its cut, at
-340.8 um, and the top's logic fills 27% of the strip and spine:
+lanes. The spine is the larger of two widths. Global routing keeps 35% of
+Metal2's tracks and 90% of Metal4's and 85% of TopMetal1's, and the signals
+through the busiest cut may take 60% of those (0.375 of every vertical
+track), the rest being left to the spine's own cells. The top's own cells
+(365,547 um2 at synthesis, scan cells counted) at 56% over the strip and
+spine would need a spine of only 117.3 um, which gives the die of 9.28 mm2
+that the specification's utilization asks for. The spine is set by its cut
+instead.
+
+flow/cut_count.py counts the nets that cross horizontal cuts of the placed
+spine, each classed by the registers, ports and lane pins that it reaches
+through logic. On the outline of top-place-6 (spine 340.8 um, output buffer
+placed freely) the cuts read:
+
+======================  =========  =====  =============  =======  =====  =====
+Cut                     broadcast  drain  configuration  control  local  total
+======================  =========  =====  =============  =======  =====  =====
+below the north strip   99         27     70             15       212    423
+north lanes, middle     51         94     82             15       172    414
+channel                 6          140    72             15       96     329
+south lanes, middle     0          142    8              11       0      161
+======================  =========  =====  =============  =======  =====  =====
+
+The structural cut (broadcast, drain chain, configuration, control) is about
+325 signals. Most of the local nets at the strip are the output buffer's
+read selects: its entries had spilled from the strip into the spine. The
+output buffer and the grid output register are therefore fenced in the
+strip. Four outlines were judged at global route (top-outline-1 to
+top-outline-4 in runs/):
+
+=================  ===========  ==============  =====================  ===========
+Spine (um)         Die (mm2)    Output buffer   Result                 Run
+=================  ===========  ==============  =====================  ===========
+117.6              9.280        free            legalization failed    top-outline-1
+230.9              9.633        fenced          overflow 12,939        top-outline-2
+255.8              9.710        fenced          overflow 436           top-outline-4
+284.2              9.799        fenced          no overflow            top-outline-3
+=================  ===========  ==============  =====================  ===========
+
+The spine is kept at 284.16 um, sized for 400 signals. The die area goal of
+9.28 mm2 is not met: the 408 to 416 signals at the busiest cuts, against
+about 2.9 kept vertical tracks a um that the spine's own stations and FIFOs
+share, need about 280 um. A smaller cut needs a change of the architecture,
+such as carrying the configuration words on the idle broadcast wires.
 
 =========================  ==============================================
 Figure                     Top
 =========================  ==============================================
-die                        3,202.56 x 3,114.72 um (9.975 mm2)
-core                       3,182.40 x 3,092.04 um
-spine                      340.80 x 2,989.98 um
-north strip                3,182.40 x 102.06 um
+die                        3,145.92 x 3,114.72 um (9.799 mm2)
+core                       3,125.76 x 3,092.04 um
+spine                      284.16 x 2,989.98 um
+north strip                3,125.76 x 102.06 um
 channel                    18.90 um between the north and south lanes
-logic utilization          27.2% of the strip and spine at the floorplan
+logic utilization          31.3% of the strip and spine at the floorplan
 =========================  ==============================================
 
 A spine sized at 70% of every vertical track (138.7 um, top-place-2) left
