@@ -15,11 +15,24 @@ set step $::env(ECO_STEP)
 # run after it in the same session stops on those (DRT-1010). The misses before the ECO are therefore read
 # in a session of their own (step check), whose parasitics the repair session reads back, and the repair
 # session extracts only once its database is written.
+# As in the final stage, each corner reads its own parasitics: sign-off takes the slow corner at 12% more
+# capacitance than the extraction and the fast corner at 12% less. At nominal capacitance the check passed a
+# routed top whose clock gate enable missed by 0.344 ns at slow in the final stage (top-final-6).
 define_process_corner -ext_model_index 0 X
+proc read_corner_spefs {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner [expr {$corner eq "typ" ? $spef : "[file rootname $spef]_$corner.spef"}]
+  }
+}
+
 proc extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+  write_spef [file rootname $spef]_slow.spef
+  adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef [file rootname $spef]_fast.spef
+  read_corner_spefs $spef
 }
 
 # misses as sign-off counts them, added to the stage report's summary
@@ -95,7 +108,7 @@ if {$step eq "check"} {
 # no source of estimates, the changed nets were timed on wire load models without wire, and setup read
 # +0.252 ns in repair against -0.197 ns once extracted (top-eco-1). estimate_parasitics -placement ahead of
 # read_spef stops repair_design with EST-0104 once global routing has started, so the source is set alone.
-read_spef $build/5_5_eco_before.spef
+read_corner_spefs $build/5_5_eco_before.spef
 est::set_parasitics_src placement
 
 # pins of each net as routed
