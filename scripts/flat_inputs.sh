@@ -19,12 +19,13 @@ if [ -n "$slow" ] && [ -n "$fast" ] && [ -f "$signoff/layout/final.v" ] && [ "$s
   exit 0
 fi
 
-# otherwise the flow's extraction of the final stage, or one of our own, with one set for both corners
-if [ build/$level/6_final.spef -nt "$odb" ] && [ -s build/$level/6_final.v ]; then
+# otherwise the final stage's extraction, one file a corner, or one of our own, with one set for both corners
+if [ build/$level/6_final_slow.spef -nt "$odb" ] && [ build/$level/6_final_fast.spef -nt "$odb" ] \
+    && [ -s build/$level/6_final.v ]; then
   ln -sf "$(realpath build/$level/6_final.v)" "$out/final.v"
-  ln -sf "$(realpath build/$level/6_final.spef)" "$out/slow.spef"
-  ln -sf "$(realpath build/$level/6_final.spef)" "$out/fast.spef"
-  echo "note: $level has no sign-off parasitics newer than its layout, so both corners use the flow's extraction"
+  ln -sf "$(realpath build/$level/6_final_slow.spef)" "$out/slow.spef"
+  ln -sf "$(realpath build/$level/6_final_fast.spef)" "$out/fast.spef"
+  echo "note: $level has no sign-off parasitics newer than its layout, so the final stage's are used"
   exit 0
 fi
 if [ ! "$out/extracted.spef" -nt "$odb" ] || [ ! -s "$out/final.v" ]; then
