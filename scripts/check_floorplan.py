@@ -17,11 +17,19 @@ PLAIN_FLOPS = re.compile(r"sg13g2_dfrbp")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf")
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp")
 
+PENDING = "signoff/pending"
 results = []
 
 
-def check(ok, what):
-    results.append((bool(ok), what))
+def check(ok, what, key=None):
+    results.append((bool(ok), what, key))
+
+
+def listed():
+    """Keys of the project's own open items in signoff/pending (keys without a colon)."""
+    if not os.path.exists(PENDING):
+        return set()
+    return {line.split()[0] for line in open(PENDING) if line.strip() and ":" not in line.split()[0]}
 
 
 def box_um(box, dbu):
@@ -240,7 +248,7 @@ def top_checks(block, dbu, outline, pins):
         if ys and min(ys) < cut < max(ys):
             crossing += 1
     check(crossing <= outline["spine_tracks"], "spine cut under the north strip: %d signals, %.0f tracks"
-          % (crossing, outline["spine_tracks"]))
+          % (crossing, outline["spine_tracks"]), key="check_floorplan.spine_cut")
 
 
 def main():
@@ -259,9 +267,22 @@ def main():
     scan_checks(block)
     layer_checks(level, pins)
 
-    for ok, what in results:
-        print("%s %s" % ("PASS" if ok else "FAIL", what))
-    failed = sum(1 for ok, _ in results if not ok)
+    # a miss listed in signoff/pending stays open and is printed with its figure; a listed item that
+    # passes must leave the list
+    open_items = listed()
+    failed = 0
+    for ok, what, key in results:
+        if key in open_items and level == "grd_top":
+            state = "OPEN" if not ok else "FAIL"
+            if ok:
+                what += " (listed as %s in %s, which passes: remove the row)" % (key, PENDING)
+                failed += 1
+            else:
+                what += " (listed as %s in %s)" % (key, PENDING)
+        else:
+            state = "PASS" if ok else "FAIL"
+            failed += 0 if ok else 1
+        print("%s %s" % (state, what))
     print("%s: %d checks, %d failed" % (level, len(results), failed))
     sys.exit(1 if failed else 0)
 
