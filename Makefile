@@ -213,7 +213,8 @@ build/%/5_4_route.odb: build/%/hash/route
 # ECO on the routed database: a check on extracted parasitics, then a repair session only if it finds
 # misses; without any, the routed database is copied through
 ECO_SETTINGS = RCX_RULES=$(RCX_RULES) REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) \
-	HOLD_MARGIN=$(ECO_HOLD_MARGIN) LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+	HOLD_MARGIN=$(ECO_HOLD_MARGIN) LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
+	PORT_HOLD_OFFSET=$($*_PORT_HOLD_OFFSET)
 OPENROAD_ECO = $(TIME) openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 build/%/hash/eco: FORCE build/%/5_4_route.odb
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_4_route.odb flow/common.tcl flow/eco.tcl flow/report.tcl $(STAGE_VIEWS_$*) \

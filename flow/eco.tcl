@@ -3,6 +3,16 @@ read_db $build/5_4_route.odb
 set ::clock_tree_built 1
 read_level_sdc flow
 source $::env(RC_TCL)
+
+# The port budgets count from the mean clock arrival at the registers. Timed alone, the top takes the mean
+# over its own registers, where flat timing takes in the lanes' 10,140 as well, whose mean at fast lies
+# 0.13 ns earlier: flat timing read scan_in[2] to its chain's first register 0.053 ns short of hold, on a
+# top that it timed alone at +0.080 ns (top-final-6). The ECO repairs the inputs' hold against the earlier
+# mean, by PORT_HOLD_OFFSET.
+if {$::env(PORT_HOLD_OFFSET) ne "none"} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(PORT_HOLD_OFFSET)}] \
+    [get_ports {smp_data[*] smp_valid grd_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+}
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal [join $::env(ROUTING_LAYERS) -]
 source flow/report.tcl

@@ -172,6 +172,10 @@ ECO_REPAIR_MARGIN = 20
 # hold margin: flat timing read the top's worst hold path 0.027 ns below the flow's own view (flat-2)
 ECO_HOLD_MARGIN = 0.05
 ECO_THREADS = 4
+# the inputs' hold in the top's ECO counts from a mean clock arrival this much earlier (ns), as flat timing
+# reads it with the lanes' registers
+grd_lane_PORT_HOLD_OFFSET = none
+grd_top_PORT_HOLD_OFFSET = 0.15
 
 # final layout and hand-off
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
