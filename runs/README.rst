@@ -53,6 +53,14 @@ top-final-4            top    detailed route    -0.301    -0.301    +0.016     0
 `grd_top-signoff-3`_   top    sign-off          -0.884    -1.843    +0.017     n/a       0 (deck)  484,626 (90.7%)
 `top-eco-1`_           top    ECO               -0.197    -0.360    +0.051     n/a       0         485,082 (90.7%)
 `top-eco-2`_           top    ECO               +0.611    0.000     +0.051     n/a       0         485,033 (90.7%)
+`top-final-5`_         top    detailed route    +0.175    0.000     +0.064     0         0         465,317 (90.5%)
+grd_top-signoff-4      top    sign-off          +0.175    0.000     +0.078     n/a       not kept  465,317 (90.5%)
+`top-outline-1`_       top    clock tree        not kept  not kept  not kept   not run   not run   see record
+`top-outline-2`_       top    global route      -1.685    -18.946   +0.136     12,939    not run   491,154 (94.0%)
+`top-outline-4`_       top    global route      -2.684    -13.525   not kept   436       not run   472,185 (93.1%)
+`top-outline-3`_       top    global route      +0.063    0.000     +0.138     0         not run   466,631 (92.2%)
+top-final-6            top    detailed route    -0.344    -1.080    +0.074     0         0         469,824 (92.2%)
+top-eco-3              top    ECO               +0.141    0.000     +0.073     n/a       0         469,797 (92.2%)
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
 Rows without a link are described in the record of a neighbouring run:
@@ -65,7 +73,13 @@ current database, and grd_top-signoff-3 its sign-off run; flat-1 and flat-2
 are the own flat timing runs (make check-flat-timing) on top-final-3 and
 top-final-4, described in grd_top-signoff-2 and grd_top-signoff-3.
 top-eco-1 and top-eco-2 are the ECO stage on top-final-4's routed
-database, and the final stage runs on top-eco-2's.
+database, and the final stage runs on top-eco-2's. grd_top-signoff-4 is
+described in top-final-5. top-final-6 is the first full run on the outline
+of top-outline-3, and top-eco-3 the ECO stage on it, which resized cells on
+the skid buffer's clock gate enable path; both are described in the record
+of the release run, which rebuilt them from a clean checkout. The rows of
+the clock tree and global route stages of the top-outline runs give the
+clock tree's setup where global routing did not end.
 
 grd_lane-signoff-1 gives the sign-off command's own figures on the database of
 lane-final-2, and the DRC column there is the kit's deck. lane-final-3 is
