@@ -248,10 +248,22 @@ module grd_tb;
   bit smp_ready_low_seen = 1'b0;
   int expected_lanes = -1;
 
+  // recent edges of both clocks, for timing an access across the handshake
+  realtime clk_edges[$];
+  realtime pclk_edges[$];
+
+  function automatic void keep_edge(ref realtime edges[$]);
+    edges.push_back($realtime);
+    if (edges.size() > 64) begin
+      void'(edges.pop_front());
+    end
+  endfunction
+
   // clk edge: checks, sink, hub
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    keep_edge(clk_edges);
     clock_edge();
     smp_valid <= next_smp_valid;
     smp_data <= next_smp_data;
@@ -587,6 +599,7 @@ module grd_tb;
   // APB
 
   realtime access_setup_time = 0.0;
+  realtime access_phase_time = 0.0;
   realtime access_end_time = 0.0;
   int access_cycles = 0;
 
@@ -598,6 +611,7 @@ module grd_tb;
 
   always @(posedge pclk) begin
     pcycle = pcycle + 1;
+    keep_edge(pclk_edges);
     sampled_pready = apb_pready;
     sampled_pslverr = apb_pslverr;
     sampled_prdata = apb_prdata;
@@ -678,6 +692,9 @@ module grd_tb;
         apb_active = 1'b0;
         return;
       end
+      if (cycles == 1) begin
+        access_phase_time = $realtime;
+      end
       cycles = cycles + 1;
       if (sampled_pready === 1'b1) begin
         break;
@@ -702,6 +719,65 @@ module grd_tb;
   function automatic void check_access_length(bit [11:0] address);
     if (access_cycles < 4) begin
       fail($sformatf("APB access to %h took %0d cycles of pclk, fewer than 4", address, access_cycles));
+    end
+  endfunction
+
+  // returns at a pclk edge after which an access, started at the next edge, raises its request
+  // three pclk edges from now and between lag and lag + width ns before a clk edge
+  task automatic wait_request_phase(realtime lag, realtime width);
+    realtime request;
+    realtime next_clk;
+    for (int count = 0; count < 200; count++) begin
+      @(apb_sampled);
+      request = $realtime + 60.0;
+      next_clk = clk_edges[$];
+      while (next_clk <= request) begin
+        next_clk = next_clk + period_ns;
+      end
+      if (next_clk - request >= lag && next_clk - request < lag + width) begin
+        return;
+      end
+    end
+    fail($sformatf("testbench error: no pclk edge puts a request %.2f ns before a clk edge", lag));
+  endtask
+
+  // A kernel write may end only once its word can be in every table. The request rises at the first
+  // access-phase edge at the earliest and is seen after two clk edges. The clk side decides in the third
+  // cycle and sends the word in the fourth, the lane's boundary register takes it at the sixth edge and the
+  // table at the seventh. The acknowledge then needs two pclk synchronizer edges and the apb_pready
+  // register, so the access ends no sooner than the fourth pclk edge after that seventh clk edge.
+  int kernel_end_edges = 1000;
+
+  function automatic void check_kernel_write_end(bit [11:0] address);
+    realtime written;
+    int count;
+    written = -1.0;
+    count = 0;
+    foreach (clk_edges[i]) begin
+      if (clk_edges[i] > access_phase_time) begin
+        count = count + 1;
+        if (count == 7) begin
+          written = clk_edges[i];
+          break;
+        end
+      end
+    end
+    if (written < 0.0) begin
+      fail("testbench error: the clk edges of a kernel write were not kept");
+      return;
+    end
+    count = 0;
+    foreach (pclk_edges[i]) begin
+      if (pclk_edges[i] > written && pclk_edges[i] <= access_end_time) begin
+        count = count + 1;
+      end
+    end
+    if (count < kernel_end_edges) begin
+      kernel_end_edges = count;
+    end
+    if (count < 4) begin
+      fail($sformatf("kernel write to %h ended %0d pclk edges after the earliest table write at %0t, before its word can be in every table",
+                     address, count, written));
     end
   endfunction
 
@@ -1668,6 +1744,19 @@ module grd_tb;
     read_check(ADDR_KSCALE);
     set_run(1'b1);
     run_tiles(2, 30, STYLE_EDGES, 90);
+
+    // kernel writes end after their table write, from a free handshake at sixteen phases of clk
+    set_run(1'b0);
+    for (int i = 0; i < 16; i++) begin
+      wait_pclk(4);
+      wait_request_phase(period_ns * real'(i) / 16.0, period_ns / 16.0);
+      entry = (16 * i + 8) % 256;
+      write_ok(ADDR_KERNEL + 12'(4 * entry), {mirror_table[entry][15:0], mirror_table[entry][31:16]});
+      check_kernel_write_end(ADDR_KERNEL + 12'(4 * entry));
+    end
+    $display("kernel writes ended at least %0d pclk edges after their earliest table write", kernel_end_edges);
+    set_run(1'b1);
+    run_tiles(1, 40, STYLE_CENTER, 100);
     finish_run();
   endtask
 
