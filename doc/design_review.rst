@@ -15,9 +15,10 @@ pass, with every line and branch of the RTL covered. A run fails on any failed
 RTL assertion, so the assertions named below hold in all nine runs.
 STAGE_DEPTH is now 2, and the workload, backpressure and hazard runs have been
 repeated at that depth and pass. Both Murphi models pass, ``tile_protocol``
-with 900,762 states and ``lane_pipeline`` with 594,886. Nothing has been
-routed, so no physical check beyond placement has been made. A row still
-marked planned names the test that is missing.
+(the drain hand-over as built) with 481,290 states and ``lane_pipeline``
+with 594,886. The findings were written before routing, and no physical
+check beyond placement was made for them. A row still marked planned names
+the test that is missing.
 
 .. list-table::
    :header-rows: 1
