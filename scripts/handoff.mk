@@ -12,7 +12,7 @@ built = $(CURDIR)/build/$(1)
 HANDOFF_FILES = $(HANDOFF)/gds/grd_top.gds $(HANDOFF)/gds/grd_lane.gds $(HANDOFF)/lef/grd_lane.lef \
 	$(foreach corner,slow typ fast,$(HANDOFF)/lib/grd_lane_$(corner).lib) \
 	$(foreach level,grd_top grd_lane,$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level)_physical.v \
-		$(HANDOFF)/spef/$(level).spef $(HANDOFF)/sdc/$(level)_func.sdc $(HANDOFF)/sdc/$(level)_scan_shift.sdc)
+		$(foreach corner,slow typ fast,$(HANDOFF)/spef/$(level)_$(corner).spef) $(HANDOFF)/sdc/$(level)_func.sdc $(HANDOFF)/sdc/$(level)_scan_shift.sdc)
 
 # the lane's views must come from its routed database as it stands, which the views stage hashed
 views_current = sum=$$(sha256sum build/grd_lane/6_final.odb | cut -d' ' -f1); \
@@ -57,12 +57,14 @@ $(HANDOFF)/netlist/%.v $(HANDOFF)/netlist/%_physical.v: $(call built,%/6_final.o
 		|| { tail -20 $(HANDOFF)/logs/netlist_$*.log; exit 1; }
 	@sed -n "s/^physical-only/$* physical-only/p" $(HANDOFF)/logs/netlist_$*.log
 
-# parasitics: the final stage's one extraction
-$(HANDOFF)/spef/%.spef: $(call built,%/6_final.spef) $(call built,%/6_final.odb)
+# parasitics: the final stage's extraction, one file a corner (typ is the extraction itself)
+$(HANDOFF)/spef/grd_%.spef: FORCE
 	@mkdir -p $(@D)
-	@test build/$*/6_final.spef -nt build/$*/6_final.odb \
-		|| { echo "FAIL build/$*/6_final.spef is older than build/$*/6_final.odb"; exit 1; }
-	@cp build/$*/6_final.spef $@
+	@level=grd_$$(echo $* | sed 's/_[a-z]*$$//'); corner=$$(echo $* | sed 's/.*_//'); \
+		file=build/$$level/6_final_$$corner.spef; test $$corner = typ && file=build/$$level/6_final.spef; \
+		test $$file -nt build/$$level/6_final.odb \
+		|| { echo "FAIL $$file is missing or older than build/$$level/6_final.odb"; exit 1; }; \
+		cp $$file $@
 
 # constraints as the timing tool reads them on the routed layout, one mode a session
 handoff_sdc = mkdir -p $(@D) $(HANDOFF)/logs; \

@@ -4,8 +4,8 @@ import re
 import sys
 from pathlib import Path
 
-EXTRACTION = ("one extraction by the final stage (OpenRCX with the kit's rules) serves slow, typical and fast; "
-              "sign-off extracts the layout again for its own runs")
+EXTRACTION = ("the final stage's extraction (OpenRCX with the kit's rules), capacitance times 1.12 at slow and 0.88 "
+              "at fast as sign-off reads the corners; sign-off extracts the layout again for its own runs")
 
 
 def fail(text):
@@ -32,7 +32,7 @@ def describe(folder, path):
         (r"netlist/(grd_\w+?)_physical\.v", lambda m: (m[1], "netlist", "", "", "every cell, with supply pins")),
         (r"netlist/(grd_\w+?)\.v", lambda m: (m[1], "netlist", "", "", "without the physical-only cells (%s)"
                                               % physical_cells(folder, m[1]))),
-        (r"spef/(grd_\w+)\.spef", lambda m: (m[1], "SPEF", "slow typ fast", "", EXTRACTION)),
+        (r"spef/(grd_\w+?)_(slow|typ|fast)\.spef", lambda m: (m[1], "SPEF", m[2], "", EXTRACTION)),
         (r"sdc/(grd_\w+?)_(func|scan_shift)\.sdc", lambda m: (m[1], "SDC", "", m[2], "written by write_sdc after "
                                                               "reading the project's constraints")),
         (r"timing/(func|scan_shift)_(slow|fast)_(setup|hold)\.txt", lambda m: (
@@ -60,7 +60,7 @@ def main():
         name, level, kind, corner, mode, note = describe(folder, path)
         rows.append([name, level, kind, corner, mode, path.stat().st_size, digest.hexdigest(), note])
 
-    for kind, count in (("GDS", 2), ("LEF", 1), ("Liberty", 3), ("netlist", 4), ("SPEF", 2), ("SDC", 4),
+    for kind, count in (("GDS", 2), ("LEF", 1), ("Liberty", 3), ("netlist", 4), ("SPEF", 6), ("SDC", 4),
                         ("timing report", 4)):
         found = sum(1 for row in rows if row[2] == kind)
         if found != count:
