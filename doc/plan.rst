@@ -538,28 +538,28 @@ Size as placed
 
 flow/cell_kinds.py counts the cells of a routed level by kind (``make
 cell-reports``). The lane's figures are those of lane-final-4, the top's
-those of top-final-6 after its ECO. The estimates were 16,000 cells for the
+those of the release run (release-1), top-final-6 after its ECO. The estimates were 16,000 cells for the
 lane and 14,000 for the top.
 
 ========================  ======  ===========  ======  ===========
 Kind                      Lane    Area (um2)   Top     Area (um2)
 ========================  ======  ===========  ======  ===========
-logic                     22,263  222,572      5,451   54,604
-flip-flops and latches    2,535   161,001      4,345   276,056
+logic                     22,263  222,572      5,451   54,574
+flip-flops and latches    2,535   161,001      4,345   276,059
 clock gates               40      1,234        36      1,110
-tie cells                 3,513   25,496       763     5,538
-hold buffers              1,104   18,028       1,914   31,209
-repeaters                 6,149   40,267       3,955   30,903
-clock tree                938     31,204       1,592   60,594
+tie cells                 3,513   25,496       781     5,668
+hold buffers              1,104   18,028       2,030   33,140
+repeaters                 6,149   40,267       3,940   31,003
+clock tree                938     31,204       1,581   59,984
 lockup latches            0       0            4       116
-antenna diodes            30      163          1,776   9,667
-total without fill        36,572               19,836
+antenna diodes            30      163          1,708   9,297
+total without fill        36,572               19,876
 ========================  ======  ===========  ======  ===========
 
 Every flip-flop of the kit has a reset pin, and a flip-flop without a reset
 ties it high. The flow gave each tied pin a tie cell of its own (4,353 at
 the top, 3,513 in the lane). At the top, tied pins within 30 um now share a
-cell, up to the kit's fanout of 8, which removed 3,606 cells; the lane is
+cell, up to the kit's fanout of 8, which removed 3,588 cells; the lane is
 frozen and keeps one a pin. The top's hold buffers follow from its hold
 margin of 0.15 ns (flow/settings.mk), and its clock tree is deep because its
 registers are balanced against the lanes' insertion delay (about 2 ns at

@@ -17,16 +17,16 @@ grd_lane,wire_length_um,1.41259e+06
 grd_top,bench_samples_per_kcycle,438
 grd_top,bench_samples_per_kcycle_whole_run,421
 grd_top,bench_workload_end_ns,396115
-grd_top,cell_area_um2,484626
-grd_top,core_area_um2,9.84011e+06
-grd_top,die_area_um2,9.97508e+06
+grd_top,cell_area_um2,470951
+grd_top,core_area_um2,9.66497e+06
+grd_top,die_area_um2,9.79866e+06
 grd_top,excepted_endpoints,276
 grd_top,exceptions,7
-grd_top,hold_slack_ns,0.0166
+grd_top,hold_slack_ns,0.129292
 grd_top,max_delays_ns,48.7
 grd_top,period_ns,8.7
-grd_top,power_mw,235.57
-grd_top,setup_slack_ns,-0.884121
+grd_top,power_mw,236.785
+grd_top,setup_slack_ns,0.1184
 grd_top,synth_cells,11131
 grd_top,timed_endpoints,19086
-grd_top,wire_length_um,2.02405e+06
+grd_top,wire_length_um,2.17311e+06
