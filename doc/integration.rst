@@ -294,13 +294,20 @@ pin carries the diffusion of its driver. The lane's tile tag inputs
 Open items
 ----------
 
+The figures of this guide come from the release run release-1 (runs/).
+
+- The top is not signed off. Two port registers (smp_ready_reg and one
+  other) are clocked 0.555 ns from the mean arrival at the slow corner,
+  over the 0.5 ns that the budgets assume, and the die of 9.80 mm2 is over
+  the goal of 9.28 mm2.
+- In the flat design, the path out of u_lane2's output registers keeps
+  0.359 ns of setup, against 1.717 ns for the lane alone at its budget: the
+  stations take more than their 60% of the period there. Flat timing has no
+  negative slack.
 - The block's own abstract and timing model (a LEF and a Liberty of
   ``grd_top``) are not part of the hand-off.
 - The supply straps end at the core edge, and the chip draws their
   extension over the core margin.
-- On top-final-4 the lanes' output paths in the flat timing have less slack
-  than the lane alone at its budgets, in setup and in hold, so the block's
-  stations take more than their 60% there.
-- The flow's own static drop analysis of top-final-4 reads more than the
-  top's 1.0% on VDD, while sign-off's reads less. The two are not yet
-  reconciled.
+- The flow's own static drop analysis of the top reads 1.60% on VDD, where
+  sign-off reads 0.46% with the same feed points. Sign-off's figure is the
+  one held to the limit; the two are not yet reconciled.
