@@ -35,7 +35,7 @@ lane-final-3           lane   detailed route    +0.718    0.000     +0.060     0
 `top-grt-1`_           top    global route      not kept  not kept  not kept   no end    not run   482,376 (96.9%)
 `top-place-3`_         top    placement         +1.185    0.000     -0.345     not run   not run   387,746
 `top-cts-3`_           top    clock tree        +0.343    0.000     +0.056     not run   not run   456,781
-`top-grt-2`_           top    global route      not kept  not kept  not kept   1 (probe) not run   456,781
+`top-grt-2`_           top    global route      not kept  not kept  not kept   1 probe   not run   456,781
 `grd_lane-signoff-3`_  lane   sign-off          +0.452    0.000     +0.056     n/a       0 (deck)  499,974 (55.2%)
 `lane-final-4`_        lane   detailed route    +0.719    0.000     +0.061     0         0         499,965 (55.2%)
 grd_lane-signoff-4     lane   sign-off          +0.707    0.000     +0.057     n/a       0 (deck)  499,965 (55.2%)
@@ -61,6 +61,8 @@ grd_top-signoff-4      top    sign-off          +0.175    0.000     +0.078     n
 `top-outline-3`_       top    global route      +0.063    0.000     +0.138     0         not run   466,631 (92.2%)
 top-final-6            top    detailed route    -0.344    -1.080    +0.074     0         0         469,824 (92.2%)
 top-eco-3              top    ECO               +0.141    0.000     +0.073     n/a       0         469,797 (92.2%)
+`release-1`_           lane   sign-off          +0.707    0.000     +0.057     n/a       0 (deck)  499,965 (55.2%)
+`release-1`_           top    sign-off          +0.118    0.000     +0.129     0         0 (deck)  470,951 (92.2%)
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
 Rows without a link are described in the record of a neighbouring run:
@@ -194,3 +196,9 @@ through.
 .. _grd_top-signoff-3: grd_top-signoff-3.rst
 .. _top-eco-1: top-eco-1.rst
 .. _top-eco-2: top-eco-2.rst
+.. _top-final-5: top-final-5.rst
+.. _top-outline-1: top-outline-1.rst
+.. _top-outline-2: top-outline-2.rst
+.. _top-outline-3: top-outline-3.rst
+.. _top-outline-4: top-outline-4.rst
+.. _release-1: release-1.rst
