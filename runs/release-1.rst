@@ -63,7 +63,17 @@ The top in the flow: the clock tree read setup +0.150 ns, global route
 two nets over the antenna ratio. The ECO found 5 misses, resized cells,
 added 16 hold cells and 4 diodes, rerouted the changed nets and ended with
 setup +0.118 ns, hold +0.053 ns (against the earlier mean of the ports) and
-no antenna net; every clock gate enable had at least +0.351 ns at slow.
+no antenna net. The final stage reports the enable slack of every clock
+gate at slow in func (build/LEVEL/reports/6_final_clock_gates.txt):
+
+::
+
+   grd_top, 36 gates                               grd_lane, 40 gates
+     0.351  u_smp_in.u_head_gate.u_cell/GATE          1.493  u_kw_gate.u_cell/GATE
+     0.660  u_smp_in.u_spill_gate.u_cell/GATE         2.032  u_config_gate.u_cell/GATE
+     0.774  u_drain_arb.u_output_gate.u_cell/GATE     2.243  u_spread.u_active_gate.u_cell/GATE
+     ...                                              ...
+     7.784  u_apb.u_capture_gate.u_cell/GATE
 Tie sharing removed 3,588 of the top's tie cells, and 19,876 cells remain.
 
 The project's own checks on the same layouts:

@@ -1300,6 +1300,56 @@ module grd_tb;
     finish_run();
   endtask
 
+  // one sample offered by the hub, paused before and after
+  task automatic release_sample(output longint taken_cycle);
+    longint sent;
+    sent = samples_sent;
+    @(negedge clk);
+    hub_pause = 1'b0;
+    @(negedge clk);
+    hub_pause = 1'b1;
+    while (samples_sent == sent) begin
+      @(negedge clk);
+    end
+    taken_cycle = cycle;
+  endtask
+
+  // a last sample sent while the one before it spreads must end as early as it would alone,
+  // because its weights are made during that spread
+  task automatic check_overlapped_weights();
+    tile_record alone;
+    tile_record paired;
+    longint alone_sent;
+    longint first_sent;
+    longint second_sent;
+    longint alone_latency;
+    longint paired_latency;
+    hub_pause = 1'b1;
+    alone = add_tile(45, 1, STYLE_CENTER);
+    release_sample(alone_sent);
+    wait_drained(2000);
+    wait_cycles(30);
+    paired = add_tile(46, 2, STYLE_CENTER);
+    release_sample(first_sent);
+    while (cycle < first_sent + 18) begin
+      @(negedge clk);
+    end
+    release_sample(second_sent);
+    hub_pause = 1'b0;
+    wait_drained(2000);
+    if (second_sent - first_sent < 18 || second_sent - first_sent > 24) begin
+      fail($sformatf("testbench error: samples of tile tag 46 sent %0d cycles apart", second_sent - first_sent));
+    end
+    alone_latency = alone.drain_cycle - alone_sent;
+    paired_latency = paired.drain_cycle - second_sent;
+    $display("6x6 last sample to first beat: %0d cycles alone, %0d cycles sent %0d cycles after another",
+             alone_latency, paired_latency, second_sent - first_sent);
+    if (paired_latency > alone_latency + 2) begin
+      fail($sformatf("a last sample sent %0d cycles after another reaches its first beat %0d cycles later than one alone",
+                     second_sent - first_sent, paired_latency - alone_latency));
+    end
+  endtask
+
   // every lane again after the measurement, with a random table
   task automatic workload_tail();
     tile_record tile;
@@ -1314,6 +1364,8 @@ module grd_tb;
     tile = add_tile(44, 200, STYLE_CENTER);
     wait_drained(20000);
     check_update_rate(tile, 18);
+    wait_cycles(30);
+    check_overlapped_weights();
     hub_limit = 4;
 
     // saturated contributions of both signs
