@@ -99,7 +99,11 @@ Open at release 1.0, each in signoff/pending with its figure:
   itself has no negative slack.
 - The spine cut in CI's placement is 427 signals against the 400 it is
   sized for; the outline routes without overflow.
-- Three of the lane's control mutants survive (17 of 20, limit 14).
+- Three of the lane's control mutants survived release-1 (17 of 20, limit
+  14). After it, a bench check of overlapped weight lookups at 6x6 catches
+  mutant 91 (`signoff --only mutants` on the lane: 18 of 20); 106 changes
+  no output for any reset of two cycles or more, and 109 cannot be reached
+  from the top, whose dispatcher sends no sample to a closed lane.
 - The top's abstract and Liberty are not part of the hand-off, and its
   diodes beside the lanes' pins predate the lane abstract's antenna areas.
 
