@@ -35,8 +35,10 @@ set_output_delay {*}$outside -max [expr {0.6 * $period}] $lane_outputs
 set_output_delay {*}$outside -min 0.0 $lane_outputs
 
 # scan ports
+# the top's scan ports take half the period outside the block, so a lane's scan ports keep 40% like the
+# others and leave the top a tenth for its wires between the lanes and the west edge (up to 4 mm).
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max [expr {0.5 * $period}] $scan_inputs
+set_input_delay {*}$outside -max [expr {0.6 * $period}] $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {0.6 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -252,8 +252,8 @@ the lane keeps the other 40%:
                                       kw_valid kw_addr kw_data kw_strb drn_grant drn_credit
    out        clk    both   60%  0    smp_ready drn_req drn_valid drn_beat drn_data tile_done
                                       clearing
-   in         clk    both   50%  0    scan_en scan_in
-   out        clk    both   50%  0    scan_out
+   in         clk    both   60%  0    scan_en scan_in
+   out        clk    both   60%  0    scan_out
    =========  =====  =====  ===  ===  ==============================================================
 
 The flat timing of the routed top with its four lanes must give each lane's

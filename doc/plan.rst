@@ -604,7 +604,10 @@ Every lane port is registered at the lane boundary. One lane constraint set
 holds for all four placements. It takes the worst placement's wire and
 station delay and gives the lane about 40% of the period on each side of its
 ports (3.48 ns of 8.70 ns), and the top the other 60%. The top times the lanes
-from their Liberty.
+from their Liberty. The lane's scan ports keep 40% as well, because the top's
+scan ports take half the period outside the block. A lane's last scan
+register drives its chain's port on the west edge through up to 4 mm of the
+top's wire, which then has a tenth of the period.
 
 ===============================================  ======================================
 Path                                             Budget
