@@ -259,7 +259,12 @@ the lane keeps the other 40%:
 The flat timing of the routed top with its four lanes must give each lane's
 boundary paths at least the slack that the lane reaches alone at these
 budgets, at slow for setup and at fast for hold, so that the top keeps
-within its 60%. ``make checks`` compares the two.
+within its 60%. ``make checks`` compares the two. The functional ports (every
+lane port except clk, scan_en, scan_in and scan_out) are compared in func.
+The scan ports carry data only while shifting, and their budget is a share of
+the scan_shift period, so scan_in and scan_out are compared in scan_shift,
+against the lane alone in scan_shift. The scan enable is held constant in both
+modes and is not compared.
 
 Hand-off
 --------

@@ -266,7 +266,7 @@ def budgets(doc, level, database, folder):
                 level, mode, checked, ", ".join("%s %.2f ns" % item for item in sorted(periods.items()))))
 
 
-def flat_figures(path):
+def flat_ports(path):
     if not path.exists():
         stop("missing flat report %s" % path)
     lines = [line.split() for line in path.read_text().splitlines()]
@@ -274,36 +274,57 @@ def flat_figures(path):
         stop("flat report %s is incomplete" % path)
     found = {}
     for words in lines:
-        if words[0] == "lane":
-            found[words[1]] = [None if word == "none" else float(word) for word in words[2:8]]
+        if words[0] == "ports":
+            if len(words) != 9:
+                stop("flat report %s: '%s' is not 'ports NAME CLASS INPUTS OUTPUTS' and four slacks" % (
+                    path, " ".join(words)))
+            found[(words[1], words[2])] = ([int(word) for word in words[3:5]],
+                                           [None if word == "none" else float(word) for word in words[5:9]])
     return found
 
 
-# each lane's boundary in the flat design against the lane alone at its budgets: setup at slow, hold at fast
+# each lane's boundary in the flat design against the lane alone at its budgets, setup at slow and hold at fast.
+# The scan ports carry data in scan_shift only, where their budget applies, so func compares the functional
+# ports and scan_shift the scan ports. scan_en is held by case analysis in both modes and has no path.
 def flat_boundary(folder):
     folder = Path(folder)
-    slow, fast = flat_figures(folder / "top_func_slow.txt"), flat_figures(folder / "top_func_fast.txt")
-    alone_slow = flat_figures(folder / "lane_func_slow.txt").get("grd_lane")
-    alone_fast = flat_figures(folder / "lane_func_fast.txt").get("grd_lane")
-    if alone_slow is None or alone_fast is None:
-        stop("no figures of the lane alone in %s" % folder)
-    alone = alone_slow[0:2] + alone_fast[3:5]
     labels = ["setup in", "setup out", "hold in", "hold out"]
-    print("Lane boundary slack in func (ns), flat against the lane alone at its budgets")
-    print("%-10s %10s %10s %10s %10s" % tuple(["lane"] + labels))
-    print("%-10s %10s %10s %10s %10s" % tuple(["alone"] + ["%.3f" % value for value in alone]))
-    for lane in LANES:
-        if lane not in slow or lane not in fast:
-            stop("no flat figures of %s in %s" % (lane, folder))
-        figures = slow[lane][0:2] + fast[lane][3:5]
-        print("%-10s %10s %10s %10s %10s" % tuple([lane] + ["none" if value is None else "%.3f" % value
-                                                           for value in figures]))
-        for label, value, limit in zip(labels, figures, alone):
+    print("Lane boundary slack (ns), flat against the lane alone at its budgets, setup at slow and hold at fast.")
+    print("Functional ports are every lane pin but clk, scan_en, scan_in and scan_out.")
+    print("%-10s %-28s %-8s %9s %9s %9s %9s" % tuple(["mode", "ports", "lane"] + labels))
+    for mode, ports in (("func", "functional"), ("scan_shift", "scan")):
+        reports = {(level, corner): flat_ports(folder / ("%s_%s_%s.txt" % (level, mode, corner)))
+                   for level in ("top", "lane") for corner in ("slow", "fast")}
+
+        def figures(level, name):
+            slow, fast = reports[(level, "slow")].get((name, ports)), reports[(level, "fast")].get((name, ports))
+            if slow is None or fast is None:
+                stop("no %s port figures of %s in %s" % (ports, name, folder))
+            if slow[0] != fast[0]:
+                stop("%s has %s and %s %s ports at the two corners" % (name, slow[0], fast[0], ports))
+            return slow[0], slow[1][0:2] + fast[1][2:4]
+
+        counts, alone = figures("lane", "grd_lane")
+        rows = [("alone", counts, alone)]
+        for label, value in zip(labels, alone):
             if value is None:
-                fail("%s has no %s path in the flat design" % (lane, label))
-            elif value < limit - 0.0005:
-                fail("%s %s slack %.3f ns in the flat design, %.3f ns for the lane alone at its budget" % (
-                    lane, label, value, limit))
+                fail("grd_lane alone %s %s: no path through its %s ports" % (mode, label, ports))
+        for lane in LANES:
+            lane_counts, flat = figures("top", lane)
+            rows.append((lane, lane_counts, flat))
+            if lane_counts != counts:
+                fail("%s %s: %d in %d out %s pins, the lane alone has %d in %d out" % (
+                    lane, mode, lane_counts[0], lane_counts[1], ports, counts[0], counts[1]))
+            for label, value, limit in zip(labels, flat, alone):
+                if value is None:
+                    fail("%s %s %s: no path through its %s pins in the flat design" % (lane, mode, label, ports))
+                elif limit is not None and value < limit - 0.0005:
+                    fail("%s %s %s: %.3f ns in the flat design, %.3f ns for the lane alone at its %s budget" % (
+                        lane, mode, label, value, limit, ports))
+        for name, (inputs, outputs), values in rows:
+            print("%-10s %-28s %-8s %9s %9s %9s %9s" % tuple(
+                [mode, "%s, %d in %d out" % (ports, inputs, outputs), name]
+                + ["none" if value is None else "%.3f" % value for value in values]))
 
 
 def main():

@@ -2,7 +2,7 @@
 CHECK_SCAN = $(PYTHON) scripts/check_scan.py --liberty $(CELL_LIB_typ) --macro-liberty $(SRAM_LIB_typ)
 FLAT_LIBS = LIBS_slow="$(LIBS_grd_lane_slow)" LIBS_fast="$(LIBS_grd_lane_fast)"
 FLAT_SDC = TOP_SDC_func=$(grd_top_SDC_func) TOP_SDC_scan_shift=$(grd_top_SDC_scan_shift) \
-	LANE_SDC_func=$(grd_lane_SDC_func)
+	LANE_SDC_func=$(grd_lane_SDC_func) LANE_SDC_scan_shift=$(grd_lane_SDC_scan_shift)
 CHECK_OPENROAD_PYTHON = openroad -python -no_splash -exit
 
 # $(call reject,NAME,COMMAND,TEXT): the check must stop with exit 1 and a FAIL line that contains TEXT
@@ -57,6 +57,7 @@ check-flat-timing-selftest:
 	@$(call reject,flat_timing,rm -rf build/tests/flat && $(PYTHON) tests/cases/flat_bad.py build/tests/flat \
 		&& LIBS_slow=$(CELL_LIB_slow) LIBS_fast=$(CELL_LIB_fast) TOP_SDC_func=build/tests/flat/top.sdc \
 		TOP_SDC_scan_shift=build/tests/flat/top.sdc LANE_SDC_func=build/tests/flat/lane.sdc \
+		LANE_SDC_scan_shift=build/tests/flat/lane.sdc \
 		scripts/flat_sessions.sh build/tests/flat \
 		&& $(PYTHON) scripts/check_flat_timing.py build/tests/flat/reports,setup at slow)
 
@@ -131,4 +132,7 @@ check-pins-budgets-selftest:
 	@$(PYTHON) tests/cases/pins_budgets_bad.py doc/integration.rst $(PINS_CASES)
 	@$(call reject,pins_order,$(call pins_budgets,$(PINS_CASES)/swapped.rst,$(PINS_CASES)/sdc),the hub's order puts)
 	@$(call reject,pins_budget,$(call pins_budgets,$(PINS_CASES)/budget.rst,$(PINS_CASES)/sdc),(55%))
-	@$(call reject,pins_flat,$(call pins_budgets,doc/integration.rst,$(PINS_CASES)/sdc,--flat $(PINS_CASES)/flat),u_lane2 setup out)
+	@$(call reject,pins_flat,$(call pins_budgets,doc/integration.rst,$(PINS_CASES)/sdc,\
+		--flat $(PINS_CASES)/flat),u_lane2 func setup out)
+	@$(call reject,pins_flat_scan,$(call pins_budgets,doc/integration.rst,$(PINS_CASES)/sdc,\
+		--flat $(PINS_CASES)/flat_scan),u_lane1 scan_shift hold out)

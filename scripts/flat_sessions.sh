@@ -10,7 +10,7 @@ for level in grd_top grd_lane; do
   done
 done
 
-# flat in both modes, and the lane alone in func, one corner a session
+# flat and the lane alone, both in both modes, one corner a session
 run() {
   local level=$1 mode=$2 corner=$3 sdc=$4 libs=LIBS_$3
   local name=${level#grd_}_${mode}_${corner}
@@ -21,11 +21,21 @@ run() {
     timeout 3600 sta -no_init -exit scripts/flat_timing.tcl > "$dir/logs/$name.log" 2>&1
 }
 
+# at most FLAT_JOBS sessions at once, all eight by default
+start() {
+  while [ "$(jobs -rp | wc -l)" -ge "${FLAT_JOBS:-8}" ]; do
+    wait -n || true
+  done
+  run "$@" &
+  pids+=($!)
+}
+
 pids=()
 for corner in slow fast; do
-  run grd_top func $corner "$TOP_SDC_func" & pids+=($!)
-  run grd_top scan_shift $corner "$TOP_SDC_scan_shift" & pids+=($!)
-  run grd_lane func $corner "$LANE_SDC_func" & pids+=($!)
+  start grd_top func $corner "$TOP_SDC_func"
+  start grd_top scan_shift $corner "$TOP_SDC_scan_shift"
+  start grd_lane func $corner "$LANE_SDC_func"
+  start grd_lane scan_shift $corner "$LANE_SDC_scan_shift"
 done
 status=0
 for pid in "${pids[@]}"; do

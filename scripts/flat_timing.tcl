@@ -82,6 +82,45 @@ proc worst_inside {side scope registers} {
   return none
 }
 
+# a lane's boundary pins or ports by class: scan_in and scan_out apart, clk and scan_en left out
+proc port_classes {objects} {
+  set classes [dict create functional_in {} functional_out {} scan_in {} scan_out {}]
+  foreach object $objects {
+    regsub {^.*/} [get_full_name $object] {} name
+    if {$name in {clk scan_en}} {
+      continue
+    }
+    if {[regexp {^scan_(in|out)\[} $name]} {
+      set class [regsub {\[.*} $name {}]
+    } elseif {[get_property $object direction] eq "input"} {
+      set class functional_in
+    } else {
+      set class functional_out
+    }
+    dict lappend classes $class $object
+  }
+  return $classes
+}
+
+# "ports NAME CLASS INPUTS OUTPUTS" with the counts, then setup and hold slack of the inputs and outputs
+proc port_lines {name classes from to} {
+  foreach class {functional scan} {
+    set inputs [dict get $classes ${class}_in]
+    set outputs [dict get $classes ${class}_out]
+    set figures [list [llength $inputs] [llength $outputs]]
+    foreach side {max min} {
+      foreach {option pins} [list $from $inputs $to $outputs] {
+        if {[llength $pins]} {
+          lappend figures [worst $side $option $pins]
+        } else {
+          lappend figures none
+        }
+      }
+    }
+    puts $::report "ports $name $class $figures"
+  }
+}
+
 proc registers_of {scope} {
   set found {}
   foreach cell [all_registers -cells] {
@@ -130,6 +169,7 @@ if {$level eq "grd_lane"} {
     lappend figures [worst $side -from $inputs] [worst $side -to [all_outputs]] [worst_inside $side "" $registers]
   }
   puts $report "lane grd_lane $figures"
+  port_lines grd_lane [port_classes [concat [all_inputs] [all_outputs]]] -from -to
 }
 
 # each lane in the flat design: paths across its boundary, its inside, and the clock on both sides
@@ -144,6 +184,7 @@ foreach lane $lanes {
       [worst_inside $side $lane $registers]
   }
   puts $report "lane $lane $figures"
+  port_lines $lane [port_classes [concat $inputs $outputs]] -through -through
 
   set root {}
   foreach pin [get_pins -of_objects [get_nets $lane/clk]] {

@@ -2,8 +2,9 @@
 
 Run by 'make check-pins-budgets-selftest' as python3 tests/cases/pins_budgets_bad.py GUIDE FOLDER. It writes
 FOLDER/swapped.rst, with grd_valid and grd_ready swapped in the north pin order, FOLDER/budget.rst, with the
-lane's input budget at 55% instead of 60%, and FOLDER/flat with flat timing reports in which u_lane2's output
-paths have 0.2 ns less setup slack than the lane alone.
+lane's input budget at 55% instead of 60%, and two folders of flat timing reports: FOLDER/flat, in which
+u_lane2's functional outputs have 0.2 ns less setup slack in func than the lane alone, and FOLDER/flat_scan,
+in which u_lane1's scan outputs have 0.1 ns less hold slack in scan_shift than the lane alone.
 """
 
 import re
@@ -29,14 +30,28 @@ start = text.index(".. table:: Lane port budgets") + row.start()
 budget = text[:start] + row.group(0).replace("60%", "55%") + text[start + len(row.group(0)):]
 (folder / "budget.rst").write_text(budget)
 
-flat = folder / "flat"
-flat.mkdir(exist_ok=True)
-alone = {"slow": "1.491 1.717 0.707 0.373 0.390 0.273", "fast": "2.519 2.681 5.490 0.120 0.127 0.057"}
-lanes = {"slow": "1.906 1.800 0.707 1.297 0.552 0.299", "fast": "5.825 3.253 5.498 0.465 0.214 0.065"}
-worse = {"slow": "1.690 1.517 0.707 1.224 0.510 0.300", "fast": lanes["fast"]}
-for corner in ("slow", "fast"):
-    (flat / ("lane_func_%s.txt" % corner)).write_text(
-        "session grd_lane func %s\nsummary 0.5 0.0 0.05 0.0\nlane grd_lane %s\nend\n" % (corner, alone[corner]))
-    rows = ["lane u_lane%d %s" % (index, worse[corner] if index == 2 else lanes[corner]) for index in range(4)]
-    (flat / ("top_func_%s.txt" % corner)).write_text(
-        "session grd_top func %s\nsummary 0.5 0.0 0.05 0.0\n%s\nend\n" % (corner, "\n".join(rows)))
+# port figures near those of the release layouts: input and output counts, setup in and out at slow, hold in and out at fast
+ALONE = {"func": {"functional": "167 142 1.491 1.717 0.120 0.127", "scan": "2 2 1.985 2.096 0.161 0.272"},
+         "scan_shift": {"functional": "167 142 14.011 14.237 0.120 0.127", "scan": "2 2 14.505 14.616 0.161 0.271"}}
+FLAT = {"func": {"functional": "167 142 1.795 2.053 0.367 0.165", "scan": "2 2 none 0.359 none 0.735"},
+        "scan_shift": {"functional": "167 142 33.096 33.353 0.367 0.165", "scan": "2 2 16.009 16.009 0.607 0.607"}}
+
+
+def reports(name, bad_lane, mode, ports, bad_values):
+    cases = folder / name
+    cases.mkdir(exist_ok=True)
+    for level, lanes in (("lane", ["grd_lane"]), ("top", ["u_lane%d" % index for index in range(4)])):
+        for each in ("func", "scan_shift"):
+            for corner in ("slow", "fast"):
+                lines = ["session grd_%s %s %s" % (level, each, corner), "summary 0.5 0.0 0.05 0.0"]
+                for lane in lanes:
+                    for kind in ("functional", "scan"):
+                        values = (ALONE if level == "lane" else FLAT)[each][kind]
+                        if (lane, each, kind) == (bad_lane, mode, ports):
+                            values = bad_values
+                        lines.append("ports %s %s %s" % (lane, kind, values))
+                (cases / ("%s_%s_%s.txt" % (level, each, corner))).write_text("\n".join(lines + ["end", ""]))
+
+
+reports("flat", "u_lane2", "func", "functional", "167 142 1.795 1.517 0.367 0.165")
+reports("flat_scan", "u_lane1", "scan_shift", "scan", "2 2 16.009 16.009 0.607 0.171")
