@@ -21,9 +21,9 @@ run() {
     timeout 3600 sta -no_init -exit scripts/flat_timing.tcl > "$dir/logs/$name.log" 2>&1
 }
 
-# at most FLAT_JOBS sessions at once, all eight by default
+# at most FLAT_JOBS sessions at once, four by default
 start() {
-  while [ "$(jobs -rp | wc -l)" -ge "${FLAT_JOBS:-8}" ]; do
+  while [ "$(jobs -rp | wc -l)" -ge "${FLAT_JOBS:-4}" ]; do
     wait -n || true
   done
   run "$@" &
