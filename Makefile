@@ -178,7 +178,7 @@ CTS_SETTINGS = CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS="$($*_CTS_BUFFERS)
 	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) PORT_SKEW_LIMIT=$($*_PORT_SKEW_LIMIT) PORT_LEAF_DISTANCE=$(PORT_LEAF_DISTANCE) \
 	CLOCK_WIRE_LENGTH=$($*_CLOCK_WIRE_LENGTH)
 build/%/hash/cts: FORCE build/%/5_1_scan.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_1_scan.odb flow/common.tcl flow/cts.tcl $(STAGE_VIEWS_$*) flow/sram_hold.tcl flow/report.tcl \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_1_scan.odb flow/common.tcl flow/cts.tcl flow/port_skew.tcl $(STAGE_VIEWS_$*) flow/sram_hold.tcl flow/report.tcl \
 		$($*_SDC_FILES) \
 		--set "$(CTS_SETTINGS)" "threads=$(call level_threads,$*)" "dont_use=$(PLACE_DONT_USE)" "layers=$($*_ROUTING_LAYERS)"
 
@@ -214,10 +214,11 @@ build/%/5_4_route.odb: build/%/hash/route
 # misses; without any, the routed database is copied through
 ECO_SETTINGS = RCX_RULES=$(RCX_RULES) REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) \
 	HOLD_MARGIN=$(ECO_HOLD_MARGIN) LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
-	PORT_HOLD_OFFSET=$($*_PORT_HOLD_OFFSET)
+	PORT_HOLD_OFFSET=$($*_PORT_HOLD_OFFSET) ECO_PORT_SKEW_LIMIT=$($*_ECO_PORT_SKEW_LIMIT) \
+	PORT_LEAF_DISTANCE=$(PORT_LEAF_DISTANCE) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE)
 OPENROAD_ECO = $(TIME) openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 build/%/hash/eco: FORCE build/%/5_4_route.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_4_route.odb flow/common.tcl flow/eco.tcl flow/report.tcl $(STAGE_VIEWS_$*) \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_4_route.odb flow/common.tcl flow/eco.tcl flow/port_skew.tcl flow/report.tcl $(STAGE_VIEWS_$*) \
 		$($*_SDC_FILES) $(RCX_RULES) --set "$(ECO_SETTINGS)" "threads=$(ECO_THREADS)" "dont_use=$(PLACE_DONT_USE)" \
 		"layers=$($*_ROUTING_LAYERS)"
 

@@ -515,8 +515,13 @@ Spine (um)         Die (mm2)    Output buffer   Result                 Run
 The spine is kept at 284.16 um, sized for 400 signals. The die area goal of
 9.28 mm2 is not met: the 408 to 416 signals at the busiest cuts, against
 about 2.9 kept vertical tracks a um that the spine's own stations and FIFOs
-share, need about 280 um. A smaller cut needs a change of the architecture,
-such as carrying the configuration words on the idle broadcast wires.
+share, need about 280 um. A smaller cut needs a change of the architecture.
+Carrying the configuration words on the idle broadcast wires would remove
+about 70 signals of the cut. The structural cut of broadcast, drain chain and
+control alone (about 255 signals) would still need about 181 um at the kept
+spine's 400 signals in 284.16 um, a die of about 9.48 mm2 against the 117.3 um
+and 9.28 mm2 of the goal. That change alone cannot meet the goal, and it was
+not built.
 
 =========================  ==============================================
 Figure                     Top

@@ -125,71 +125,7 @@ proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-# registers that a data port reaches through logic, found on the netlist: inputs forward, outputs backward
-proc port_registers {clock} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in {clk pclk scan_en} || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set queue [list $net]
-    set seen [dict create [$net getName] 1]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || $forward != [$iterm isInputSignal]} {
-          continue
-        }
-        if {[string match sg13g2_*df* [$master getName]] || [string match {sg13g2_dl[lh]*} [$master getName]]} {
-          set pin [sta::get_port_pin_error pin [$inst getName]/CLK]
-          if {[lsearch [get_full_name [get_property $pin clocks]] $clock] >= 0} {
-            dict set found [$inst getName] $pin
-          }
-          continue
-        }
-        foreach other [$inst getITerms] {
-          set next [$other getNet]
-          if {$next eq "NULL" || [$other isInputSignal] == $forward || [$next getSigType] ne "SIGNAL"
-              || [dict exists $seen [$next getName]]} {
-            continue
-          }
-          dict set seen [$next getName] 1
-          lappend queue $next
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
-# the clock gate or port at the head of a clock net, behind the tree's buffers
-proc clock_domain {net} {
-  for {set depth 0} {$depth < 100} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
+source flow/port_skew.tcl
 
 proc balance_port_registers {clock limit} {
   estimate_parasitics -placement

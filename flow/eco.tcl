@@ -16,6 +16,7 @@ if {$::env(PORT_HOLD_OFFSET) ne "none"} {
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal [join $::env(ROUTING_LAYERS) -]
 source flow/report.tcl
+source flow/port_skew.tcl
 set block [ord::get_db_block]
 set reports $build/reports
 set step $::env(ECO_STEP)
@@ -74,6 +75,12 @@ proc report_misses {stage antennas} {
     puts $summary "max_${kind}_violations $count"
   }
   puts $summary "antenna_nets $antennas"
+  # port registers against the mean clock arrival at slow, as sign-off's clocks check counts them
+  if {$::env(ECO_PORT_SKEW_LIMIT) ne "none"} {
+    lassign [port_skew clk slow $::env(ECO_PORT_SKEW_LIMIT)] mean worst over
+    puts $summary "port_skew_worst_ns [format %.3f $worst]"
+    puts $summary "port_skew_violations [llength $over]"
+  }
   close $summary
 
   set values [dict create]
@@ -94,8 +101,10 @@ proc misses {values} {
       incr count
     }
   }
-  foreach name {max_slew_violations max_capacitance_violations antenna_nets} {
-    incr count [dict get $values $name]
+  foreach name {max_slew_violations max_capacitance_violations antenna_nets port_skew_violations} {
+    if {[dict exists $values $name]} {
+      incr count [dict get $values $name]
+    }
   }
   return $count
 }
@@ -144,7 +153,12 @@ foreach net [$block getNets] {
 }
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# port registers back to within the limit of the mean, ahead of the repairs that follow from their new arrival
+if {$::env(ECO_PORT_SKEW_LIMIT) ne "none"} {
+  rebalance_port_registers clk slow $::env(ECO_PORT_SKEW_LIMIT)
 }
 
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
@@ -185,11 +199,11 @@ foreach net $held {
 repair_setup_as_signoff
 repair_hold_as_signoff
 
-# only new and resized cells move in legalization
+# only new, resized and moved cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -252,6 +266,9 @@ foreach line [split [exec cat $reports/5_5_eco_before_summary.txt] \n] {
   }
 }
 foreach name {setup_wns_slow_ns setup_tns_slow_ns hold_wns_fast_ns hold_wns_fast_shift_ns max_slew_violations
-    max_capacitance_violations max_fanout_violations antenna_nets cells cell_area_um2} {
-  puts [format "%-28s %12s %12s" $name [dict get $before $name] [dict get $after $name]]
+    max_capacitance_violations max_fanout_violations antenna_nets port_skew_worst_ns port_skew_violations cells
+    cell_area_um2} {
+  if {[dict exists $after $name]} {
+    puts [format "%-28s %12s %12s" $name [dict get $before $name] [dict get $after $name]]
+  }
 }

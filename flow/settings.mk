@@ -176,6 +176,10 @@ ECO_THREADS = 4
 # reads it with the lanes' registers
 grd_lane_PORT_HOLD_OFFSET = none
 grd_top_PORT_HOLD_OFFSET = 0.15
+# port registers further than this from the mean clock arrival at slow (ns, midway between early and late, as
+# sign-off measures it against its 0.5 ns) take their clock from a clock net nearer the mean in the ECO
+grd_lane_ECO_PORT_SKEW_LIMIT = none
+grd_top_ECO_PORT_SKEW_LIMIT = 0.40
 
 # final layout and hand-off
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
