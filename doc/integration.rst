@@ -277,8 +277,9 @@ Kind            Content
 ==============  ===============================================================
 GDS             the top with the four lanes' layouts merged, and the lane alone
 LEF             the lane's abstract with pins, obstructions and the antenna
-                figures of each pin, from flow/lef_antenna.py
-Liberty         the lane at slow, typical and fast
+                figures of each pin, from flow/lef_antenna.py, and the top's
+                abstract with pins and obstructions
+Liberty         the lane and the top at slow, typical and fast
 netlists        both levels, with every cell and the supply pins, and without
                 the physical-only cells (fill, decap, tap and antenna diodes)
 SPEF            both levels, from the final stage's one extraction
@@ -296,6 +297,45 @@ inside the lane, and a diode's diffusion where one sits on the net. An output
 pin carries the diffusion of its driver. The lane's tile tag inputs
 (smp_data[94:88]) are unread and carry none.
 
+The top's abstract and timing views are written by scripts/top_views.tcl,
+one session for the abstract and one for each corner, so that no view can
+take another corner's delays. A timing view reads the top's extraction of its
+corner, the lanes' views of the same corner and the func constraints with
+scan_en free and no driving cell on the inputs, with the clock tree
+propagated from a source latency of 0. Its arcs carry neither the clock
+uncertainty nor the OCV derates of the constraints, which the chip applies
+itself. The abstract obstructs every layer over the extent of the layout's
+shapes, which leaves a strip of the core margin open on every layer along
+the south edge (10.71 um) and the east edge (10.08 um).
+
+scripts/check_top_views.py requires the abstract to have the die's size and
+the DEF's pins, with obstructions on every layer that the layout routes on.
+Every clock-to-output arc of the fast view must be below the same arc of the
+typical view, and the typical view below the slow one. The timing views of
+release-1 were compared with the full top under the same constraints, both
+without uncertainty and derates and with 10 fF on each output. Times are in
+ns, for a rising port or output. Setup agrees exactly, as does hold, and the
+views' clock-to-output delays are up to 0.045 ns pessimistic.
+
+.. table:: Top timing views against the full top
+
+   ======  ================  ======  ========  ==========
+   Corner  Arc               View    Full top  Difference
+   ======  ================  ======  ========  ==========
+   slow    clk to grd_valid  6.873   6.828     +0.045
+   slow    clk to smp_ready  7.252   7.207     +0.045
+   slow    smp_valid setup   -1.316  -1.316    0.000
+   slow    grd_ready setup   -1.268  -1.268    0.000
+   typ     clk to grd_valid  4.413   4.384     +0.029
+   typ     clk to smp_ready  4.593   4.564     +0.029
+   typ     smp_valid setup   -1.071  -1.071    0.000
+   typ     grd_ready setup   -1.071  -1.071    0.000
+   fast    clk to grd_valid  2.976   2.957     +0.019
+   fast    clk to smp_ready  3.052   3.032     +0.019
+   fast    smp_valid setup   -0.993  -0.993    0.000
+   fast    grd_ready setup   -0.931  -0.931    0.000
+   ======  ================  ======  ========  ==========
+
 Open items
 ----------
 
@@ -309,10 +349,11 @@ The figures of this guide come from the release run release-1 (runs/).
   0.359 ns of setup, against 1.717 ns for the lane alone at its budget: the
   stations take more than their 60% of the period there. Flat timing has no
   negative slack.
-- The block's own abstract and timing model (a LEF and a Liberty of
-  ``grd_top``) are not part of the hand-off.
 - The supply straps end at the core edge, and the chip draws their
   extension over the core margin.
+- The top's abstract obstructs every layer from the west die edge, because
+  the west pins lie on it, so the chip's TopMetal2 strap extensions over the
+  west core margin overlap the obstruction. The east margin is open.
 - The flow's own static drop analysis of the top reads 1.60% on VDD, where
   sign-off reads 0.46% with the same feed points. Sign-off's figure is the
   one held to the limit; the two are not yet reconciled.

@@ -22,7 +22,8 @@ checks: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-
 	check-pins-budgets-flat
 
 checks-selftest: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest \
-	check-tm2-spacing-selftest check-em-selftest check-pins-budgets-selftest lef-antenna-selftest
+	check-tm2-spacing-selftest check-em-selftest check-pins-budgets-selftest lef-antenna-selftest \
+	top-views-selftest
 
 # four-state simulation of the RTL through both resets
 check-xprop:

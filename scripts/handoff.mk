@@ -9,8 +9,9 @@ INTEGRATION_DB ?= build/grd_top/6_final.odb
 # them. The hand-off packs what the flow has built and rebuilds nothing.
 built = $(CURDIR)/build/$(1)
 
+TOP_VIEWS = $(HANDOFF)/lef/grd_top.lef $(foreach corner,slow typ fast,$(HANDOFF)/lib/grd_top_$(corner).lib)
 HANDOFF_FILES = $(HANDOFF)/gds/grd_top.gds $(HANDOFF)/gds/grd_lane.gds $(HANDOFF)/lef/grd_lane.lef \
-	$(foreach corner,slow typ fast,$(HANDOFF)/lib/grd_lane_$(corner).lib) \
+	$(foreach corner,slow typ fast,$(HANDOFF)/lib/grd_lane_$(corner).lib) $(TOP_VIEWS) \
 	$(foreach level,grd_top grd_lane,$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level)_physical.v \
 		$(foreach corner,slow typ fast,$(HANDOFF)/spef/$(level)_$(corner).spef) $(HANDOFF)/sdc/$(level)_func.sdc $(HANDOFF)/sdc/$(level)_scan_shift.sdc)
 
@@ -20,9 +21,9 @@ views_current = sum=$$(sha256sum build/grd_lane/6_final.odb | cut -d' ' -f1); \
 	&& grep -qx "value stage=6_final" build/grd_lane/hash/views && test $(1) -nt build/grd_lane/hash/views \
 	|| { echo "FAIL $(1) is not a view of build/grd_lane/6_final.odb as it stands"; exit 1; }
 
-.PHONY: handoff flat-reports integration-doc lef-antenna-selftest
+.PHONY: handoff flat-reports integration-doc lef-antenna-selftest top-views-check top-views-selftest
 
-handoff: $(HANDOFF_FILES) flat-reports
+handoff: $(HANDOFF_FILES) flat-reports top-views-check
 	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
 
 # GDS: the top's merged lanes checked against the lane's own GDS and the top's DEF
@@ -48,6 +49,29 @@ $(HANDOFF)/lib/grd_lane_%.lib: $(call built,grd_lane/views/grd_lane_%.lib) $(cal
 	@mkdir -p $(@D)
 	@$(call views_current,$(LANE_VIEWS)/grd_lane_$*.lib)
 	@cp $(LANE_VIEWS)/grd_lane_$*.lib $@
+
+# the top's abstract and timing views, each in a session of its own. A timing view reads the lanes' views of
+# its corner and nothing of the others.
+top_view = $(call session,grd_top) CORNERS=$(2) ODB=build/grd_top/6_final.odb VIEW_OUT=$@ \
+	$(HANDOFF_OPENROAD) scripts/top_views.tcl > build/grd_top/logs/handoff_$(1).log 2>&1 \
+	|| { grep -v "^Warning" build/grd_top/logs/handoff_$(1).log | tail -20; exit 1; }
+
+$(HANDOFF)/lef/grd_top.lef: $(call built,grd_top/6_final.odb) scripts/top_views.tcl
+	@mkdir -p $(@D)
+	@$(call top_view,abstract,typ)
+
+$(HANDOFF)/lib/grd_top_%.lib: $(call built,grd_top/6_final.odb) $(call built,grd_lane/views/grd_lane_%.lib) \
+		$(foreach spef,6_final 6_final_slow 6_final_fast,$(call built,grd_top/$(spef).spef)) \
+		$(call built,grd_lane/hash/views) constraints/grd_top_func.sdc constraints/grd_top_common.sdc scripts/top_views.tcl
+	@mkdir -p $(@D)
+	@$(call views_current,$(LANE_VIEWS)/grd_lane_$*.lib)
+	@$(call top_view,view_$*,$*)
+
+# the views must match the top's DEF, and every corner's clock-to-output delays must fall from slow to fast
+top-views-check: $(TOP_VIEWS) $(call built,grd_top/6_final.def)
+	@mkdir -p $(HANDOFF)/logs
+	@$(PYTHON) scripts/check_top_views.py --lef $(HANDOFF)/lef/grd_top.lef --def build/grd_top/6_final.def \
+		--liberty $(foreach corner,slow typ fast,$(HANDOFF)/lib/grd_top_$(corner).lib) | tee $(HANDOFF)/logs/top_views.log
 
 # netlists: functional, and with every cell and the supply pins
 $(HANDOFF)/netlist/%.v $(HANDOFF)/netlist/%_physical.v: $(call built,%/6_final.odb) scripts/handoff_netlist.tcl
@@ -104,3 +128,18 @@ lef-antenna-selftest:
 		build/tests/lef_antenna/ghost.lef build/tests/lef_antenna/ghost_out.lef,not in the database)
 	@$(call reject,lef_antenna_undriven,$(HANDOFF_PYTHON) flow/lef_antenna.py build/tests/lef_antenna/undriven.odb \
 		build/tests/lef_antenna/lane.lef build/tests/lef_antenna/undriven_out.lef,0 drivers)
+
+# the views check must reject a fast view with the slow view's delays and an abstract unlike its DEF
+top-views-selftest:
+	@$(PYTHON) tests/cases/top_views_bad.py build/tests/top_views
+	@$(PYTHON) scripts/check_top_views.py --lef build/tests/top_views/grd_top.lef --def build/tests/top_views/grd_top.def \
+		--liberty $(foreach corner,slow typ fast,build/tests/top_views/grd_top_$(corner).lib) > build/tests/top_views/good.log \
+		|| { cat build/tests/top_views/good.log; echo "FAIL the views check rejects its good case"; exit 1; }
+	@$(call reject,top_views_fast,$(PYTHON) scripts/check_top_views.py --liberty build/tests/top_views/grd_top_slow.lib \
+		build/tests/top_views/grd_top_typ.lib build/tests/top_views/fast_as_slow.lib,in the fast view is not below)
+	@$(call reject,top_views_pin,$(PYTHON) scripts/check_top_views.py --lef build/tests/top_views/pin_missing.lef \
+		--def build/tests/top_views/grd_top.def,pins differ from the DEF)
+	@$(call reject,top_views_size,$(PYTHON) scripts/check_top_views.py --lef build/tests/top_views/size.lef \
+		--def build/tests/top_views/grd_top.def,the die is)
+	@$(call reject,top_views_obstruction,$(PYTHON) scripts/check_top_views.py --lef build/tests/top_views/open_layer.lef \
+		--def build/tests/top_views/grd_top.def,no obstruction on TopMetal2)

@@ -28,7 +28,10 @@ def describe(folder, path):
                                            if m[1] == "grd_top" else "the lane alone")),
         (r"lef/(grd_lane)\.lef", lambda m: (m[1], "LEF", "", "", "abstract with pins, obstructions and the antenna "
                                             "figures of flow/lef_antenna.py")),
+        (r"lef/(grd_top)\.lef", lambda m: (m[1], "LEF", "", "", "abstract with pins and obstructions")),
         (r"lib/(grd_lane)_(slow|typ|fast)\.lib", lambda m: (m[1], "Liberty", m[2], "", "timing view of the routed lane")),
+        (r"lib/(grd_top)_(slow|typ|fast)\.lib", lambda m: (m[1], "Liberty", m[2], "", "timing view of the routed top, "
+                                                            "with the lanes' views of the same corner")),
         (r"netlist/(grd_\w+?)_physical\.v", lambda m: (m[1], "netlist", "", "", "every cell, with supply pins")),
         (r"netlist/(grd_\w+?)\.v", lambda m: (m[1], "netlist", "", "", "without the physical-only cells (%s)"
                                               % physical_cells(folder, m[1]))),
@@ -60,7 +63,7 @@ def main():
         name, level, kind, corner, mode, note = describe(folder, path)
         rows.append([name, level, kind, corner, mode, path.stat().st_size, digest.hexdigest(), note])
 
-    for kind, count in (("GDS", 2), ("LEF", 1), ("Liberty", 3), ("netlist", 4), ("SPEF", 6), ("SDC", 4),
+    for kind, count in (("GDS", 2), ("LEF", 2), ("Liberty", 6), ("netlist", 4), ("SPEF", 6), ("SDC", 4),
                         ("timing report", 4)):
         found = sum(1 for row in rows if row[2] == kind)
         if found != count:

@@ -72,8 +72,8 @@ their corner or mode and checksum in build/handoff/MANIFEST.csv:
 | View | grd_top | grd_lane |
 |---|---|---|
 | GDS | the top with the four lanes merged | the lane alone |
-| LEF | none | abstract with pins, obstructions and each pin's antenna areas (flow/lef_antenna.py) |
-| Liberty | none | slow, typical and fast, each written in a session of its own |
+| LEF | abstract with pins and obstructions | abstract with pins, obstructions and each pin's antenna areas (flow/lef_antenna.py) |
+| Liberty | slow, typical and fast, each written in a session of its own | slow, typical and fast, each written in a session of its own |
 | Netlist | with and without physical-only cells | with and without physical-only cells |
 | SPEF | slow, typical and fast | slow, typical and fast |
 | SDC | func and scan_shift, as read by the timing tool | func and scan_shift |
