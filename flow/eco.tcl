@@ -236,10 +236,10 @@ global_route -end_incremental -congestion_report_file $reports/5_5_eco_congestio
 # detailed route and antenna rounds as in the route stage
 set route_args [list -output_drc $reports/5_5_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
-# with the global route stage's margin: without it, one diode a round left south_data[103]_reg/D at a Metal2
-# ratio of 386 after three rounds (top-eco-3)
+# with the global route stage's margin and iterations: one diode a round left south_data[103]_reg/D at a
+# Metal2 ratio of 386 against 200 after three rounds (top-eco-4, top-eco-5)
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas $diode -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  repair_antennas $diode -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route {*}$route_args
 }
 set antennas [check_antennas -report_file $reports/5_5_eco_antennas.txt]
