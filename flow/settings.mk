@@ -144,7 +144,10 @@ grd_lane_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 # the clock tree's non-default rules: kept in the lane, taken off before global routing at the top
 grd_lane_CLOCK_NDR = keep
 grd_top_CLOCK_NDR = none
-grd_top_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.10 Metal5 0.15 TopMetal1 0.15
+# Metal3 keeps 60% of its tracks at the top: at 50% the north strip above u_lane0's corner at the spine was one
+# horizontal track short (capacity 21, demand 22), and a gated clock branch of the drain arbiter detoured into
+# the lane's blocked gcells, 4 overflow after 50 rounds (release-2)
+grd_top_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.10 Metal5 0.15 TopMetal1 0.15
 # margin of the antenna repair at global route, in percent of the ratio. At 30% the top's detailed routes
 # left 69 nets over the ratio for the route stage's own rounds, and 3 after the third (grd_top-signoff-3).
 grd_lane_ANTENNA_MARGIN = 30
