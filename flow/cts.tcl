@@ -117,95 +117,11 @@ if {$::env(CLOCK_WIRE_LENGTH) ne "none"} {
   detailed_placement -max_displacement $legal_displacement
 }
 
-# Sign-off holds every register that a port reaches to within 0.5 ns of the mean clock arrival. The top's
-# tree reached its core reset synchronizer 0.68 ns after the mean (grd_top-signoff-3), at the end of a deep
-# branch. A port register further than PORT_SKEW_LIMIT from the mean at the slow corner takes its clock from
-# the nearest leaf net whose registers arrive close to the mean.
-proc arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
+# port registers near the mean arrival
 source flow/port_skew.tcl
-
-proc balance_port_registers {clock limit} {
-  estimate_parasitics -placement
-  set block [ord::get_db_block]
-  # late arrivals at the slow corner, the mean over the clock's own registers
-  set arrivals {}
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[lsearch [get_full_name [get_property $pin clocks]] $clock] >= 0} {
-      lappend arrivals [arrival $pin]
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-  # leaf nets with room for one more pin, by the arrival of their registers
-  set leaves {}
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[lsearch [get_full_name [get_property $pin clocks]] $clock] < 0} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set leaves [$net getName] [list $net [clock_domain $net] {*}[[$iterm getInst] getLocation] \
-          [expr {abs([arrival $pin] - $mean)}]]
-      }
-    }
-  }
-
-  set moved 0
-  foreach pin [port_registers $clock] {
-    set offset [expr {[arrival $pin] - $mean}]
-    if {abs($offset) <= $limit} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set domain [clock_domain [$iterm getNet]]
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
-    set nearest 1e30
-    # the nearest leaf under the register's own clock gate within a third of the limit from the mean, else
-    # the one closest to the mean
-    set closest 1e30
-    dict for {name leaf} $leaves {
-      lassign $leaf net leaf_domain lx ly off
-      if {$leaf_domain ne $domain || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
-        continue
-      }
-      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-      set rank [expr {$off <= $limit / 3.0 ? 0.0 : $off}]
-      if {$rank < $closest || ($rank == $closest && $distance < $nearest)} {
-        set closest $rank
-        set nearest $distance
-        set best $net
-      }
-    }
-    if {$best ne "" && $closest >= abs($offset)} {
-      set best ""
-    }
-    if {$best eq ""} {
-      puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: no better leaf net under $domain"
-      continue
-    }
-    # a register far from every such leaf moves beside the leaf's buffer, and legalization finds it a site
-    if {$nearest > $::env(PORT_LEAF_DISTANCE) * [$block getDbUnitsPerMicron]} {
-      lassign [dict get $leaves [$best getName]] net leaf_domain lx ly
-      [$iterm getInst] setLocation $lx $ly
-    }
-    $iterm disconnect
-    $iterm connect $best
-    puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: clocked from [$best getName],\
-      [format %.0f [expr {$nearest / [$block getDbUnitsPerMicron]}]] um away"
-    incr moved
-  }
-  puts "port registers moved to leaf nets near the mean arrival ([format %.3f $mean] ns): $moved"
-}
 if {$::env(PORT_SKEW_LIMIT) ne "none"} {
-  balance_port_registers clk $::env(PORT_SKEW_LIMIT)
+  estimate_parasitics -placement
+  rebalance_port_registers clk slow $::env(PORT_SKEW_LIMIT)
 }
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

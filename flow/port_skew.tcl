@@ -104,13 +104,14 @@ proc port_skew {clock corner limit} {
   return [list $mean $worst $over]
 }
 
-# Routing and the ECO's own repairs move port registers after the tree placed them within PORT_SKEW_LIMIT of
-# the mean: top-final-6 left two of them 0.555 ns after it at sign-off, where the tree had left them within
-# 0.40. On the routed database, each register further than the limit from the mean at the corner takes its clock
-# from another clock net of its own clock gate or port whose loads arrive nearest the mean: among the nets with a
-# free load and a pin within PORT_LEAF_DISTANCE um of the register, else, moving the register beside it, the
-# nearest net within a third of the limit. Nets higher in the tree than a leaf serve too, so that a register
-# at the end of a late branch can take the clock one buffer earlier. Returns the registers moved.
+# A port register further than the limit from the mean at the corner takes its clock from another clock net of
+# its own clock gate or port: the one whose loads arrive nearest the mean among the nets with a free load and a
+# pin within PORT_LEAF_DISTANCE um of the register, if that one is within the limit. Nets higher in the tree
+# than a leaf serve too, so that a register at the end of a late branch takes the clock a buffer or two earlier.
+# Failing that, the register moves beside the nearest net within a third of the limit, if that is within three
+# times the distance. Moving registers further cost the top 0.8 ns of setup on their data wires (release-2,
+# up to 3.5 mm at the tree stage). The tree stage runs this on estimated parasitics, the ECO on extracted ones,
+# since routing moves port registers after the tree (release-1: 0.555 ns at sign-off against 0.40 at the tree).
 proc rebalance_port_registers {clock corner limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -183,12 +184,12 @@ proc rebalance_port_registers {clock corner limit} {
         set near $net
         set near_off $off
       }
-      if {$off <= $limit / 3.0 && $distance < $far_distance} {
+      if {$off <= $limit / 3.0 && $distance <= 3 * $reach && $distance < $far_distance} {
         set far [list $net $beside $off]
         set far_distance $distance
       }
     }
-    if {$near ne "" && $near_off <= $limit / 2.0} {
+    if {$near ne "" && $near_off <= $limit} {
       set target $near
       set note "[format %+.3f $near_off] ns net within reach"
     } elseif {$far ne ""} {

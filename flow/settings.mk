@@ -109,9 +109,9 @@ CTS_CLUSTER_SIZE = 8
 grd_lane_CLOCK_SINK_SLEW = 0.200
 # the top's sinks lie further from their buffers: one read 0.220 ns at slow after routing (top-final-2)
 grd_top_CLOCK_SINK_SLEW = 0.150
-# clock arrival of a port's registers from the mean, slow corner, beyond which one takes another leaf net;
-# sign-off allows 0.5 ns beside the lanes, and routing moved arrivals by up to 0.1 ns. A register keeps its
-# clock gate, and moves beside the leaf's buffer when that is more than PORT_LEAF_DISTANCE um away
+# clock arrival of a port's registers from the mean at slow (midway between early and late, as sign-off
+# measures it against 0.5 ns), beyond which one takes another clock net of its clock gate within
+# PORT_LEAF_DISTANCE um, at the tree stage and again in the ECO (flow/port_skew.tcl)
 grd_lane_PORT_SKEW_LIMIT = none
 grd_top_PORT_SKEW_LIMIT = 0.40
 PORT_LEAF_DISTANCE = 150
