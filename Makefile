@@ -215,10 +215,11 @@ build/%/5_4_route.odb: build/%/hash/route
 ECO_SETTINGS = RCX_RULES=$(RCX_RULES) REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) \
 	HOLD_MARGIN=$(ECO_HOLD_MARGIN) LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
 	PORT_HOLD_OFFSET=$($*_PORT_HOLD_OFFSET) ECO_PORT_SKEW_LIMIT=$($*_ECO_PORT_SKEW_LIMIT) \
-	PORT_LEAF_DISTANCE=$(PORT_LEAF_DISTANCE) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) ANTENNA_MARGIN=$($*_ANTENNA_MARGIN)
+	PORT_LEAF_DISTANCE=$(PORT_LEAF_DISTANCE) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) ANTENNA_MARGIN=$($*_ANTENNA_MARGIN) \
+	ECO_ANTENNA_BUFFER=$($*_ECO_ANTENNA_BUFFER) PORT_CHAIN_BUFFER=$(PORT_CHAIN_BUFFER) PORT_CHAIN_STAGE=$(PORT_CHAIN_STAGE)
 OPENROAD_ECO = $(TIME) openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 build/%/hash/eco: FORCE build/%/5_4_route.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_4_route.odb flow/common.tcl flow/eco.tcl flow/port_skew.tcl flow/report.tcl $(STAGE_VIEWS_$*) \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_4_route.odb flow/common.tcl flow/eco.tcl flow/port_skew.tcl $(ECO_FILES_$*) flow/report.tcl $(STAGE_VIEWS_$*) \
 		$($*_SDC_FILES) $(RCX_RULES) --set "$(ECO_SETTINGS)" "threads=$(ECO_THREADS)" "dont_use=$(PLACE_DONT_USE)" \
 		"layers=$($*_ROUTING_LAYERS)"
 

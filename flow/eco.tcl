@@ -17,6 +17,7 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal [join $::env(ROUTING_LAYERS) -]
 source flow/report.tcl
 source flow/port_skew.tcl
+source flow/port_chain.tcl
 set block [ord::get_db_block]
 set reports $build/reports
 set step $::env(ECO_STEP)
@@ -159,6 +160,7 @@ foreach inst [$block getInsts] {
 # port registers back to within the limit of the mean, ahead of the repairs that follow from their new arrival
 if {$::env(ECO_PORT_SKEW_LIMIT) ne "none"} {
   rebalance_port_registers clk slow $::env(ECO_PORT_SKEW_LIMIT)
+  chain_late_port_registers clk slow $::env(ECO_PORT_SKEW_LIMIT)
 }
 
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
@@ -215,23 +217,35 @@ foreach inst $locked {
 }
 
 # each net whose pins changed or moved loses its wires and is routed again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
+proc unroute_changed {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $::routed $name] && [dict get $::routed $name] eq [net_pins $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
   }
-  set name [$net getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+  return $count
 }
-puts "nets routed again: $rerouted"
+puts "nets routed again: [unroute_changed]"
 global_route -end_incremental -congestion_report_file $reports/5_5_eco_congestion.rpt
+
+# Antennas of the new routes are repaired on the global routes first, where a jumper to a higher layer can
+# serve. After detailed routing, six diodes in three rounds left south_data[103]_reg/D, 472 um of Metal2
+# down the spine, at a ratio of 386 against 200 (top-eco-4, top-eco-5).
+if {$::env(ECO_ANTENNA_BUFFER) ne "none"} {
+  repair_antennas $diode -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+  global_connect
+  puts "nets routed again after antenna repair on the global routes: [unroute_changed]"
+}
 
 # detailed route and antenna rounds as in the route stage
 set route_args [list -output_drc $reports/5_5_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
@@ -243,6 +257,87 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 set antennas [check_antennas -report_file $reports/5_5_eco_antennas.txt]
+
+# A net that the diodes do not mend is split halfway by a buffer, which takes its gates and diodes: six diodes
+# in three rounds left south_data[103]_reg/D, 472 um of Metal2 down the spine, at a ratio of 386 against 200
+# (top-eco-4 to top-eco-6).
+proc placement_snapshot {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+if {$antennas && $::env(ECO_ANTENNA_BUFFER) ne "none"} {
+  set names [lsort -unique [lmap line [regexp -all -inline -line {^Net: \S+} [exec cat $reports/5_5_eco_antennas.txt]] {
+    lindex $line 1
+  }]]
+  set routed [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set routed [$net getName] [net_pins $net]
+    }
+  }
+  set places [placement_snapshot]
+  global_route -start_incremental
+  set split 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 3 "the antenna report names net $name, which the block does not hold"
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      puts "antenna net $name: no driver or no load to split"
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {($x0 + $sx / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($y0 + $sy / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(ECO_ANTENNA_BUFFER) -net [get_nets $name] -load_pins [lmap iterm $loads { sta_pin $iterm }] \
+      -location [list $x $y] -buffer_name eco_antenna_buffer_$split -net_name eco_antenna_net_$split
+    puts "antenna net $name: [llength $loads] loads behind eco_antenna_buffer_$split at ([format %.1f $x], [format %.1f $y])"
+    incr split
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {3000 800}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "nets routed again after the split: [unroute_changed]"
+  global_route -end_incremental -congestion_report_file $reports/5_5_eco_congestion_split.rpt
+  detailed_route {*}$route_args
+  if {[check_antennas]} {
+    repair_antennas $diode -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route {*}$route_args
+  }
+  set antennas [check_antennas -report_file $reports/5_5_eco_antennas.txt]
+}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

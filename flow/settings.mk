@@ -175,6 +175,15 @@ ECO_REPAIR_MARGIN = 20
 # hold margin: flat timing read the top's worst hold path 0.027 ns below the flow's own view (flat-2)
 ECO_HOLD_MARGIN = 0.05
 ECO_THREADS = 4
+# buffers that bring an early clock net to a late port register in the top's ECO (flow/port_chain.tcl), and
+# the delay counted for each at slow (ns)
+PORT_CHAIN_BUFFER = sg13g2_buf_8
+PORT_CHAIN_STAGE = 0.12
+ECO_FILES_grd_top = flow/port_chain.tcl
+# antennas of the rerouted nets repaired on their global routes too, and a buffer that splits a net whose
+# antenna the diodes do not mend; the lane's ECO keeps to the diode rounds
+grd_lane_ECO_ANTENNA_BUFFER = none
+grd_top_ECO_ANTENNA_BUFFER = sg13g2_buf_2
 # the inputs' hold in the top's ECO counts from a mean clock arrival this much earlier (ns), as flat timing
 # reads it with the lanes' registers
 grd_lane_PORT_HOLD_OFFSET = none
