@@ -63,6 +63,9 @@ top-final-6            top    detailed route    -0.344    -1.080    +0.074     0
 top-eco-3              top    ECO               +0.141    0.000     +0.073     n/a       0         469,797 (92.2%)
 `release-1`_           lane   sign-off          +0.707    0.000     +0.057     n/a       0 (deck)  499,965 (55.2%)
 `release-1`_           top    sign-off          +0.118    0.000     +0.129     0         0 (deck)  470,951 (92.2%)
+`top-eco-4`_           top    ECO               +0.072    0.000     +0.053     n/a       0         471,000 (92.2%)
+`top-eco-5`_           top    ECO               +0.072    0.000     +0.054     n/a       0         see record
+`top-eco-6`_           top    ECO               +0.072    0.000     +0.054     n/a       0         471,006 (92.2%)
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
 Rows without a link are described in the record of a neighbouring run:
@@ -196,6 +199,9 @@ through.
 .. _grd_top-signoff-3: grd_top-signoff-3.rst
 .. _top-eco-1: top-eco-1.rst
 .. _top-eco-2: top-eco-2.rst
+.. _top-eco-4: top-eco-4.rst
+.. _top-eco-5: top-eco-5.rst
+.. _top-eco-6: top-eco-6.rst
 .. _top-final-5: top-final-5.rst
 .. _top-outline-1: top-outline-1.rst
 .. _top-outline-2: top-outline-2.rst
