@@ -157,10 +157,33 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# port registers back to within the limit of the mean, ahead of the repairs that follow from their new arrival
+# each net whose pins changed or moved loses its wires and is routed again
+proc unroute_changed {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $::routed $name] && [dict get $::routed $name] eq [net_pins $net]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# port registers back to within the limit of the mean, ahead of the repairs that follow from their new arrival.
+# The clock nets that they change lose their wires before global routing resumes, which otherwise stops
+# repair on a wire that misses a new pin (GRT-0703, release-2).
 if {$::env(ECO_PORT_SKEW_LIMIT) ne "none"} {
   rebalance_port_registers clk slow $::env(ECO_PORT_SKEW_LIMIT)
   chain_late_port_registers clk slow $::env(ECO_PORT_SKEW_LIMIT)
+  puts "clock nets routed again: [unroute_changed]"
 }
 
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
@@ -216,25 +239,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# each net whose pins changed or moved loses its wires and is routed again
-proc unroute_changed {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set name [$net getName]
-    if {[dict exists $::routed $name] && [dict get $::routed $name] eq [net_pins $net]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
 puts "nets routed again: [unroute_changed]"
 global_route -end_incremental -congestion_report_file $reports/5_5_eco_congestion.rpt
 
