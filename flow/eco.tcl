@@ -177,19 +177,16 @@ proc unroute_changed {} {
   return $count
 }
 
-# port registers back to within the limit of the mean, ahead of the repairs that follow from their new arrival.
-# The clock nets that they change lose their wires before global routing resumes, which otherwise stops
-# repair on a wire that misses a new pin (GRT-0703, release-2).
-if {$::env(ECO_PORT_SKEW_LIMIT) ne "none"} {
-  rebalance_port_registers clk slow $::env(ECO_PORT_SKEW_LIMIT)
-  chain_late_port_registers clk slow $::env(ECO_PORT_SKEW_LIMIT)
-  puts "clock nets routed again: [unroute_changed]"
-}
-
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# port registers back to within the limit of the mean, ahead of the repairs that follow from their new arrival
+if {$::env(ECO_PORT_SKEW_LIMIT) ne "none"} {
+  rebalance_port_registers clk slow $::env(ECO_PORT_SKEW_LIMIT)
+  chain_late_port_registers clk slow $::env(ECO_PORT_SKEW_LIMIT)
+}
 
 # A net that is over the kit's fanout limit of 8 only through the route stage's antenna diodes is kept
 # from repair_design, which would otherwise buffer the diodes away from the gates that they protect.
@@ -221,7 +218,11 @@ repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGI
 foreach net $held {
   $net setDoNotTouch 0
 }
-repair_setup_as_signoff
+# setup repair keeps every buffer of the routed layout: removing one merges two routed nets, and on
+# release-2's top the first removal stopped repair with GRT-0703 (a route that misses a pin)
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
 repair_hold_as_signoff
 
 # only new, resized and moved cells move in legalization
