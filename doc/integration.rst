@@ -339,21 +339,17 @@ views' clock-to-output delays are up to 0.045 ns pessimistic.
 Open items
 ----------
 
-The figures of this guide come from the release run release-1 (runs/).
+The figures of this guide come from the release run release-2 (runs/),
+except the comparison of the timing views above, which was made on
+release-1.
 
-- The top is not signed off. Two port registers (smp_ready_reg and one
-  other) are clocked 0.555 ns from the mean arrival at the slow corner,
-  over the 0.5 ns that the budgets assume, and the die of 9.80 mm2 is over
-  the goal of 9.28 mm2.
-- In the flat design, the path out of u_lane2's output registers keeps
-  0.359 ns of setup, against 1.717 ns for the lane alone at its budget: the
-  stations take more than their 60% of the period there. Flat timing has no
-  negative slack.
+- The top is not signed off: its sign-off passes every check, and its die of
+  9.80 mm2 is over the goal of 9.28 mm2.
 - The supply straps end at the core edge, and the chip draws their
   extension over the core margin.
 - The top's abstract obstructs every layer from the west die edge, because
   the west pins lie on it, so the chip's TopMetal2 strap extensions over the
   west core margin overlap the obstruction. The east margin is open.
-- The flow's own static drop analysis of the top reads 1.60% on VDD, where
-  sign-off reads 0.46% with the same feed points. Sign-off's figure is the
+- The flow's own static drop analysis of the top reads 1.49% on VDD, where
+  sign-off reads 0.42% on the worse rail with the same feed points. Sign-off's figure is the
   one held to the limit; the two are not yet reconciled.

@@ -468,7 +468,7 @@ Figure                     Lane
 =========================  ==============================================
 die                        1,420.80 x 1,485.54 um (2.111 mm2)
 core                       1,411.20 x 1,477.98 um (2.086 mm2)
-utilization                51.9% at the floorplan, 55.2% routed
+utilization                51.9% at the floorplan, 55.3% routed (release-2)
 =========================  ==============================================
 
 The top: four lanes in two rows with a plain channel of 18.90 um between
@@ -542,30 +542,30 @@ Size as placed
 ~~~~~~~~~~~~~~
 
 flow/cell_kinds.py counts the cells of a routed level by kind (``make
-cell-reports``). The lane's figures are those of lane-final-4, the top's
-those of the release run (release-1), top-final-6 after its ECO. The estimates were 16,000 cells for the
-lane and 14,000 for the top.
+cell-reports``). The figures are those of the release run release-2, each
+level after its ECO. The estimates were 16,000 cells for the lane and 14,000
+for the top.
 
 ========================  ======  ===========  ======  ===========
 Kind                      Lane    Area (um2)   Top     Area (um2)
 ========================  ======  ===========  ======  ===========
-logic                     22,263  222,572      5,451   54,574
-flip-flops and latches    2,535   161,001      4,345   276,059
+logic                     22,263  222,572      5,451   54,534
+flip-flops and latches    2,535   161,001      4,345   276,046
 clock gates               40      1,234        36      1,110
-tie cells                 3,513   25,496       781     5,668
-hold buffers              1,104   18,028       2,030   33,140
-repeaters                 6,149   40,267       3,940   31,003
-clock tree                938     31,204       1,581   59,984
+tie cells                 3,513   25,496       775     5,625
+hold buffers              1,142   18,648       1,803   29,433
+repeaters                 6,182   40,641       3,812   29,513
+clock tree                950     32,271       1,609   60,726
 lockup latches            0       0            4       116
-antenna diodes            30      163          1,708   9,297
-total without fill        36,572               19,876
+antenna diodes            46      250          1,797   9,781
+total without fill        36,671               19,632
 ========================  ======  ===========  ======  ===========
 
 Every flip-flop of the kit has a reset pin, and a flip-flop without a reset
 ties it high. The flow gave each tied pin a tie cell of its own (4,353 at
 the top, 3,513 in the lane). At the top, tied pins within 30 um now share a
-cell, up to the kit's fanout of 8, which removed 3,588 cells; the lane is
-frozen and keeps one a pin. The top's hold buffers follow from its hold
+cell, up to the kit's fanout of 8, which removed about 3,580 cells; the lane
+keeps one a pin. The top's hold buffers follow from its hold
 margin of 0.15 ns (flow/settings.mk), and its clock tree is deep because its
 registers are balanced against the lanes' insertion delay (about 2 ns at
 slow). The top's diodes stand mostly beside the lanes' inputs and the gates

@@ -66,6 +66,10 @@ top-eco-3              top    ECO               +0.141    0.000     +0.073     n
 `top-eco-4`_           top    ECO               +0.072    0.000     +0.053     n/a       0         471,000 (92.2%)
 `top-eco-5`_           top    ECO               +0.072    0.000     +0.054     n/a       0         see record
 `top-eco-6`_           top    ECO               +0.072    0.000     +0.054     n/a       0         471,006 (92.2%)
+`release-2`_           lane   sign-off          +0.409    0.000     +0.057     0         0 (deck)  502,113 (55.3%)
+release-2 grt          top    global route      +0.050    0.000     +0.147     0         not run   463,249 (92.1%)
+release-2 ECO          top    ECO               +0.115    0.000     +0.051     n/a       0         466,885 (92.2%)
+`release-2`_           top    sign-off          +0.115    0.000     +0.094     0         0 (deck)  466,885 (92.2%)
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
 Rows without a link are described in the record of a neighbouring run:
@@ -84,7 +88,10 @@ of top-outline-3, and top-eco-3 the ECO stage on it, which resized cells on
 the skid buffer's clock gate enable path; both are described in the record
 of the release run, which rebuilt them from a clean checkout. The rows of
 the clock tree and global route stages of the top-outline runs give the
-clock tree's setup where global routing did not end.
+clock tree's setup where global routing did not end. release-2 grt and
+release-2 ECO are the top's global route and ECO stages in the release run
+release-2, described in its record; the ECO row gives the flow's figures
+after the ECO, against -0.156 ns setup and -0.109 ns hold before it.
 
 grd_lane-signoff-1 gives the sign-off command's own figures on the database of
 lane-final-2, and the DRC column there is the kit's deck. lane-final-3 is
@@ -202,6 +209,7 @@ through.
 .. _top-eco-4: top-eco-4.rst
 .. _top-eco-5: top-eco-5.rst
 .. _top-eco-6: top-eco-6.rst
+.. _release-2: release-2.rst
 .. _top-final-5: top-final-5.rst
 .. _top-outline-1: top-outline-1.rst
 .. _top-outline-2: top-outline-2.rst

@@ -10,15 +10,14 @@ top level (`grd_top`).
 
 ![grd_top as routed: four lanes around the spine, the north strip, and the TopMetal2 straps over the die](runs/grd_top.png)
 
-Release 1.0 is built from a clean checkout by `make signoff` (run
-release-1, described in [runs/release-1.rst](runs/release-1.rst)). The lane
-is **signed off**: `SIGNOFF PASS`, and it also passes the release bars. The
-top is **not signed off**: its sign-off passes 28 checks (DRC, LVS, routing,
-antenna, electrical, slack, IR drop, gate simulation, equivalence, mutants
-and the rest) and fails one, port skew (two port registers 0.555 ns from the
-mean clock arrival, limit 0.5), and its die of 9.80 mm2 is over the goal of
-9.28 mm2. Both stand in signoff/pending with their figures, as does the one
-own check that fails (the lanes' output budgets in the flat design).
+Release 2.0 is built from a clean checkout by `make signoff` (run
+release-2, described in [runs/release-2.rst](runs/release-2.rst)). The lane
+is **signed off**: `SIGNOFF PASS`, 29 checks. The top is **not signed off**:
+its sign-off passes all 29 of its checks (DRC, LVS, routing, antenna,
+electrical, slack, clocks, IR drop, gate simulation, equivalence, mutants and
+the rest) and gives `SIGNOFF OPEN`, because its die of 9.80 mm2 is over the
+goal of 9.28 mm2. That goal stands in signoff/pending with its figure and
+cause. The project's own checks all pass on the same layouts.
 
 RTL freeze is declared (doc/plan.rst, RTL freeze): the RTL under rtl/ is that
 of commit "Register the engine state beside the configuration handshake",
@@ -27,44 +26,45 @@ finding or a failing test, named in its commit message.
 
 ## Targets
 
-Figures come from release-1 unless another run is named; runs are described
-in [runs/](runs/README.rst). The flow and RTL of release-1 are those of
-commit "ECO: the top's inputs are repaired for hold against a mean clock
-arrival 0.15 ns earlier ...", the bench that of "Bench: a kernel write must
-not end before its word can be in every table".
+Figures come from release-2 unless another run is named; runs are described
+in [runs/](runs/README.rst). The flow, RTL and bench of release-2 are those
+of commit "ECO: setup repair keeps the routed layout's buffers; port
+register edits inside the incremental global route", with the pending list
+of "Pending: port skew of the top passes ...".
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 4x4, 512-sample tiles, steady state | at least 420 samples per kcycle | 438 | release-1, bench `+test=workload` at STAGE_DEPTH 2 |
+| Throughput, 4x4, 512-sample tiles, steady state | at least 420 samples per kcycle | 438 | release-2, bench `+test=workload` at STAGE_DEPTH 2 |
 | Throughput, whole run of 8 tiles per lane | reported beside it | 421 | same run |
-| Lane setup at 8.70 ns, worst mode and corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.707 ns | release-1 (lane database of lane-final-4) |
-| Lane hold, worst mode and corner | at least 0 | +0.057 ns | release-1 |
-| Top setup at 8.70 ns, lanes by their views | at least 0 | +0.118 ns | release-1 |
-| Top hold, lanes by their views | at least 0 | +0.129 ns | release-1 |
-| Flat timing, top and four lanes, setup at slow and hold at fast, both modes | at least 0 | setup +0.118 ns, hold +0.066 ns | release-1, `make check-flat-timing` |
-| Clock gate enables of the top, slow corner | at least 0 | +0.351 ns at worst (u_smp_in.u_head_gate) | release-1, build/grd_top/reports/6_final_clock_gates.txt |
-| Port registers within 0.5 ns of the mean clock arrival | at most 0.5 ns | 0.555 ns, 2 of 354 (open) | release-1 |
+| Lane setup at 8.70 ns, worst mode and corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.409 ns | release-2 |
+| Lane hold, worst mode and corner | at least 0 | +0.057 ns | release-2 |
+| Top setup at 8.70 ns, lanes by their views | at least 0 | +0.115 ns | release-2 |
+| Top hold, lanes by their views | at least 0 | +0.094 ns | release-2 |
+| Flat timing, top and four lanes, setup at slow and hold at fast, both modes | at least 0 | setup +0.115 ns, hold +0.031 ns | release-2, `make check-flat-timing` |
+| Lane boundary in the flat design against the lane alone at its budgets | no less than alone | functional outputs 1.967 ns against 1.840 (worst, u_lane2), scan outputs in scan_shift 16.633 against 14.326 | release-2, `make check-pins-budgets-flat` |
+| Clock gate enables of the top, slow corner | at least 0 | +0.269 ns at worst (u_smp_in.u_spill_gate) | release-2, build/grd_top/reports/6_final_clock_gates.txt |
+| Port registers within 0.5 ns of the mean clock arrival | at most 0.5 ns | top 0.319 ns, lane 0.229 ns | release-2 |
 | Sample to lane input register | at most 5 cycles | 4 cycles, RTL assertion sample_latency | every bench run |
 | Grid word read-modify-write | at most 5 cycles | 3 cycles | lane RTL, doc/plan.rst |
-| Lane size | about 16,000 cells, 5 SRAMs | 36,572 cells placed and routed (34,786 at synthesis) | release-1 |
-| Top size | about 14,000 cells | 19,876 cells placed and routed (11,131 at synthesis), 781 of them tie cells shared by nearby pins | release-1 |
-| Lane die | at most 2,111,000 um2 | 1,420.80 x 1,485.54 um (2,110,666 um2), 55.2% routed | release-1 |
-| Top die | at most 9,280,000 um2 | 3,145.92 x 3,114.72 um (9,798,660 um2), spine 284.16 um from its cut (open) | release-1, top-outline-1 to -4 |
-| Channel between lanes | at most 40 um | 18.9 um | release-1 |
-| Lane static IR drop | at most 2.0% | 0.08% VDD, 0.10% VSS | release-1 |
-| Top static IR drop, fed at both ends of every TopMetal2 strap | at most 1.0% | 0.46% VDD, 0.37% VSS | release-1 |
-| Power, workload, typical corner | reported | lane 54.99 mW; top 236.8 mW, 220.0 of it the four lanes' own runs | release-1 |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | release-1 |
-| Mutants | 85% and 70% control | top 29 of 30 and 19 of 20; lane 30 of 30 and 17 of 20 | release-1 |
-| DRC and LVS | clean | 0 markers, LVS passes at both levels | release-1 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL (port skew), die area goal open | release-1 |
+| Lane size | about 16,000 cells, 5 SRAMs | 36,671 cells placed and routed (34,786 at synthesis) | release-2 |
+| Top size | about 14,000 cells | 19,632 cells placed and routed (11,131 at synthesis), 775 of them tie cells shared by nearby pins | release-2 |
+| Lane die | at most 2,111,000 um2 | 1,420.80 x 1,485.54 um (2,110,666 um2), 55.3% routed | release-2 |
+| Top die | at most 9,280,000 um2 | 3,145.92 x 3,114.72 um (9,798,660 um2), spine 284.16 um from its cut (open) | release-2, top-outline-1 to -4 |
+| Channel between lanes | at most 40 um | 18.9 um | release-2 |
+| Lane static IR drop | at most 2.0% | 0.10% on the worse rail | release-2 |
+| Top static IR drop, fed at both ends of every TopMetal2 strap | at most 1.0% | 0.42% on the worse rail | release-2 |
+| Power, workload, typical corner | reported | lane 54.92 mW; top 236.5 mW, 219.7 of it the four lanes' own runs | release-2 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | release-2 |
+| Mutants | 85% and 70% control | top 29 of 30 and 19 of 20; lane 30 of 30 and 18 of 20 | release-2 |
+| DRC and LVS | clean | 0 markers, LVS passes at both levels | release-2 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN, the die area goal alone open | release-2 |
 
 The lane holds more than twice the planned cells: its multipliers are split
 into half products to meet 8.70 ns at the slow corner, and every flip-flop
 of the kit has a reset pin, so each flip-flop with a synchronous reset brings
 a tie cell. doc/plan.rst (Size as placed) gives both levels' cells by kind.
 
-## Release 1.0
+## Release 2.0
 
 `make handoff` writes the hand-off views under build/handoff/, listed with
 their corner or mode and checksum in build/handoff/MANIFEST.csv:
@@ -84,28 +84,30 @@ hub's order, clocks, resets, scan, power hookup, keep-outs, the SRAMs' BIST
 ports and the port budgets; `make check-pins-budgets` holds the placed pin
 order and the budgets to it in CI.
 
-Open at release 1.0, each in signoff/pending with its figure:
+Open at release 2.0:
 
-- Die area of the top, 9.80 mm2 against 9.28: the spine is set by the 408
-  to 416 signals at its busiest cuts, and narrower spines failed
-  legalization or overflowed in global routing (top-outline-1, -2, -4).
-  Reducing the cut needs an architecture change, which was not made.
-- Port skew of the top, 0.555 ns at smp_ready_reg (limit 0.5): the clock
-  tree moves port registers onto leaf nets near the mean, and routing and
-  the ECO moved two of them 0.15 ns further.
-- The lanes' output budgets in the flat design: the path out of u_lane2's
-  output registers keeps 0.359 ns, against 1.717 ns for the lane alone at
-  its budget, so the stations take more than their 60% there. Flat timing
-  itself has no negative slack.
+- Die area of the top, 9.80 mm2 against 9.28, in signoff/pending: the spine
+  is set by the 408 to 416 signals at its busiest cuts, and narrower spines
+  failed legalization or overflowed in global routing (top-outline-1, -2,
+  -4). Carrying the configuration on the broadcast wires would still leave
+  about 255 signals and a die of about 9.48 mm2 (doc/plan.rst, Outline at
+  RTL freeze), so it was not built.
 - The spine cut in CI's placement is 427 signals against the 400 it is
-  sized for; the outline routes without overflow.
-- Three of the lane's control mutants survived release-1 (17 of 20, limit
-  14). After it, a bench check of overlapped weight lookups at 6x6 catches
-  mutant 91 (`signoff --only mutants` on the lane: 18 of 20); 106 changes
-  no output for any reset of two cycles or more, and 109 cannot be reached
-  from the top, whose dispatcher sends no sample to a closed lane.
-- The top's abstract and Liberty are not part of the hand-off, and its
-  diodes beside the lanes' pins predate the lane abstract's antenna areas.
+  sized for, in signoff/pending; the outline routes without overflow.
+- Two of the lane's control mutants survive (18 of 20, limit 14): 106
+  changes no output for any reset of two cycles or more, and 109 cannot be
+  reached from the top, whose dispatcher sends no sample to a closed lane.
+  Neither has a formal proof. The top's survivors 27 and 92 are shown
+  equivalent in the bench commit's message.
+- The top's abstract is obstructed over its west margin, where the west
+  pins are, and open over its south and east margins (10.7 and 10.1 um).
+  The top's diodes beside the lanes' pins predate the lane abstract's
+  antenna areas. The flow's own static drop of the top (1.49% on VDD) is
+  not reconciled with sign-off's (0.42%); sign-off's is held to the limit.
+
+Release 1.0 (tag release-1.0, run release-1) had the top's port skew at
+0.555 ns and the lanes' scan feed-throughs outside the flat budget check;
+both are closed in release 2.0.
 
 ## Documents
 
@@ -164,13 +166,13 @@ shows each failing on a bad case in tests/cases:
 |---|---|---|
 | `check-xprop` | four-state (Icarus) simulation of the RTL through both resets: no control output unknown after reset | passes |
 | `check-scan` | a shift simulation (Verilator, cells from Liberty) through every chain of both levels | passes: lane 2 chains, top 5 chains (four through the lanes' chains, one in pclk) |
-| `check-flat-timing` | flat timing in sta of the top with the four lanes' final netlists and each lane's parasitics by -path, func and scan_shift, setup at slow and hold at fast | passes: setup +0.118 ns, hold +0.066 ns |
-| `check-clock-boundary` | clock arrival at each lane's pin, its boundary registers and the top's registers across the boundary; utilization of the lanes and the top logic | runs: lanes 55.2%, top logic 39.5% |
+| `check-flat-timing` | flat timing in sta of the top with the four lanes' final netlists and each lane's parasitics by -path, func and scan_shift, setup at slow and hold at fast | passes: setup +0.115 ns, hold +0.031 ns |
+| `check-clock-boundary` | clock arrival at each lane's pin, its boundary registers and the top's registers across the boundary; utilization of the lanes and the top logic | runs: lanes 55.3%, top logic 39.1% |
 | `check-tm2-spacing` | TopMetal2 lines over 5 um wide keep 5 um from a neighbour beside them for over 50 um, on the GDS | passes |
 | `check-em` | DC current density of every supply segment of the sign-off's static drop analysis against the technology LEF | passes at both levels |
-| `check-pins-budgets` | the north pins in the hub's order, the west pins in the strip, both levels' port budgets as the timing tool reads their SDC, and (on the routed layouts) each lane's boundary slack in the flat design against the lane alone | pin order and budgets pass; the lanes' output budgets fail (listed) |
+| `check-pins-budgets` | the north pins in the hub's order, the west pins in the strip, both levels' port budgets as the timing tool reads their SDC, and (on the routed layouts) each lane's boundary slack in the flat design against the lane alone | passes: functional ports compared in func, scan ports in scan_shift |
 
-All figures are from release-1. A miss of an own script stands in
+All figures are from release-2. A miss of an own script stands in
 signoff/pending under a key without a colon, with its figure. The
 floorplan check prints such a listed miss as open; the other scripts fail
 on theirs.
