@@ -13,11 +13,12 @@ top level (`grd_top`).
 Release 2.0 is built from a clean checkout by `make signoff` (run
 release-2, described in [runs/release-2.rst](runs/release-2.rst)). The lane
 is **signed off**: `SIGNOFF PASS`, 29 checks. The top is **not signed off**:
-its sign-off passes all 29 of its checks (DRC, LVS, routing, antenna,
-electrical, slack, clocks, IR drop, gate simulation, equivalence, mutants and
-the rest) and gives `SIGNOFF OPEN`, because its die of 9.80 mm2 is over the
-goal of 9.28 mm2. That goal stands in signoff/pending with its figure and
-cause. The project's own checks all pass on the same layouts.
+its sign-off passes 29 checks (DRC, LVS, routing, antenna, electrical,
+slack, clocks, IR drop, gate simulation, equivalence, mutants and the rest)
+and leaves one open, the die area goal: the die of 9.80 mm2 is over the
+9.28 mm2 of the goal, so the verdict is `SIGNOFF OPEN`. That goal stands in
+signoff/pending with its figure and cause. `make checks` passes on the same
+layouts; CI's floorplan check keeps one listed miss (the spine cut).
 
 RTL freeze is declared (doc/plan.rst, RTL freeze): the RTL under rtl/ is that
 of commit "Register the engine state beside the configuration handshake",
