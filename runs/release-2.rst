@@ -65,7 +65,14 @@ grd_lane sign-off                 SIGNOFF PASS, 29 passed; setup +0.409 ns, hold
 grd_top sign-off                  SIGNOFF OPEN, 29 passed; open: goals (die area)
 own checks (``make checks``)      all pass
 hand-off (``make handoff``)       28 files, 288.2 MB, build/handoff/MANIFEST.csv
+grd_lane ``--release``            SIGNOFF PASS, 30 passed
+grd_top ``--release``             SIGNOFF FAIL, 30 passed; failed: goals (die area)
 ================================  =====================================================
+
+The hand-off now holds the top's abstract and its timing views at slow,
+typical and fast, each corner written in a session of its own; the check of
+``make handoff`` found every clock-to-output arc of the fast view below the
+typical one and the typical below the slow one (338 arcs).
 
 The top's sign-off:
 
@@ -137,6 +144,15 @@ in func (ns)                    in func) fails   1.840, passes
 top cells                       19,876           19,632
 ==============================  ===============  ===============
 
-Not run: the release bars (``signoff run --release``) at either level. The
-lane's setup fell from +0.707 to +0.409 ns with its new constraints and
+The release bars (``signoff run --release``, the recipe of ``make
+release-check`` with 5 jobs a level, both levels at once) then gave:
+
+::
+
+   SIGNOFF PASS grd_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 9.7987e+06 (at most 9.28e+06) [open: ...]
+   SIGNOFF FAIL grd_top (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The lane's setup fell from +0.707 to +0.409 ns with its new constraints and
 layout; the lane is no longer the database of lane-final-4.

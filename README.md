@@ -17,8 +17,10 @@ its sign-off passes 29 checks (DRC, LVS, routing, antenna, electrical,
 slack, clocks, IR drop, gate simulation, equivalence, mutants and the rest)
 and leaves one open, the die area goal: the die of 9.80 mm2 is over the
 9.28 mm2 of the goal, so the verdict is `SIGNOFF OPEN`. That goal stands in
-signoff/pending with its figure and cause. `make checks` passes on the same
-layouts; CI's floorplan check keeps one listed miss (the spine cut).
+signoff/pending with its figure and cause. Under the release bars
+(`make release-check`) the lane passes and the top fails on that goal alone.
+`make checks` passes on the same layouts; CI's floorplan check keeps one
+listed miss (the spine cut).
 
 RTL freeze is declared (doc/plan.rst, RTL freeze): the RTL under rtl/ is that
 of commit "Register the engine state beside the configuration handshake",
