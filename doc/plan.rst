@@ -602,6 +602,57 @@ strap, on the west and east edges of the core, where a chip's ring or grid
 meets them. Those ends are the feed points of the sign-off's drop analysis.
 The plain channels between the north and south lanes carry no TopMetal2.
 
+Flow and sign-off drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage reports a static drop of its own. For release-2 it reads
+17.87 mV (1.489%) on VDD and 10.03 mV (0.836%) on VSS, where sign-off reads
+5.09 mV (0.42%) and 4.51 mV (0.38%) on the same database. Much is common to
+both analyses. OpenROAD's grid solver runs on the same straps, rails and vias,
+at the typical corner and 1.20 V, fed at the same 82 points a rail (the 6 um
+squares at both ends of every TopMetal2 strap). Each lane's power is set on
+its instance and reaches the grid through the lane's TopMetal1 pins, at
+54.40 mW from the lane's final stage in the flow and 54.92 mW from the lane's
+sign-off. The lanes' pins are 3.5 to 4.3 mV down in both.
+
+Two inputs differ. The first is the power of the top's cells. The flow
+toggles every input and register at an activity of 0.1 and finds 64.8 mW
+(clock 38.0, sequential 23.1, combinational 3.8), while sign-off runs the
+workload and finds 16.9 mW (clock 7.8, sequential 6.0, combinational 3.0).
+The totals of 282.4 and 236.5 mW are only 19% apart, but the top's cells,
+on the Metal1 rails where both worst nodes are, draw 48.5 mW more in the flow
+while the lanes draw 2.1 mW less. The drain arbiter accounts for 29 mW of
+the excess, its gated entry clock trees drawing 19.3 mW in the flow against
+0.66 mW on the workload. The second input is the layer
+resistance. Sign-off sets the kit's sheet and via resistances. The flow's
+solver uses the values stored in the database, which the set_layer_rc calls
+of every stage from global placement on have replaced with the platform's
+per-micron wire resistance times each layer's minimum width. The database
+holds Metal1 at 1.37 ohm/sq against the kit's 0.135, Metal2 to Metal5 at
+0.51, 0.31, 0.13 and 0.14 against 0.103, and every via at a tenth of the kit's
+value (2.0 against 20 ohm for Via1 to Via4). TopMetal1 and TopMetal2 agree.
+
+Solving the release-2 grid again with one input exchanged at a time separates
+the two. The worst drop of each rail is:
+
+===================  ===============  ===============  ===============
+Power of the top     Resistances      VDD              VSS
+===================  ===============  ===============  ===============
+workload             kit              5.09 mV, 0.42%   4.51 mV, 0.38%
+workload             database         7.90 mV, 0.66%   4.97 mV, 0.41%
+activity 0.1         kit              10.50 mV, 0.88%  10.09 mV, 0.84%
+activity 0.1         database         18.00 mV, 1.50%  10.10 mV, 0.84%
+===================  ===============  ===============  ===============
+
+The last row is the flow's analysis. It lands on the flow's worst node, a
+clock buffer of the drain arbiter's entry 14 at (1453.88, 1677.87), and lies
+0.13 mV above the flow's report because the activity, computed again, gives
+0.55 mW more. On VDD the two causes compound: the activity alone doubles the
+drop, the database's resistances alone raise it by half, and both together
+raise it 3.5 times. On VSS the activity accounts for nearly all of it. The
+sign-off figure, with the kit's resistances and the simulated workload, is
+the one held to the top's 1.0% share of the limit.
+
 Budgets
 -------
 
