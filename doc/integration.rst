@@ -351,5 +351,8 @@ release-1.
   the west pins lie on it, so the chip's TopMetal2 strap extensions over the
   west core margin overlap the obstruction. The east margin is open.
 - The flow's own static drop analysis of the top reads 1.49% on VDD, where
-  sign-off reads 0.42% on the worse rail with the same feed points. Sign-off's figure is the
-  one held to the limit; the two are not yet reconciled.
+  sign-off reads 0.42% on the worse rail with the same feed points. The
+  flow takes an activity of 0.1 in place of the workload and the layer
+  resistances of its parasitic estimates in place of the kit's, as the plan
+  shows (Power, Flow and sign-off drop). Sign-off's figure is the one held
+  to the limit.

@@ -105,8 +105,11 @@ Open at release 2.0:
 - The top's abstract is obstructed over its west margin, where the west
   pins are, and open over its south and east margins (10.7 and 10.1 um).
   The top's diodes beside the lanes' pins predate the lane abstract's
-  antenna areas. The flow's own static drop of the top (1.49% on VDD) is
-  not reconciled with sign-off's (0.42%); sign-off's is held to the limit.
+  antenna areas. The flow's own static drop of the top reads 1.49% on VDD
+  against sign-off's 0.42%, because it takes an activity of 0.1 for the
+  workload and the layer resistances that the flow's parasitic estimates
+  leave in the database (doc/plan.rst, Flow and sign-off drop); sign-off's
+  is held to the limit.
 
 Release 1.0 (tag release-1.0, run release-1) had the top's port skew at
 0.555 ns and the lanes' scan feed-throughs outside the flat budget check;
