@@ -70,6 +70,7 @@ top-eco-3              top    ECO               +0.141    0.000     +0.073     n
 release-2 grt          top    global route      +0.050    0.000     +0.147     0         not run   463,249 (92.1%)
 release-2 ECO          top    ECO               +0.115    0.000     +0.051     n/a       0         466,885 (92.2%)
 `release-2`_           top    sign-off          +0.115    0.000     +0.094     0         0 (deck)  466,885 (92.2%)
+`top-eco-7`_           top    ECO               +0.119    0.000     +0.053     n/a       0         471,329 (92.2%)
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
 Rows without a link are described in the record of a neighbouring run:
@@ -209,6 +210,7 @@ through.
 .. _top-eco-4: top-eco-4.rst
 .. _top-eco-5: top-eco-5.rst
 .. _top-eco-6: top-eco-6.rst
+.. _top-eco-7: top-eco-7.rst
 .. _release-2: release-2.rst
 .. _top-final-5: top-final-5.rst
 .. _top-outline-1: top-outline-1.rst

@@ -34,5 +34,5 @@ The last round mended the net that top-eco-4 and top-eco-5 left, so the
 diode rounds still carry the fix here and the step ahead of them only
 halved what they started from. The commit therefore also splits a net that
 the rounds leave with a buffer halfway, which takes its gates and diodes.
-That split has not run on any layout yet. The final stage and sign-off were
-not run on this database; release-2 carries the changes.
+That split first ran in top-eco-7. The final stage and sign-off were not
+run on this database; release-2 carries the changes.
