@@ -9,7 +9,10 @@ include flow/settings.mk
 
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 RTL_grd_lane ?= $(call design_files,grd_lane)
-RTL_grd_top ?= $(call design_files,grd_top)
+# grd_top_RTL=next takes the units under rtl/next in place of the released ones of the same name
+grd_top_RTL ?= release
+next_files = $(foreach file,$(1),$(or $(wildcard rtl/next/$(notdir $(file))),$(file)))
+RTL_grd_top ?= $(if $(filter next,$(grd_top_RTL)),$(call next_files,$(call design_files,grd_top)),$(call design_files,grd_top))
 
 MACRO_LEFS_grd_lane = $(SRAM_LEF)
 MACRO_LEFS_grd_top = $(grd_top_MACRO_LEF)
@@ -43,7 +46,7 @@ stage = $(call session,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 \
 	|| (tail -40 build/$(1)/logs/$(2).log; exit 1); tail -1 build/$(1)/logs/$(2).log
 
 .PHONY: all lane top views lane-final top-final pictures cell-reports top-power-sources top-rc-fit ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
-	check-floorplan-selftest model signoff signoff-lane signoff-top release-check clean FORCE
+	check-floorplan-selftest model bench-next signoff signoff-lane signoff-top release-check clean FORCE
 .NOTINTERMEDIATE:
 
 all: lane-final top-final
@@ -188,7 +191,7 @@ build/%/5_2_cts.odb: build/%/hash/cts
 	@cat build/$*/reports/5_2_cts_summary.txt
 
 # global route, repair on its parasitics, antennas
-GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$($*_ANTENNA_MARGIN) \
+GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$($*_ANTENNA_MARGIN) LANE_PIN_DIODES=$($*_LANE_PIN_DIODES) \
 	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($*_HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
 	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) CLOCK_NDR=$($*_CLOCK_NDR) REPAIR_MARGIN=$($*_REPAIR_MARGIN) REPAIR_FANOUT=$($*_REPAIR_FANOUT)
 build/%/hash/grt: FORCE build/%/5_2_cts.odb
@@ -315,6 +318,15 @@ check-floorplan-selftest:
 
 model:
 	$(MAKE) -C model/murphi
+
+# the bench, coverage and mutants on the units under rtl/next, from a design file and sign-off
+# configuration written under build/next that name them
+bench-next:
+	@mkdir -p build/next
+	@$(PYTHON) -c 'import json, sys; d = json.load(open("designs/grd_top.json")); d["files"] = sys.argv[1:]; \
+		json.dump(d, open("build/next/grd_top.json", "w"), indent=2)' $(call next_files,$(call design_files,grd_top))
+	@sed -e 's|^design = .*|design = "build/next/grd_top.json"|' signoff/grd_top.toml > build/next/grd_top.toml
+	signoff run build/next/grd_top.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/next-bench
 
 # the release run: both levels from a clean checkout to GDS, sign-off of each with --record (the lane first,
 # since the top's LVS takes the lane as signed off), the project's own checks and the hand-off views. Every

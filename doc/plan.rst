@@ -573,6 +573,92 @@ that the lanes drive, placed before the lane's abstract carried antenna
 areas. The lane holds more than twice its estimate: its multipliers are
 split into half products to meet the period at the slow corner.
 
+Towards the die area goal
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die area goal is 9,280,000 um2. With the north strip of 102.06 um and
+the channel of 18.90 um it leaves a spine of 117.6 um, and the strip and
+spine then give the top's logic 652,800 um2. The top's cells as placed in
+release-2 take 466,890 um2, 71.5% of that region, and the busiest cuts of
+top-outline-3 carry 408 to 416 signals, where a 117.6 um spine keeps about
+340 vertical tracks at the 2.9 a um that global routing keeps. The outlines
+tried so far bound what can work. A cut routed at about half of the kept
+tracks (416 of about 824, top-outline-3) and overflowed at 59% (436 of about
+742, top-outline-4), and the strip and spine failed legalization at 71.5%
+(top-outline-1). The outline therefore needs less placed area at the top
+and a smaller cut, or a floorplan in which the cut meets more tracks. Three
+directions are estimated below from the cells of release-2 and the cuts of
+top-outline-3. Every figure in this section is an estimate until a run
+gives it.
+
+Placed area (A). The largest items of the top can shrink without cutting a
+function:
+
+========================  ===========  ===========  =================================================
+Item                      release-2    Estimate     Change
+========================  ===========  ===========  =================================================
+output buffer             146,000      about 89,000 depth from the credit loop as built (11 registers,
+                                                    so 12 entries), and 128 bits an entry: the tag and
+                                                    beat number are held once at the grid output
+                                                    register, since beats arrive in order
+clock tree                60,726       about 45,000 compact entry branches (below)
+antenna diodes            9,781        about 2,000  repair against the lane abstract's antenna areas
+hold buffers              29,433       29,433       kept
+all cells                 466,890      about 387,000
+========================  ===========  ===========  =================================================
+
+The clock tree's size comes from its gated branches rather than from the
+lanes' insertion delay. The tree builder balances the registers against the
+lanes with 136 delay buffers on the register tree's trunk (CTS-0037), about
+3,200 um2. Each of the 16 output buffer entries, whose 144 registers spread
+along the 3 mm strip, took 45 buffers (CTS-0018), where a branch of 144
+sinks at a fanout of 8 needs about 21. Twelve entries placed close together
+need about 25 each.
+
+The cut (B). The configuration (67 signals) crosses every cut from the strip
+to the south station. It can ride on the sample broadcast while RUN is 0,
+since no sample is sent then, and each pair station keeps its own copy for
+its two lanes, so that the lane's ports do not change. That costs two copies
+of 67 registers (about 8,500 um2) and one new signal, and adds two register
+stages to a configuration or kernel write. Fencing each pair station with its
+two FIFOs beside its lanes' pins, and the north end's units in the strip,
+keeps their local nets (137 to 183 at top-outline-3) from crossing the cuts,
+to about 30. The cut is then the broadcast (99), the drain chain (141 at
+most), control (18) and the configuration's marker, about 260, or about 290
+with local nets.
+
+The floorplan (C). Without the north strip, the spine can be 199.2 um wide
+at 9.28 mm2, with the channel at 11.34 um and a plain band of 26.46 um over
+the north lanes that carries the west pins' wires to the spine. It keeps
+about 578 tracks, so a cut of 290 would take half of them. The spine must
+then hold every top cell, and the north end's units and the north station,
+about 70% of them, sit in its north half (199.2 x 1,523 um), which is 89%
+full with direction A and over full without it. The south half holds
+about 30%. Carrying the south lanes' broadcast and drain through the north
+lanes as buffered feed-through ports would take about 240 signals out of the
+spine's north half, but it changes the lane and needs its sign-off again,
+so it is left out of this release.
+
+==========================  ==========  ============  ===========  ===========  ======  ============
+Combination                 Spine (um)  Logic region  Top cells    Utilization  Cut     Cut share of
+                                        (um2)         (um2)                              kept tracks
+==========================  ==========  ============  ===========  ===========  ======  ============
+release-2, strip            117.6       652,800       466,890      71.5%        412     121%
+A and B, strip              117.6       652,800       395,500      60.6%        290     85%
+C alone                     199.2       599,400       466,890      over 100%    360     62%
+                                                                   north half
+A, B and C                  199.2       599,400       395,500      89% north    290     50%
+                                                                   half
+A and B, strip, spine for   200         about 900,000 395,500      44%          290     50%
+its cut (die 9.54 mm2)
+==========================  ==========  ============  ===========  ===========  ======  ============
+
+No combination meets both bounds on the 9.28 mm2 outline. A and B on the
+strip floorplan leave a cut of about 85% of the kept tracks, and the strip-
+less floorplan crowds its north half. The attempts are judged at global
+route on the 9.28 mm2 outline, each recorded in runs/, and the smallest
+outline that routes and meets timing with A and B is kept.
+
 Routing layers
 ~~~~~~~~~~~~~~
 

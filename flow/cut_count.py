@@ -102,9 +102,11 @@ for net in block.getNets():
         continue
     nets.append((net, min(p[1] for p in pts), max(p[1] for p in pts)))
 
+# without a strip, the first cut lies at the top of the north lanes' pins
+top = strip[1] if strip else outline["lanes"]["u_lane0"][1] + 1204.0
 cuts = {
-    "below the north strip": strip[1] - 1.0,
-    "north lanes, middle": (strip[1] + channel[3]) / 2,
+    "below the north strip" if strip else "above the north pins": top - 1.0,
+    "north lanes, middle": (top + channel[3]) / 2 if strip else outline["spine_cut_y"],
     "channel": (channel[1] + channel[3]) / 2,
     "south lanes, middle": (channel[1] + spine[1]) / 2,
 }

@@ -34,15 +34,15 @@ for name, (x, y, orient) in outline["lanes"].items():
     print("lane %s %s at (%.2f, %.2f) to (%.2f, %.2f)" % (name, orient, box.xMin() / dbu, box.yMin() / dbu,
                                                         box.xMax() / dbu, box.yMax() / dbu))
 
-# the channels between the north and south lanes are plain: no cells.
-for x0, y0, x1, y1 in outline["channels"]:
+# the channels between the north and south lanes and the bands over the north lanes are plain: no cells.
+for x0, y0, x1, y1 in outline["channels"] + outline.get("bands", []):
     odb.dbBlockage_create(block, um(x0), um(y0), um(x1), um(y1))
 
 # The output buffer's entries and the grid output registers stay in the north strip. Placed freely, the
 # entries spilled into the spine, and their read selects crossed the spine's busiest cut: 212 of its 423
 # signals at top-place-6.
 fence = os.environ.get("STRIP_FENCE", "")
-if fence:
+if fence and outline.get("strip"):
     region = odb.dbRegion_create(block, "north_strip")
     region.setRegionType("INCLUSIVE")
     x0, y0, x1, y1 = outline["strip"]
@@ -53,6 +53,25 @@ if fence:
             region.addInst(inst)
             fenced += 1
     print("instances fenced in the north strip: %d" % fenced)
+
+# Each pair station and its two staging FIFOs stay beside their lanes' pins, so that their own nets do not
+# cross the spine's cuts (137 to 183 local signals at the busiest cuts of top-outline-3).
+if os.environ.get("STATION_FENCE", "0") == "1":
+    spine = outline["spine"]
+    for station, pair in (("u_north_station", ("u_lane0", "u_lane1")), ("u_south_station", ("u_lane2", "u_lane3"))):
+        ys = [t.getBBox().yMin() for name in pair for t in lanes[name].getITerms()
+              if t.getSigType() == "SIGNAL" and t.getNet() is not None]
+        region = odb.dbRegion_create(block, station)
+        region.setRegionType("INCLUSIVE")
+        low, high = min(ys) - um(20), max(ys) + um(20)
+        odb.dbBox_create(region, um(spine[0]), low, um(spine[2]), high)
+        fenced = 0
+        for inst in block.getInsts():
+            if inst.getName().startswith(station + "."):
+                region.addInst(inst)
+                fenced += 1
+        print("instances of %s fenced beside its lanes' pins, y %.2f to %.2f: %d" % (station, low / dbu, high / dbu,
+                                                                                  fenced))
 
 # no top route passes over a lane, on any layer that the top routes.
 signal_layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -96,7 +115,9 @@ print("north pins: %d on %s, x %.2f to %.2f, pitch %.2f" % (len(north), os.envir
                                                           start / dbu, (start + pitch * (len(north) - 1)) / dbu,
                                                           pitch / dbu))
 
-# west pins within the north strip: APB, then clocks and resets, then scan, from the top down
+# West pins from the top down: APB, then clocks and resets, then scan. Beside a strip they spread over its
+# height on one layer. Without a strip they lie beside the band over u_lane0 and the margin above it, on two
+# layers in turn, one track apart.
 west = []
 for bus in ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata", "apb_pstrb", "apb_prdata",
             "apb_pready", "apb_pslverr", "pclk", "presetn", "clk", "rst_n", "scan_en", "scan_in", "scan_out"]:
@@ -105,10 +126,16 @@ missing = sorted(set(ports) - set(north) - set(west))
 if missing:
     sys.exit("top floorplan: ports without a side: %s" % " ".join(missing))
 y_track = um(0.42)
-strip_low, strip_high = um(outline["strip"][1]), um(outline["strip"][3])
-pitch = (strip_high - strip_low) // len(west) // y_track * y_track
-start = (strip_high - pitch // 2) // y_track * y_track
-place_pins(west, layers.findLayer(os.environ["PIN_LAYER_WEST"]), "west", start, -pitch)
+west_layers = [layers.findLayer(name) for name in os.environ["PIN_LAYER_WEST"].split()]
+low, high = um(outline["west_pins"][0]), um(outline["west_pins"][1])
+pitch = (high - low) // len(west) // y_track * y_track
+if len(west_layers) > 1:
+    pitch = y_track
+if pitch < y_track or pitch * len(west) > high - low:
+    sys.exit("top floorplan: %d west pins do not fit %.2f um" % (len(west), (high - low) / dbu))
+start = (high - pitch // 2) // y_track * y_track
+for index, name in enumerate(west):
+    place_pins([name], west_layers[index % len(west_layers)], "west", start - index * pitch, 0)
 print("west pins: %d on %s, y %.2f down to %.2f, pitch %.2f" % (len(west), os.environ["PIN_LAYER_WEST"],
                                                               start / dbu, (start - pitch * (len(west) - 1)) / dbu,
                                                               pitch / dbu))

@@ -26,11 +26,16 @@ if {$::env(CLOCK_NDR) eq "none"} {
 # width from any row, so legalization may move a cell that far
 set legal_displacement {3000 800}
 
-# a hardened lane's abstract states no antenna areas, so a diode stands beside each of its inputs and
-# beside each gate that one of its outputs drives.
+# Where a hardened lane's abstract states no antenna areas, a diode stands beside each of its inputs and
+# beside each gate that one of its outputs drives. The lane's abstract now carries its pins' gate and
+# diffusion areas (flow/lef_antenna.py), and with LANE_PIN_DIODES at 0 the antenna repair below sees the
+# gates behind the lanes' pins instead.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach inst [$block getInsts] {
+  if {$::env(LANE_PIN_DIODES) == 0} {
+    break
+  }
   if {[[$inst getMaster] getName] ne "grd_lane"} {
     continue
   }

@@ -112,36 +112,46 @@ def lane_outline(args, sizes, area, counts):
 def top_outline(args, sizes, area, counts):
     lane_width, lane_height = sizes["grd_lane"]
     strip = round_up(args.strip_height, ROW)
+    band = round_up(args.band_height, ROW)
     channel = math.floor(args.channel / ROW) * ROW
-
     # spine width from the busiest cut: Metal2, Metal4 and TopMetal1 run north
     tracks_per_um = 2 / 0.48 + 1 / 2.28
     strap_tracks = 2 * (2 + 2 * math.ceil(2.2 / 0.48))
     usable = args.track_use * tracks_per_um - strap_tracks / args.strap_pitch
     spine_cut = args.spine_signals / usable
-
     # spine width from the top logic, which fills the strip and the spine
     logic_area = area / args.utilization
-    spine_logic = (logic_area - strip * 2 * lane_width) / (strip + 2 * lane_height + channel)
-
-    spine = round_up(max(spine_cut, spine_logic), SITE)
+    spine_height = 2 * lane_height + channel + band
+    spine_logic = (logic_area - strip * 2 * lane_width) / (strip + spine_height)
+    if args.spine_width:
+        spine = round_up(args.spine_width, SITE)
+    else:
+        spine = round_up(max(spine_cut, spine_logic), SITE)
     core_width = 2 * lane_width + spine
-    core_height = 2 * lane_height + channel + strip
+    core_height = 2 * lane_height + channel + band + strip
     core = [args.margin_x, args.margin_y, args.margin_x + core_width, args.margin_y + core_height]
     die = [0.0, 0.0, core_width + 2 * args.margin_x, core_height + 2 * args.margin_y]
     west = core[0]
     east = core[0] + lane_width + spine
     south = core[1]
     north = core[1] + lane_height + channel
-    logic_region = strip * core_width + spine * (2 * lane_height + channel)
-    return {
+    lane_top = north + lane_height
+    logic_region = strip * core_width + spine * spine_height
+    outline = {
         "die": die,
         "core": core,
         "cell_area_um2": round(area, 1),
         "spine": [west + lane_width, core[1], east, core[3] - strip],
-        "strip": [core[0], core[3] - strip, core[2], core[3]],
+        "strip": [core[0], core[3] - strip, core[2], core[3]] if strip else None,
         "channels": [[west, south + lane_height, west + lane_width, north],
                      [east, south + lane_height, east + lane_width, north]],
+        # plain bands over the north lanes, for the west pins' wires where there is no strip
+        "bands": [[west, lane_top, west + lane_width, lane_top + band],
+                  [east, lane_top, east + lane_width, lane_top + band]] if band else [],
+        # the west pins sit beside the strip, or else beside the band and the margin above it
+        "west_pins": [core[3] - strip, core[3]] if strip else [lane_top, die[3]],
+        # the cut counted against the spine's tracks: under the strip, or at the north lanes' middle
+        "spine_cut_y": core[3] - strip if strip else north + lane_height / 2,
         "lanes": {
             "u_lane0": [west, north, "R0"],
             "u_lane1": [east, north, "MY"],
@@ -153,8 +163,10 @@ def top_outline(args, sizes, area, counts):
         "spine_signals": args.spine_signals,
         "spine_tracks": round(spine * args.track_use * tracks_per_um - strap_tracks * spine / args.strap_pitch, 1),
         "utilization": round(area / logic_region, 4),
+        "die_area_um2": round((die[2] - die[0]) * (die[3] - die[1]), 1),
         **counts,
     }
+    return outline
 
 
 def main():
@@ -170,6 +182,8 @@ def main():
     parser.add_argument("--sram-gap", type=float, default=40)
     parser.add_argument("--strip-height", type=float, default=100)
     parser.add_argument("--channel", type=float, default=20)
+    parser.add_argument("--band-height", type=float, default=0)
+    parser.add_argument("--spine-width", type=float, default=0)
     parser.add_argument("--spine-signals", type=int, default=333)
     parser.add_argument("--track-use", type=float, default=0.7)
     parser.add_argument("--strap-pitch", type=float, default=75.6)

@@ -33,6 +33,21 @@ def pin_centre(bterm):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
+# Without a north strip the west pins lie beside the plain band over u_lane0, so their buffers go to the
+# nearest corner of the spine instead.
+outline_path = os.path.join(os.environ["OUT_DIR"], "outline.json")
+outline = json.load(open(outline_path)) if level == "grd_top" and os.path.exists(outline_path) else {}
+
+
+def buffer_place(bterm):
+    x, y = pin_centre(bterm)
+    if outline.get("bands"):
+        spine = outline["spine"]
+        x = max(x, int((spine[0] + 2.0) * dbu))
+        y = min(y, int((spine[3] - 2.0) * dbu))
+    return x, y
+
+
 def driver(net):
     drivers = [t for t in net.getITerms() if t.isOutputSignal()]
     return drivers[0] if len(drivers) == 1 else None
@@ -204,7 +219,7 @@ def stitch(index, elements):
     for iterm in list(port_net.getITerms()):
         iterm.disconnect()
     previous = new_net("scan_in_buffered_%d" % index)
-    add_buffer("scan_in_buffer_%d" % index, pin_centre(port), port_net, previous)
+    add_buffer("scan_in_buffer_%d" % index, buffer_place(port), port_net, previous)
     previous_clock = None
     for element in elements:
         if isinstance(element, tuple):
@@ -249,7 +264,7 @@ def stitch(index, elements):
     port = block.findBTerm("scan_out[%d]" % index)
     port_net = port.getNet()
     remove_tie(port_net)
-    add_buffer("scan_out_buffer_%d" % index, pin_centre(port), previous, port_net)
+    add_buffer("scan_out_buffer_%d" % index, buffer_place(port), previous, port_net)
 
 
 chains = []

@@ -69,14 +69,36 @@ grd_top_PIN_LAYER_WEST = Metal3
 
 OUTLINE_ARGS_grd_lane = --utilization $(grd_lane_UTILIZATION) --sram-halo $(grd_lane_SRAM_HALO) \
 	--sram-gap $(grd_lane_SRAM_GAP) --margin-x 4.8 --margin-y 3.78
+# Floorplans of the top towards the die area goal (doc/plan.rst, Towards the die area goal), chosen with
+# grd_top_FLOORPLAN: strip is the release's. spine has no north strip: the spine runs the die's height, a plain
+# band over the north lanes carries the west pins' wires, and the channel is 11.34 um; at 195.36 um the die is
+# 9.28 mm2. grd_top_SPINE_WIDTH sets the spine's width in place of its cut, and grd_top_STATION_FENCE=1 keeps
+# each pair station and its FIFOs beside their lanes' pins.
+grd_top_FLOORPLAN ?= strip
+grd_top_BAND_HEIGHT = 0
+grd_top_SPINE_WIDTH = 0
+grd_top_STATION_FENCE = 0
+ifeq ($(grd_top_FLOORPLAN),spine)
+grd_top_STRIP_HEIGHT = 0
+grd_top_BAND_HEIGHT = 30.24
+grd_top_CHANNEL = 11.4
+grd_top_SPINE_WIDTH = 195.36
+grd_top_NORTH_PIN_PITCH = 0.96
+grd_top_PIN_LAYER_WEST = Metal3 Metal5
+grd_top_STRIP_FENCE =
+grd_top_STATION_FENCE = 1
+endif
+
 OUTLINE_ARGS_grd_top = --utilization $(grd_top_UTILIZATION) --strip-height $(grd_top_STRIP_HEIGHT) \
 	--channel $(grd_top_CHANNEL) --spine-signals $(grd_top_SPINE_SIGNALS) \
-	--track-use $(grd_top_SPINE_TRACK_USE) --strap-pitch $(grd_top_STRAP_PITCH) --margin-x 10.08 --margin-y 11.34
+	--track-use $(grd_top_SPINE_TRACK_USE) --strap-pitch $(grd_top_STRAP_PITCH) --margin-x 10.08 --margin-y 11.34 \
+	$(if $(filter-out 0,$(grd_top_BAND_HEIGHT)),--band-height $(grd_top_BAND_HEIGHT)) \
+	$(if $(filter-out 0,$(grd_top_SPINE_WIDTH)),--spine-width $(grd_top_SPINE_WIDTH))
 FLOORPLAN_ENV_grd_lane = SRAM_HALO=$(grd_lane_SRAM_HALO) PIN_LAYER=$(grd_lane_PIN_LAYER) \
 	UTILIZATION=$(grd_lane_UTILIZATION)
 FLOORPLAN_ENV_grd_top = LANE_HALO=$(grd_top_LANE_HALO) NORTH_PIN_PITCH=$(grd_top_NORTH_PIN_PITCH) STRIP_FENCE='$(grd_top_STRIP_FENCE)' \
-	PIN_LAYER_NORTH=$(grd_top_PIN_LAYER_NORTH) PIN_LAYER_WEST=$(grd_top_PIN_LAYER_WEST) \
-	UTILIZATION=$(grd_top_UTILIZATION)
+	PIN_LAYER_NORTH=$(grd_top_PIN_LAYER_NORTH) PIN_LAYER_WEST="$(grd_top_PIN_LAYER_WEST)" \
+	UTILIZATION=$(grd_top_UTILIZATION) $(if $(filter 1,$(grd_top_STATION_FENCE)),STATION_FENCE=1)
 
 # power grid
 grd_lane_STRAP_PITCH = 75.6
@@ -88,7 +110,8 @@ PLACE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13
 grd_lane_ROUTING_LAYERS = Metal2 Metal5
 grd_top_ROUTING_LAYERS = Metal2 TopMetal1
 grd_lane_PLACE_DENSITY = 0.60
-grd_top_PLACE_DENSITY = 0.62
+# the strip-less spine holds every top cell, about 72% of it at the floorplan
+grd_top_PLACE_DENSITY = $(if $(filter spine,$(grd_top_FLOORPLAN)),0.80,0.62)
 # tie cells shared by nearby pins at the top, up to the kit's fanout limit; the lane keeps one a pin
 grd_lane_TIE_FANOUT = none
 grd_top_TIE_FANOUT = 8
@@ -151,6 +174,10 @@ grd_top_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.10 Metal5 0.15 TopMe
 # margin of the antenna repair at global route, in percent of the ratio. At 30% the top's detailed routes
 # left 69 nets over the ratio for the route stage's own rounds, and 3 after the third (grd_top-signoff-3).
 grd_lane_ANTENNA_MARGIN = 30
+# a diode beside every lane pin at the top (1,797 in release-2), placed while the lane's abstract stated no
+# antenna areas; at 0 the repair works from the areas that the abstract now states
+grd_lane_LANE_PIN_DIODES = 0
+grd_top_LANE_PIN_DIODES = 1
 grd_top_ANTENNA_MARGIN = 60
 ROUTE_END_ITERATION = 64
 # margin of the slew and capacitance repair at global route, in percent of Liberty's limits. At 20% the

@@ -217,6 +217,11 @@ def top_checks(block, dbu, outline, pins):
     check(all(any(same_box(c, k) for k in blockages) for c in channels), "placement blockage over each channel")
     inside = cells_in(block, channels, dbu)
     check(not inside, "no cell in the channels (%d found%s)" % (len(inside), first(inside)))
+    bands = outline.get("bands", [])
+    if bands:
+        check(all(any(same_box(c, k) for k in blockages) for c in bands), "placement blockage over each band")
+        inside = cells_in(block, bands, dbu)
+        check(not inside, "no cell in the bands (%d found%s)" % (len(inside), first(inside)))
     needed = set(LAYERS[:LAYERS.index(TOP_LAYER["grd_top"]) + 1])
     for name, lane in lanes.items():
         box = box_um(lane.getBBox(), dbu)
@@ -229,16 +234,17 @@ def top_checks(block, dbu, outline, pins):
     expected = sorted((name for name in pins if bit_key(name)[0] in NORTH_ORDER),
                       key=lambda name: (NORTH_ORDER.index(bit_key(name)[0]), bit_key(name)[1]))
     check(north == expected, "north pins in the hub's order, bit 0 westmost (%d pins)" % len(north))
-    strip = outline["strip"]
+    low, high = outline["west_pins"]
+    place = "the north strip" if outline["strip"] else "the band over u_lane0"
     west = [name for name in pins if any(name.startswith(p) for p in WEST_PORTS)]
     misplaced = [name for name in west if not pins[name] or any(
-        edge_of(b, die) != "west" or b[1] < strip[1] or b[3] > strip[3] for _, b in pins[name])]
-    check(not misplaced, "APB, clock, reset and scan pins on the west edge at the north strip (%d not%s)"
-          % (len(misplaced), first(misplaced)))
+        edge_of(b, die) != "west" or b[1] < low or b[3] > high for _, b in pins[name])]
+    check(not misplaced, "APB, clock, reset and scan pins on the west edge beside %s (%d not%s)"
+          % (place, len(misplaced), first(misplaced)))
     check(len(north) + len(west) == len(pins), "every pin on the north or west edge")
 
-    # every net between the strip and the rest crosses the spine, because no top route passes a lane.
-    cut = strip[1]
+    # every net across the cut runs in the spine, because no top route passes a lane.
+    cut = outline["spine_cut_y"]
     crossing = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
@@ -247,8 +253,8 @@ def top_checks(block, dbu, outline, pins):
         ys += [box_um(p.getBBox(), dbu)[1] for t in net.getBTerms() for p in t.getBPins()]
         if ys and min(ys) < cut < max(ys):
             crossing += 1
-    check(crossing <= outline["spine_tracks"], "spine cut under the north strip: %d signals, %.0f tracks"
-          % (crossing, outline["spine_tracks"]), key="check_floorplan.spine_cut")
+    check(crossing <= outline["spine_tracks"], "spine cut at y %.0f: %d signals, %.0f tracks"
+          % (cut, crossing, outline["spine_tracks"]), key="check_floorplan.spine_cut")
 
 
 def main():
