@@ -297,23 +297,50 @@ inside the lane, and a diode's diffusion where one sits on the net. An output
 pin carries the diffusion of its driver. The lane's tile tag inputs
 (smp_data[94:88]) are unread and carry none.
 
-The top's abstract and timing views are written by scripts/top_views.tcl,
-one session for the abstract and one for each corner, so that no view can
-take another corner's delays. A timing view reads the top's extraction of its
-corner, the lanes' views of the same corner and the func constraints with
-scan_en free and no driving cell on the inputs, with the clock tree
-propagated from a source latency of 0. Its arcs carry neither the clock
-uncertainty nor the OCV derates of the constraints, which the chip applies
-itself. The abstract obstructs every layer over the extent of the layout's
-shapes, which leaves a strip of the core margin open on every layer along
-the south edge (10.71 um) and the east edge (10.08 um).
+The top's timing views are written by scripts/top_views.tcl, one session
+for each corner, so that no view can take another corner's delays. A timing
+view reads the top's extraction of its corner, the lanes' views of the same
+corner and the func constraints with scan_en free and no driving cell on the
+inputs, with the clock tree propagated from a source latency of 0. Its arcs
+carry neither the clock uncertainty nor the OCV derates of the constraints,
+which the chip applies itself.
+
+The top's abstract is written by scripts/top_abstract.py from the routed
+database, with its pins as the abstract writer gives them. Every routing
+layer is obstructed over the whole die except an opening at each pin on the
+pin's own layer. A signal pin's opening is the pin with the layer's smallest
+spacing around it, so that a wire of the pin's width that ends on the pin
+keeps its spacing to the obstruction. The supply straps end at the core edge
+and the chip extends them over the core margin, so a supply pin's opening
+runs along its strap to the west and east die edges. The script stops if an
+opening would hold a shape of another net or an instance, or would not reach
+the die edge.
+
+.. table:: Openings of the top's abstract
+
+   =========  ========================  ===============================================
+   Layer      Pins                      Opening at each pin
+   =========  ========================  ===============================================
+   Metal1     none                      none
+   Metal2     244 at the north edge     0.62 um wide, 1.21 um deep from the die edge
+   Metal3     98 at the west edge       0.62 um wide, 1.21 um deep from the die edge
+   Metal4     none                      none
+   Metal5     none                      none
+   TopMetal1  none                      none
+   TopMetal2  41 VDD and 41 VSS straps  10 um wide (the 6 um strap and 2 um either
+                                        side), from the west to the east die edge
+   =========  ========================  ===============================================
 
 scripts/check_top_views.py requires the abstract to have the die's size and
 the DEF's pins, with obstructions on every layer that the layout routes on.
-Every clock-to-output arc of the fast view must be below the same arc of the
-typical view, and the typical view below the slow one. The timing views of
-release-1 were compared with the full top under the same constraints, both
-without uncertainty and derates and with 10 fF on each output. Times are in
+It takes each pin's opening by the same rule, with the spacings of the tech
+LEF, and fails where a layer is open outside the openings, where the
+obstruction reaches into an opening, and where an opening does not reach the
+die edge. Every clock-to-output arc of the fast view must be below the same
+arc of the typical view, and the typical view below the slow one. The timing
+views of release-1 were compared with the full top under the same
+constraints, both without uncertainty and derates and with 10 fF on each
+output. Times are in
 ns, for a rising port or output. Setup agrees exactly, as does hold, and the
 views' clock-to-output delays are up to 0.045 ns pessimistic.
 
@@ -347,9 +374,11 @@ release-1.
   9.80 mm2 is over the goal of 9.28 mm2.
 - The supply straps end at the core edge, and the chip draws their
   extension over the core margin.
-- The top's abstract obstructs every layer from the west die edge, because
-  the west pins lie on it, so the chip's TopMetal2 strap extensions over the
-  west core margin overlap the obstruction. The east margin is open.
+- The top's abstract of release-2 obstructs every layer from the west die
+  edge, because the west pins lie on it, so the chip's TopMetal2 strap
+  extensions over the west core margin overlap the obstruction. The east
+  margin is open. The abstract of the next release is written with the
+  openings above.
 - The flow's own static drop analysis of the top reads 1.49% on VDD, where
   sign-off reads 0.42% on the worse rail with the same feed points. The
   flow takes an activity of 0.1 in place of the workload and the layer

@@ -50,15 +50,17 @@ $(HANDOFF)/lib/grd_lane_%.lib: $(call built,grd_lane/views/grd_lane_%.lib) $(cal
 	@$(call views_current,$(LANE_VIEWS)/grd_lane_$*.lib)
 	@cp $(LANE_VIEWS)/grd_lane_$*.lib $@
 
-# the top's abstract and timing views, each in a session of its own. A timing view reads the lanes' views of
-# its corner and nothing of the others.
+# the top's timing views, each corner in a session of its own. A timing view reads the lanes' views of its
+# corner and nothing of the others.
 top_view = $(call session,grd_top) CORNERS=$(2) ODB=build/grd_top/6_final.odb VIEW_OUT=$@ \
 	$(HANDOFF_OPENROAD) scripts/top_views.tcl > build/grd_top/logs/handoff_$(1).log 2>&1 \
 	|| { grep -v "^Warning" build/grd_top/logs/handoff_$(1).log | tail -20; exit 1; }
 
-$(HANDOFF)/lef/grd_top.lef: $(call built,grd_top/6_final.odb) scripts/top_views.tcl
+# the top's abstract: every layer obstructed over the die but for an opening at each pin
+$(HANDOFF)/lef/grd_top.lef: $(call built,grd_top/6_final.odb) scripts/top_abstract.py
 	@mkdir -p $(@D)
-	@$(call top_view,abstract,typ)
+	@$(HANDOFF_PYTHON) scripts/top_abstract.py build/grd_top/6_final.odb $@ > build/grd_top/logs/handoff_abstract.log 2>&1 \
+		|| { grep -v "ORD-00\|ODB-\|swig" build/grd_top/logs/handoff_abstract.log | tail -20; exit 1; }
 
 $(HANDOFF)/lib/grd_top_%.lib: $(call built,grd_top/6_final.odb) $(call built,grd_lane/views/grd_lane_%.lib) \
 		$(foreach spef,6_final 6_final_slow 6_final_fast,$(call built,grd_top/$(spef).spef)) \
@@ -71,7 +73,7 @@ $(HANDOFF)/lib/grd_top_%.lib: $(call built,grd_top/6_final.odb) $(call built,grd
 top-views-check: $(TOP_VIEWS) $(call built,grd_top/6_final.def)
 	@mkdir -p $(HANDOFF)/logs
 	@$(PYTHON) scripts/check_top_views.py --lef $(HANDOFF)/lef/grd_top.lef --def build/grd_top/6_final.def \
-		--liberty $(foreach corner,slow typ fast,$(HANDOFF)/lib/grd_top_$(corner).lib) | tee $(HANDOFF)/logs/top_views.log
+		--tech-lef $(TECH_LEF) --liberty $(foreach corner,slow typ fast,$(HANDOFF)/lib/grd_top_$(corner).lib) | tee $(HANDOFF)/logs/top_views.log
 
 # netlists: functional, and with every cell and the supply pins
 $(HANDOFF)/netlist/%.v $(HANDOFF)/netlist/%_physical.v: $(call built,%/6_final.odb) scripts/handoff_netlist.tcl
@@ -129,17 +131,23 @@ lef-antenna-selftest:
 	@$(call reject,lef_antenna_undriven,$(HANDOFF_PYTHON) flow/lef_antenna.py build/tests/lef_antenna/undriven.odb \
 		build/tests/lef_antenna/lane.lef build/tests/lef_antenna/undriven_out.lef,0 drivers)
 
-# the views check must reject a fast view with the slow view's delays and an abstract unlike its DEF
+# the views check must reject a fast view with the slow view's delays and an abstract unlike its DEF, one that
+# leaves the core margins open and one that encloses its pins
+TOP_VIEWS_CASE = --def build/tests/top_views/grd_top.def --tech-lef build/tests/top_views/tech.lef
 top-views-selftest:
 	@$(PYTHON) tests/cases/top_views_bad.py build/tests/top_views
-	@$(PYTHON) scripts/check_top_views.py --lef build/tests/top_views/grd_top.lef --def build/tests/top_views/grd_top.def \
+	@$(PYTHON) scripts/check_top_views.py --lef build/tests/top_views/grd_top.lef $(TOP_VIEWS_CASE) \
 		--liberty $(foreach corner,slow typ fast,build/tests/top_views/grd_top_$(corner).lib) > build/tests/top_views/good.log \
 		|| { cat build/tests/top_views/good.log; echo "FAIL the views check rejects its good case"; exit 1; }
 	@$(call reject,top_views_fast,$(PYTHON) scripts/check_top_views.py --liberty build/tests/top_views/grd_top_slow.lib \
 		build/tests/top_views/grd_top_typ.lib build/tests/top_views/fast_as_slow.lib,in the fast view is not below)
 	@$(call reject,top_views_pin,$(PYTHON) scripts/check_top_views.py --lef build/tests/top_views/pin_missing.lef \
-		--def build/tests/top_views/grd_top.def,pins differ from the DEF)
+		$(TOP_VIEWS_CASE),pins differ from the DEF)
 	@$(call reject,top_views_size,$(PYTHON) scripts/check_top_views.py --lef build/tests/top_views/size.lef \
-		--def build/tests/top_views/grd_top.def,the die is)
+		$(TOP_VIEWS_CASE),the die is)
 	@$(call reject,top_views_obstruction,$(PYTHON) scripts/check_top_views.py --lef build/tests/top_views/open_layer.lef \
-		--def build/tests/top_views/grd_top.def,no obstruction on TopMetal2)
+		$(TOP_VIEWS_CASE),no obstruction on TopMetal2)
+	@$(call reject,top_views_margins,$(PYTHON) scripts/check_top_views.py --lef build/tests/top_views/margins_open.lef \
+		$(TOP_VIEWS_CASE),Metal1 is open beyond the pin openings)
+	@$(call reject,top_views_enclosed,$(PYTHON) scripts/check_top_views.py --lef build/tests/top_views/pins_enclosed.lef \
+		$(TOP_VIEWS_CASE),is enclosed by obstruction on Metal3)

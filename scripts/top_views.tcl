@@ -3,12 +3,6 @@ read_db $::env(ODB)
 set corner [lindex $corners 0]
 set out $::env(VIEW_OUT)
 
-# abstract
-if {[file extension $out] eq ".lef"} {
-  write_abstract_lef -bloat_occupied_layers $out
-  exit
-}
-
 # timing view on the corner's own extraction
 set spef [expr {$corner eq "typ" ? "$build/6_final.spef" : "$build/6_final_$corner.spef"}]
 if {[file mtime $spef] < [file mtime $::env(ODB)]} {

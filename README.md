@@ -104,6 +104,8 @@ Open at release 2.0:
   equivalent in the bench commit's message.
 - The top's abstract is obstructed over its west margin, where the west
   pins are, and open over its south and east margins (10.7 and 10.1 um).
+  scripts/top_abstract.py now writes it obstructed over the whole die but
+  for an opening at each pin, and `make top-views-check` holds it to that.
   The top's diodes beside the lanes' pins predate the lane abstract's
   antenna areas. The flow's own static drop of the top reads 1.49% on VDD
   against sign-off's 0.42%, because it takes an activity of 0.1 for the
