@@ -56,7 +56,7 @@ top: build/grd_top/4_place.odb
 views: $(grd_top_MACRO_LEF) $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_typ) $(grd_top_MACRO_LIB_fast)
 lane-final: build/grd_lane/6_final.gds views
 top-final: build/grd_top/6_final.gds
-pictures: runs/grd_lane.png runs/grd_top.png
+pictures: runs/grd_lane.png runs/grd_top.png runs/grd_top_floorplan.png
 
 # cells of each level by kind, as routed
 cell-reports: build/grd_lane/6_final.odb build/grd_top/6_final.odb
@@ -258,6 +258,12 @@ build/%/6_final.gds: build/%/6_final.odb $(KLAYOUT_TECH) flow/stream.py
 runs/%.png: build/%/6_final.gds flow/picture.py
 	@$(KLAYOUT) -rd gds=$< -rd png=$@ -rd lyp=$(KLAYOUT_PROPERTIES) -rd pixels=$(PICTURE_PIXELS) \
 		-r flow/picture.py > build/$*/logs/6_picture.log 2>&1 || (tail -20 build/$*/logs/6_picture.log; exit 1)
+
+# the top's floorplan from its database: the lanes, and every standard cell coloured by its unit
+runs/grd_top_floorplan.png: build/grd_top/6_final.odb flow/floorplan_picture.py rtl/grd_top.sv
+	@$(TIME) openroad -python -no_splash -exit -threads 1 flow/floorplan_picture.py $< $@ --pixels $(PICTURE_PIXELS) \
+		--outline build/grd_top/outline.json --rtl rtl/grd_top.sv > build/grd_top/logs/6_floorplan_picture.log 2>&1 \
+		|| (tail -20 build/grd_top/logs/6_floorplan_picture.log; exit 1)
 
 # lane views for the top: abstract and one timing view a corner, each corner in a session of its own. They
 # come from the routed lane with its extracted parasitics; CI takes them from the placed lane.
