@@ -607,13 +607,19 @@ hold buffers              29,433       29,433       kept
 all cells                 466,890      about 387,000
 ========================  ===========  ===========  =================================================
 
-The clock tree's size comes from its gated branches rather than from the
-lanes' insertion delay. The tree builder balances the registers against the
-lanes with 136 delay buffers on the register tree's trunk (CTS-0037), about
-3,200 um2. Each of the 16 output buffer entries, whose 144 registers spread
-along the 3 mm strip, took 45 buffers (CTS-0018), where a branch of 144
-sinks at a fanout of 8 needs about 21. Twelve entries placed close together
-need about 25 each.
+The top's clock insertion comes from the lanes. At the slow corner the clock
+reaches the lanes' pins 3.15 to 3.38 ns after the clk pin (release-2, final
+layout with its extraction), through 21 or 22 buffers from the west edge at
+the strip down the spine, and each lane's own tree adds 1.55 to 2.03 ns to
+its registers (the lane view's clock tree paths). The tree builder balances
+the top's registers against the lanes' registers, so they see 5.11 to
+7.24 ns (median 5.68 ns, 4,276 registers), the latest being the request
+synchronizer of the configuration handshake. That delay costs little area: it sits once on the register tree's trunk, as
+136 delay buffers (CTS-0037, about 3,200 um2). The tree's size comes from its
+gated branches instead. Each of the 16 output buffer entries, whose 144
+registers spread along the 3 mm strip, took 45 buffers (CTS-0018), where a
+branch of 144 sinks at a fanout of 8 needs about 21. Twelve entries placed
+close together need about 25 each.
 
 The cut (B). The configuration (67 signals) crosses every cut from the strip
 to the south station. It can ride on the sample broadcast while RUN is 0,

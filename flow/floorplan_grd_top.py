@@ -44,13 +44,17 @@ for x0, y0, x1, y1 in outline["channels"] + outline.get("bands", []):
 fence = os.environ.get("STRIP_FENCE", "")
 if fence and outline.get("strip"):
     region = odb.dbRegion_create(block, "north_strip")
-    region.setRegionType("INCLUSIVE")
+    region.setRegionType(os.environ.get("FENCE_TYPE", "INCLUSIVE"))
     x0, y0, x1, y1 = outline["strip"]
     odb.dbBox_create(region, um(x0), um(y0), um(x1), um(y1))
+    group = odb.dbGroup_create(region, "north_strip") if os.environ.get("FENCE_TYPE") else None
     fenced = 0
     for inst in block.getInsts():
         if re.match(fence, inst.getName()):
-            region.addInst(inst)
+            if group:
+                group.addInst(inst)
+            else:
+                region.addInst(inst)
             fenced += 1
     print("instances fenced in the north strip: %d" % fenced)
 
@@ -62,13 +66,17 @@ if os.environ.get("STATION_FENCE", "0") == "1":
         ys = [t.getBBox().yMin() for name in pair for t in lanes[name].getITerms()
               if t.getSigType() == "SIGNAL" and t.getNet() is not None]
         region = odb.dbRegion_create(block, station)
-        region.setRegionType("INCLUSIVE")
+        region.setRegionType(os.environ.get("FENCE_TYPE", "INCLUSIVE"))
         low, high = min(ys) - um(20), max(ys) + um(20)
         odb.dbBox_create(region, um(spine[0]), low, um(spine[2]), high)
+        group = odb.dbGroup_create(region, station) if os.environ.get("FENCE_TYPE") else None
         fenced = 0
         for inst in block.getInsts():
             if inst.getName().startswith(station + "."):
-                region.addInst(inst)
+                if group:
+                    group.addInst(inst)
+                else:
+                    region.addInst(inst)
                 fenced += 1
         print("instances of %s fenced beside its lanes' pins, y %.2f to %.2f: %d" % (station, low / dbu, high / dbu,
                                                                                   fenced))

@@ -78,6 +78,9 @@ grd_top_FLOORPLAN ?= strip
 grd_top_BAND_HEIGHT = 0
 grd_top_SPINE_WIDTH = 0
 grd_top_STATION_FENCE = 0
+# fenced cells form a group of the fence's region, which placement holds them to; left empty, they only join
+# the region, which global placement does not read (release-2 kept 970 of 2,952 strip cells in the strip)
+grd_top_FENCE_TYPE =
 ifeq ($(grd_top_FLOORPLAN),spine)
 grd_top_STRIP_HEIGHT = 0
 grd_top_BAND_HEIGHT = 30.24
@@ -98,7 +101,8 @@ FLOORPLAN_ENV_grd_lane = SRAM_HALO=$(grd_lane_SRAM_HALO) PIN_LAYER=$(grd_lane_PI
 	UTILIZATION=$(grd_lane_UTILIZATION)
 FLOORPLAN_ENV_grd_top = LANE_HALO=$(grd_top_LANE_HALO) NORTH_PIN_PITCH=$(grd_top_NORTH_PIN_PITCH) STRIP_FENCE='$(grd_top_STRIP_FENCE)' \
 	PIN_LAYER_NORTH=$(grd_top_PIN_LAYER_NORTH) PIN_LAYER_WEST="$(grd_top_PIN_LAYER_WEST)" \
-	UTILIZATION=$(grd_top_UTILIZATION) $(if $(filter 1,$(grd_top_STATION_FENCE)),STATION_FENCE=1)
+	UTILIZATION=$(grd_top_UTILIZATION) $(if $(filter 1,$(grd_top_STATION_FENCE)),STATION_FENCE=1) \
+	$(if $(grd_top_FENCE_TYPE),FENCE_TYPE=$(grd_top_FENCE_TYPE))
 
 # power grid
 grd_lane_STRAP_PITCH = 75.6
