@@ -4,7 +4,12 @@ Covellite-GRD design review
 Each row is a concrete case that broke the plan or the interface
 specification as first written, with the fix now in place and the test that
 covers it. Rows F1 to F16 were found in the plan before design work, and rows
-R1 to R4 are later cases that changed the architecture. Rows M1 and M2 are
+R1 to R4 are later cases that changed the architecture. Rows A1 to A10 come from
+the review of the area changes (doc/plan.rst, Towards the die area goal):
+the output buffer sized from its credit loop with the tag and beat number
+held once, and the configuration carried on the sample broadcast. That
+review read the requirements and the changed plan sections only, and its
+cases were worked against the RTL under rtl/next afterwards. Rows M1 and M2 are
 faults of the first interface specification that the Murphi model
 ``tile_protocol`` found (Murphi models, Findings).
 
@@ -256,6 +261,97 @@ the test that is missing.
      - ``+test=apb`` passes, with RUN cleared while a sample is released 0
        to 15 cycles into the access. The write must be refused exactly when
        the sample has entered.
+   * - A1
+     - Idle block, grd_ready low, a drain granted: if the grid output
+       register counts as an entry, 13 credits go out for 12 places and a
+       beat is lost.
+     - high
+     - Holds as built. free_count counts buffer entries only (11) and an
+       entry is freed when its beat moves into the grid output register,
+       which loads whenever it is empty, so 12 credits meet 11 entries and
+       the output register. The interface specification's sentence that
+       counts the output register is corrected.
+     - Assertion ``no_overflow`` in every bench run on rtl/next, with
+       grd_ready random in ``+test=backpressure``.
+   * - A2
+     - The loop is 12 cycles if an entry is freed only when the hub takes
+       its beat, and 12 entries then leave no spare.
+     - medium
+     - As built an entry is freed when its beat moves into the grid output
+       register, so the loop is 11 registers and 11 entries run at one beat
+       per cycle. A stage added to the loop needs one entry more.
+     - Assertion ``full_rate`` holds in every bench run on rtl/next and
+       fires in every run at 10 entries. Workload 438 samples per kcycle.
+   * - A3
+     - Credits through the north and then the south station make the south
+       loop one cycle longer, and two drains handed over back to back meet
+       in the north merge.
+     - high
+     - Holds as built. The north station adds one register to its grant and
+       credit (LATE_START), so both pairs see the same loop (interface
+       specification, Lane partition).
+     - Assertion ``single_drain`` and the drain-order cases of
+       ``+test=backpressure`` on rtl/next.
+   * - A4
+     - With the tag read from the head of the tag table, beat 511 held in
+       the grid output register by grd_ready low shows the next tile's tag.
+     - high
+     - The tag is registered into the grid output register with its beat
+       (output_tag), and the table's read side advances when beat 511
+       leaves the buffer.
+     - Every drained beat's grd_tile is compared with the model's in all
+       nine bench runs on rtl/next. Assertions ``tag_no_overflow`` and
+       ``tag_no_underflow``.
+   * - A5
+     - The beat number counted at the output never realigns, so one lost or
+       repeated beat mislabels every later beat until a core reset.
+     - high
+     - Not changed. A beat can be lost or repeated only by a fault that the
+       credit protocol excludes (assertions ``no_overflow``,
+       ``beats_in_order``, ``full_rate``). The buffer keeps no beat number,
+       so the counter cannot be checked against the lane's drn_beat in
+       silicon. Listed as a weakness of the change.
+     - None beyond the assertions named.
+   * - A6
+     - A station that keeps kw_valid until the next configuration word
+       writes the kernel table while samples read it.
+     - high
+     - kw_valid is registered every cycle from config_valid and the word's
+       kernel bit, so it is one pulse a write.
+     - Assertion ``kernel_pulse`` (fires with a kw_valid held high) and the
+       kernel loads of every bench run on rtl/next.
+   * - A7
+     - A kernel write access takes two clk cycles more, up to one pclk wait
+       state, seen by the APB master only.
+     - low
+     - KERNEL_SETTLE is 6. The interface specification gives no access
+       length in cycles, and says that a write is in every table when the
+       access ends.
+     - ``+test=apb`` on rtl/next.
+   * - A8
+     - WINDOW, KSCALE and PSHIFT writes would end before their word reaches
+       the lanes if only kernel writes waited.
+     - low
+     - Every write taken waits KERNEL_SETTLE, so each is in all four lanes
+       before its access ends.
+     - Assertion ``config_settled`` (fires at a settle count of 3, holds from
+       4) in every bench run on rtl/next.
+   * - A9
+     - A withheld-credit assertion fires in the first cycle after a stall of
+       grd_ready.
+     - low
+     - ``full_rate`` counts only while grd_ready was high in the cycle
+       before.
+     - Every bench run on rtl/next.
+   * - A10
+     - The plan does not say whether the drain bus keeps drn_beat (138
+       signals) or drops to 129.
+     - low
+     - The lane's ports are unchanged and it still drives drn_beat. On
+       rtl/next the beat number is read only by the order assertion, so
+       synthesis removes the stations' beat registers and the drain chain is
+       129 signals (valid and data).
+     - The synthesized netlist of rtl/next holds no chain_out_beat register.
    * - M1
      - A drain ended when tile_done reaches the arbiter lets the next grant
        latch its tag while beats of the first tile are still on the drain

@@ -85,7 +85,30 @@ report_worst_slack -min -digits 3
 if {$::env(REPAIR_FANOUT) ne "none"} {
   set_max_fanout $::env(REPAIR_FANOUT) [current_design]
 }
-repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
+# At the top the clock nets keep the tree's own buffering. repair_design put long-wire buffers on clock nets
+# that cross the lanes, legalized them out of reach and stopped (DPL-0036), or, legalized later, moved them
+# up to a lane's width off their wires, and hold then read -4.5 ns after the tree had left +0.14 ns
+# (top-outline-8).
+set held_clock_nets {}
+if {$::env(REPAIR_CLOCK_NETS) == 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_clock_nets $net
+    }
+  }
+  puts "clock nets held from repair: [llength $held_clock_nets]"
+}
+# repair_design legalizes its buffers within the placer's default reach. A long-wire buffer that it puts on
+# a net's straight path over a lane or a channel has no site that near and stops it (DPL-0036, on the wire
+# from the spine to u_cfg_cdc.busy_seen[2] in the strip, top-outline-8), so such a stop is reported and the
+# buffers are legalized below with the lane-wide reach.
+if {[catch {repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)} message]} {
+  utl::warn FLW 10 "repair_design stopped in its own legalization: $message"
+}
+foreach net $held_clock_nets {
+  $net setDoNotTouch 0
+}
 global_route -start_incremental
 detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion_repair.rpt

@@ -192,6 +192,9 @@ grd_top_REPAIR_MARGIN = 40
 # fanout limit set for that repair: the top only, the lane meets the kit's 8 without it
 grd_lane_REPAIR_FANOUT = none
 grd_top_REPAIR_FANOUT = 8
+# whether repair on global-route parasitics may buffer clock nets: the top's are held (top-outline-8)
+grd_lane_REPAIR_CLOCK_NETS = 1
+grd_top_REPAIR_CLOCK_NETS = 0
 ROUTE_THREADS = 8
 # thread counts of each level's stages: the databases in runs/ were made at these counts
 grd_lane_THREADS = 6
