@@ -288,7 +288,7 @@ ci:
 	signoff run signoff/grd_lane.toml --only lock,design,bench --out build/signoff/ci-grd_lane
 	$(MAKE) ci-checks LANE_VIEW_STAGE=4_place
 
-ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest check-pins-budgets
+ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest check-pins-budgets formal formal-selftest
 
 ci-flow: build/grd_lane/4_1_gplace.odb
 	@echo "== grd_lane flow checks"
@@ -372,3 +372,4 @@ clean:
 
 include scripts/checks.mk
 include scripts/handoff.mk
+include formal/formal.mk

@@ -74,6 +74,7 @@ release-2 grt          top    global route      +0.050    0.000     +0.147     0
 release-2 ECO          top    ECO               +0.115    0.000     +0.051     n/a       0         466,885 (92.2%)
 `release-2`_           top    sign-off          +0.115    0.000     +0.094     0         0 (deck)  466,885 (92.2%)
 `top-eco-7`_           top    ECO               +0.119    0.000     +0.053     n/a       0         471,329 (92.2%)
+`mutants-1`_           both   RTL mutants       n/a       n/a       n/a        n/a       n/a       n/a
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
 Rows without a link are described in the record of a neighbouring run:
@@ -96,6 +97,10 @@ clock tree's setup where global routing did not end. release-2 grt and
 release-2 ECO are the top's global route and ECO stages in the release run
 release-2, described in its record; the ECO row gives the flow's figures
 after the ECO, against -0.156 ns setup and -0.109 ns hold before it.
+mutants-1 is the mutants check alone, three times on the top and once on
+the lane, so it has no timing or layout figures. Its record gives the
+control mutants of each run and why the top's figure is 19 of 20 in some
+runs and 18 of 20 in others.
 
 grd_lane-signoff-1 gives the sign-off command's own figures on the database of
 lane-final-2, and the DRC column there is the kit's deck. lane-final-3 is
@@ -214,6 +219,7 @@ through.
 .. _top-eco-5: top-eco-5.rst
 .. _top-eco-6: top-eco-6.rst
 .. _top-eco-7: top-eco-7.rst
+.. _mutants-1: mutants-1.rst
 .. _release-2: release-2.rst
 .. _top-final-5: top-final-5.rst
 .. _top-outline-1: top-outline-1.rst

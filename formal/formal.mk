@@ -1,0 +1,30 @@
+# proofs that mutants of the reset logic change nothing the lanes use
+FORMAL_WORK = build/formal
+
+# $(call sby_expect,FILE,TASK,CODE): run one task of formal/FILE.sby, which must end with exit code CODE (0 PASS, 2 FAIL)
+sby_expect = status=0; (cd formal && sby -f -d ../$(FORMAL_WORK)/$(1)_$(2) $(1).sby $(2)) > $(FORMAL_WORK)/$(1)_$(2).txt 2>&1 || status=$$?; \
+	grep -h "summary: .*\(returned\|failed assertion\|reached\)\|DONE" $(FORMAL_WORK)/$(1)_$(2).txt | sed 's/^SBY [0-9:]* //'; \
+	if [ $$status -ne $(3) ]; then echo "$(1) $(2) ended with exit $$status, not $(3); see $(FORMAL_WORK)/$(1)_$(2).txt"; exit 1; fi
+
+.PHONY: formal formal-selftest
+
+formal:
+	@mkdir -p $(FORMAL_WORK)
+	@echo "== lane_bank, write_m without its reset, reset of 9 and of 2 cycles"
+	@$(call sby_expect,bank_write_reset,prove,0)
+	@$(call sby_expect,bank_write_reset,two,0)
+	@echo "== lane_spread, slot without its reset, reset of 9 and of 1 cycle"
+	@$(call sby_expect,spread_slot_reset,prove,0)
+	@$(call sby_expect,spread_slot_reset,short,0)
+	@$(call sby_expect,spread_slot_reset,reach,0)
+
+# each proof must fail where the design does differ
+formal-selftest:
+	@mkdir -p $(FORMAL_WORK)
+	@echo "== lane_bank, write_m without its reset, reset of 1 cycle"
+	@$(call sby_expect,bank_write_reset,short,2)
+	@echo "== lane_spread, slot without its reset, columns compared while invalid"
+	@$(call sby_expect,spread_slot_reset,unqualified,2)
+	@echo "== lane_spread, slot held at zero"
+	@$(call sby_expect,spread_slot_reset,frozen,2)
+	@echo "the proofs fail on all three broken cases, as they should"

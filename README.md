@@ -58,7 +58,7 @@ of "Pending: port skew of the top passes ...".
 | Top static IR drop, fed at both ends of every TopMetal2 strap | at most 1.0% | 0.42% on the worse rail | release-2 |
 | Power, workload, typical corner | reported | lane 54.92 mW; top 236.5 mW, 219.7 of it the four lanes' own runs | release-2 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | release-2 |
-| Mutants | 85% and 70% control | top 29 of 30 and 19 of 20; lane 30 of 30 and 18 of 20 | release-2 |
+| Mutants | 85% and 70% control | top 29 of 30 and 19 of 20 (18 of 20 where the follow-up proof of mutant 91 reaches its processor-time cap); lane 30 of 30 and 18 of 20 | release-2, mutants-1 |
 | DRC and LVS | clean | 0 markers, LVS passes at both levels | release-2 |
 | Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN, the die area goal alone open | release-2 |
 
@@ -98,10 +98,15 @@ Open at release 2.0:
 - The spine cut in CI's placement is 427 signals against the 400 it is
   sized for, in signoff/pending; the outline routes without overflow.
 - Two of the lane's control mutants survive (18 of 20, limit 14): 106
-  changes no output for any reset of two cycles or more, and 109 cannot be
+  (write_m of bank 0 without its reset) changes no pin of its bank for any
+  reset of two cycles or more, proved by `make formal`, and 109 cannot be
   reached from the top, whose dispatcher sends no sample to a closed lane.
-  Neither has a formal proof. The top's survivors 27 and 92 are shown
-  equivalent in the bench commit's message.
+  The top's survivors 27 and 92 are shown equivalent in the bench commit's
+  message. The top's mutant 91 (slot of lane 3's spread unit without its
+  reset) changes only the bank address while the bank is idle, also proved
+  by `make formal`. The tool sets it aside when its own proof ends within
+  its processor-time cap and counts it a survivor when it does not, so the
+  top's control figure is 19 or 18 of 20 (run record mutants-1).
 - The top's abstract is obstructed over its west margin, where the west
   pins are, and open over its south and east margins (10.7 and 10.1 um).
   scripts/top_abstract.py now writes it obstructed over the whole die but
@@ -149,6 +154,7 @@ needs Debian's `rumur`, and the model tests need `pytest`.
 | `make top-power-sources` | the top's feed points for the sign-off's drop analysis, for signoff/grd_top.toml |
 | `make top-rc-fit` | the top's wire capacitance per layer, fitted to the extraction of its routed layout (flow/rc_grd_top.tcl) |
 | `make checks`, `make checks-selftest` | the project's own checks, and each one failing on its bad case |
+| `make formal`, `make formal-selftest` | proofs that the reset mutants 91 (top) and 106 (lane) change nothing the lanes use, and each proof failing on its broken cases |
 | `make model` | the Murphi models, outside CI |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `signoff run signoff/grd_lane.toml`, then `signoff/grd_top.toml` | sign-off, every check, in every mode |
@@ -158,8 +164,8 @@ coverage and mutants at the top, the unit tests of the Python model, the
 lane's flow through global placement with its checks (unconstrained
 endpoints, unmatched constraints, macro legality, supply connections),
 `signoff run --early` on the lane's placed database and the top's netlist,
-the floorplan check with its self-test, and the pin order and port budget
-check against doc/integration.rst.
+the floorplan check with its self-test, the pin order and port budget
+check against doc/integration.rst, and `make formal` with its self-test.
 
 Each stage saves a database and restarts only when the content of its
 inputs changes. Thread counts are pinned by level in flow/settings.mk (lane
