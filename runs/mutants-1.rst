@@ -80,17 +80,18 @@ follow-up queries and 20 s for the equivalence proofs (prlimit --cpu in
 each query's .cmd file), and a query that reaches its cap is undecided.
 After two undecided queries the mutant stays a survivor.
 
-For mutant 91, the first follow-up query (the registers next to the
-mutant) reached the 15 s cap in mutants-b and mutants-c, where each query
-was watched. The second (all registers) proves that the difference dies,
-in 5.74 s (mutants-a), 6.16 s (mutants-b) and 5.55 s (mutants-c) of pdr's
-own time, about 7 to 8 s of the cap with the steps before it. Mutant 91 is therefore set aside and mutant 111, the next
-of the control pool, is drawn in its place. Test=reset_both catches 111, so
-control is 19 of 20. Where the second query also runs out of its 15 s, 91
-stays a survivor, 111 is never drawn, and control is 18 of 20 with
-survivors 91 and 92, which is what the clean rebuild reported. The deciding
-query of every other redrawn mutant takes under 2 s, and the survivors 27
-and 92 end with two queries at the cap.
+For mutant 91, the first follow-up query (the registers next to the mutant)
+reached the 15 s cap in mutants-b and mutants-c, where each query was
+watched. The second (all registers) proves that the difference dies, in 5.74
+s (mutants-a), 6.16 s (mutants-b) and 5.55 s (mutants-c) of pdr's own time,
+about 7 to 8 s of the cap with the steps before it. Mutant 91 is therefore
+set aside and mutant 111, the next of the control pool, is drawn in its
+place. Mutant 111 (drain_write of lane 3 stuck at 1 in odd_write) is caught
+by test=reset_both, so control is 19 of 20. Where the second query also runs
+out of its 15 s, 91 stays a survivor, 111 is never drawn, and control is 18
+of 20 with survivors 91 and 92, which is what the clean rebuild reported.
+The deciding query of every other redrawn mutant takes under 2 s, and the
+survivors 27 and 92 end with two queries at the cap.
 
 The caps are processor time, so a busy machine that only delays a query
 does not move the verdict. Two jobs sharing two cores next to two
