@@ -9,10 +9,7 @@ include flow/settings.mk
 
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 RTL_grd_lane ?= $(call design_files,grd_lane)
-# grd_top_RTL=next takes the units under rtl/next in place of the released ones of the same name
-grd_top_RTL ?= release
-next_files = $(foreach file,$(1),$(or $(wildcard rtl/next/$(notdir $(file))),$(file)))
-RTL_grd_top ?= $(if $(filter next,$(grd_top_RTL)),$(call next_files,$(call design_files,grd_top)),$(call design_files,grd_top))
+RTL_grd_top ?= $(call design_files,grd_top)
 
 MACRO_LEFS_grd_lane = $(SRAM_LEF)
 MACRO_LEFS_grd_top = $(grd_top_MACRO_LEF)
@@ -46,7 +43,7 @@ stage = $(call session,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 \
 	|| (tail -40 build/$(1)/logs/$(2).log; exit 1); tail -1 build/$(1)/logs/$(2).log
 
 .PHONY: all lane top views lane-final top-final pictures cell-reports top-power-sources top-rc-fit ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
-	check-floorplan-selftest model bench-next signoff signoff-lane signoff-top release-check clean FORCE
+	check-floorplan-selftest model signoff signoff-lane signoff-top release-check clean FORCE
 .NOTINTERMEDIATE:
 
 all: lane-final top-final
@@ -325,15 +322,6 @@ check-floorplan-selftest:
 
 model:
 	$(MAKE) -C model/murphi
-
-# the bench, coverage and mutants on the units under rtl/next, from a design file and sign-off
-# configuration written under build/next that name them
-bench-next:
-	@mkdir -p build/next
-	@$(PYTHON) -c 'import json, sys; d = json.load(open("designs/grd_top.json")); d["files"] = sys.argv[1:]; \
-		json.dump(d, open("build/next/grd_top.json", "w"), indent=2)' $(call next_files,$(call design_files,grd_top))
-	@sed -e 's|^design = .*|design = "build/next/grd_top.json"|' signoff/grd_top.toml > build/next/grd_top.toml
-	signoff run build/next/grd_top.toml --only design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/next-bench
 
 # the release run: both levels from a clean checkout to GDS, sign-off of each with --record (the lane first,
 # since the top's LVS takes the lane as signed off), the project's own checks and the hand-off views. Every

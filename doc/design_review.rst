@@ -9,7 +9,7 @@ the review of the area changes (doc/plan.rst, Towards the die area goal):
 the output buffer sized from its credit loop with the tag and beat number
 held once, and the configuration carried on the sample broadcast. That
 review read the requirements and the changed plan sections only, and its
-cases were worked against the RTL under rtl/next afterwards. Rows M1 and M2 are
+cases were worked against the RTL afterwards. Rows M1 and M2 are
 faults of the first interface specification that the Murphi model
 ``tile_protocol`` found (Murphi models, Findings).
 
@@ -271,7 +271,7 @@ the test that is missing.
        which loads whenever it is empty, so 12 credits meet 11 entries and
        the output register. The interface specification's sentence that
        counts the output register is corrected.
-     - Assertion ``no_overflow`` in every bench run on rtl/next, with
+     - Assertion ``no_overflow`` in every bench run, with
        grd_ready random in ``+test=backpressure``.
    * - A2
      - The loop is 12 cycles if an entry is freed only when the hub takes
@@ -280,7 +280,7 @@ the test that is missing.
      - As built an entry is freed when its beat moves into the grid output
        register, so the loop is 11 registers and 11 entries run at one beat
        per cycle. A stage added to the loop needs one entry more.
-     - Assertion ``full_rate`` holds in every bench run on rtl/next and
+     - Assertion ``full_rate`` holds in every bench run and
        fires in every run at 10 entries. Workload 438 samples per kcycle.
    * - A3
      - Credits through the north and then the south station make the south
@@ -291,7 +291,7 @@ the test that is missing.
        credit (LATE_START), so both pairs see the same loop (interface
        specification, Lane partition).
      - Assertion ``single_drain`` and the drain-order cases of
-       ``+test=backpressure`` on rtl/next.
+       ``+test=backpressure``.
    * - A4
      - With the tag read from the head of the tag table, beat 511 held in
        the grid output register by grd_ready low shows the next tile's tag.
@@ -300,7 +300,7 @@ the test that is missing.
        (output_tag), and the table's read side advances when beat 511
        leaves the buffer.
      - Every drained beat's grd_tile is compared with the model's in all
-       nine bench runs on rtl/next. Assertions ``tag_no_overflow`` and
+       nine bench runs. Assertions ``tag_no_overflow`` and
        ``tag_no_underflow``.
    * - A5
      - The beat number counted at the output never realigns, so one lost or
@@ -319,7 +319,7 @@ the test that is missing.
      - kw_valid is registered every cycle from config_valid and the word's
        kernel bit, so it is one pulse a write.
      - Assertion ``kernel_pulse`` (fires with a kw_valid held high) and the
-       kernel loads of every bench run on rtl/next.
+       kernel loads of every bench run.
    * - A7
      - A kernel write access takes two clk cycles more, up to one pclk wait
        state, seen by the APB master only.
@@ -327,7 +327,7 @@ the test that is missing.
      - KERNEL_SETTLE is 6. The interface specification gives no access
        length in cycles, and says that a write is in every table when the
        access ends.
-     - ``+test=apb`` on rtl/next.
+     - ``+test=apb``.
    * - A8
      - WINDOW, KSCALE and PSHIFT writes would end before their word reaches
        the lanes if only kernel writes waited.
@@ -335,23 +335,23 @@ the test that is missing.
      - Every write taken waits KERNEL_SETTLE, so each is in all four lanes
        before its access ends.
      - Assertion ``config_settled`` (fires at a settle count of 3, holds from
-       4) in every bench run on rtl/next.
+       4) in every bench run.
    * - A9
      - A withheld-credit assertion fires in the first cycle after a stall of
        grd_ready.
      - low
      - ``full_rate`` counts only while grd_ready was high in the cycle
        before.
-     - Every bench run on rtl/next.
+     - Every bench run.
    * - A10
      - The plan does not say whether the drain bus keeps drn_beat (138
        signals) or drops to 129.
      - low
-     - The lane's ports are unchanged and it still drives drn_beat. On
-       rtl/next the beat number is read only by the order assertion, so
+     - The lane's ports are unchanged and it still drives drn_beat. In
+       the RTL the beat number is read only by the order assertion, so
        synthesis removes the stations' beat registers and the drain chain is
        129 signals (valid and data).
-     - The synthesized netlist of rtl/next holds no chain_out_beat register.
+     - The synthesized netlist holds no chain_out_beat register.
    * - M1
      - A drain ended when tile_done reaches the arbiter lets the next grant
        latch its tag while beats of the first tile are still on the drain

@@ -212,7 +212,7 @@ The
 clk side then performs the access, returns read data and an error bit in a
 register that is stable before it raises the acknowledge. smp_ready stays
 at 0 from the cycle after the request is seen until the acknowledge is
-raised, and a kernel write is in every table by then. Reads hold smp_ready
+raised, and a write that was taken is in all four lanes by then. Reads hold smp_ready
 in the same way. The pclk side sees the
 acknowledge through a two-stage synchronizer, ends the access phase with
 apb_pready, and drops the request. The clk side drops the acknowledge when it
@@ -361,9 +361,10 @@ the rules above allow them. apb_pready is 0 from the third rising edge of
 pclk after presetn falls, and an APB access issued during presetn or in the
 two cycles after it ends waits in the access phase until the pclk side has
 left its reset. An access during a core reset, seen in pclk, ends with
-apb_pslverr. A kernel write that the clk side had already made when a core
-reset withdrew its access stays in the tables, so after a core reset in the
-middle of a table load the whole load is repeated.
+apb_pslverr. A kernel write that had already reached the pair stations when
+a core reset withdrew its access stays in all four tables, and one that had
+not is dropped in all four, so after a core reset in the middle of a table
+load the whole load is repeated.
 
 The content of an SRAM at power-up is undefined. The kernel tables must be
 written before RUN is set for the first time; the tile memories are cleared
@@ -413,8 +414,8 @@ drn_req rises once the last update of the tile's last sample has been
 written, and falls with drn_grant. Requests from every lane reach the
 arbiter with the same latency, and the arbiter latches the tile's tag from
 the dispatcher's lane map at grant. The drain arbiter keeps the only count
-of free output-buffer entries, the grid output register included, and an
-entry is freed when the hub takes its beat. For each grant it issues exactly
+of free output-buffer entries, and an entry is freed when its beat moves
+into the grid output register. For each grant it issues exactly
 512 credits, no more than one per cycle and each reserving one entry, so a
 lane starts and ends every drain with no credits. drn_grant and drn_credit
 travel through the same stations, so a credit never overtakes its grant; a
@@ -425,7 +426,7 @@ beats enter the buffer in the order of their credits. The arbiter may
 therefore grant the next drain together with the last credit of the current
 one, and the beats of consecutive drains follow each other without a gap
 and without interleaving. The arbiter queues each tile's tag at grant and
-takes it off the queue with the tile's beat 511. tile_done frees the lane in
+takes it off the queue when the tile's beat 511 leaves the output buffer. tile_done frees the lane in
 the dispatcher only, because beats of the lane can still be on their way to
 the buffer when it pulses. For each credit the lane reads the next
 beat, in order from 0, sends it with drn_valid after a fixed latency, and

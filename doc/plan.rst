@@ -178,36 +178,42 @@ the tile still wait there.
 Because one lane drains at a time, the drain buses merge on their way north.
 The south pair station merges lanes 2 and 3, the north pair station merges
 lanes 0 and 1 with the bus from the south station, and one drain bus runs
-north of the north station. It carries the lane's drn_valid, drn_beat and
-drn_data (138 signals). Credits take the reverse path.
+north of the north station. It carries the lane's drn_valid and drn_data
+(129 signals). The lane's drn_beat is read only by the arbiter's order
+assertion, so synthesis removes it from the chain. Credits take the reverse
+path.
 
 Output buffer depth
 ~~~~~~~~~~~~~~~~~~~
 
 To drain at one beat per cycle, the buffer must hold as many beats as there
-are cycles between the arbiter counting an entry free and a beat being
-written into it. The registered stages of that round trip are:
+are cycles between the arbiter reserving an entry with a credit and that
+entry being free again. An entry is free again when its beat moves into the
+grid output register. The registered stages of that loop are:
 
 ==========================================  ==============  ==============
 Stage                                       Northern lane   Southern lane
 ==========================================  ==============  ==============
-arbiter register, credit sent               1               1
-north station                               1               1
-south station                               0               1
+arbiter credit register                     1               1
+pair station                                1               1
+north late stage or south return stage      1               1
 lane input register                         1               1
-SRAM read address (port A)                  1               1
-DOUT capture register                       1               1
-lane output register                        1               1
-south station, on the way back              0               1
-north station, on the way back              1               1
-output buffer write                         1               1
-Round trip (cycles)                         8               10
+lane, from the read to drn_valid            4               4
+north station merge                         1               1
+buffer write                                1               1
+buffer read into the grid output register   1               1
+Loop (cycles)                               11              11
 ==========================================  ==============  ==============
 
-The stage count is to be confirmed against the RTL, which may add a select
-register between the two banks' capture registers and the lane output, or a
-repeater stage on the spine. The buffer is sized for a round trip of at most
-12 to 14 cycles and holds 16 entries of 144 bits (data, tag and beat number).
+The buffer holds 11 entries, the fewest at which the drain runs at one beat
+per cycle, and the RTL assertion full_rate checks that no credit is withheld
+for want of an entry while grd_ready has been high. At 10 entries it fires in
+every bench run. An entry holds the beat's 128 data bits alone. Beats enter
+the buffer in credit order, so the beat number is counted at the grid
+output register, and the tile's tag is read there from the two-entry tag
+queue, which advances when beat 511 leaves the buffer. The two entries
+suffice because the grant after next waits for 511 more credits, which need
+every beat of the older tile to have left the buffer first.
 
 Clocking
 --------
@@ -307,6 +313,19 @@ when the engine is idle. When a request arrives, the clk side forces
 smp_ready low in the next cycle and makes the idle test one cycle later, so
 that a sample taken at the edge of the request is seen. smp_ready stays low
 until the access has reached all four lanes. A kernel write is sent to all four tables.
+
+The configuration reaches the lanes on the sample broadcast, which is idle
+while RUN is 0. For every write taken, the clk side sends one word through
+the dispatcher's 96-bit output register, {kernel write, strobes, kernel word,
+entry, PSHIFT, KSCALE, SIZE6} in bits 66 to 0, marked by config_valid. Each
+pair station keeps the configuration in registers of its own, reset to the
+active configuration's reset values on a core reset, and drives its two
+lanes' cfg_* and kw_* ports from them. kw_valid is one pulse a kernel write.
+A word reaches the lanes' boundary registers four cycles after the write is
+decided, and the access is acknowledged eight cycles after that decision, so
+every write taken is in all four lanes when its access ends (assertion
+config_settled). No sample meets a configuration word (assertion
+config_apart).
 Since table writes happen only with RUN at 0 and the lanes are then idle, the
 single port of the kernel table never sees a read and a write in the same
 cycle. A lane takes WINDOW, KSCALE and PSHIFT at the first sample of a tile.

@@ -181,7 +181,7 @@ grd_lane_ANTENNA_MARGIN = 30
 # a diode beside every lane pin at the top (1,797 in release-2), placed while the lane's abstract stated no
 # antenna areas; at 0 the repair works from the areas that the abstract now states
 grd_lane_LANE_PIN_DIODES = 0
-grd_top_LANE_PIN_DIODES = 1
+grd_top_LANE_PIN_DIODES = 0
 grd_top_ANTENNA_MARGIN = 60
 ROUTE_END_ITERATION = 64
 # margin of the slew and capacitance repair at global route, in percent of Liberty's limits. At 20% the

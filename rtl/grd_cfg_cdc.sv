@@ -17,19 +17,17 @@ module grd_cfg_cdc (
   input  logic [3:0]  lane_busy,
   output logic        accept_next,
 
-  output logic        cfg_size6,
-  output logic [15:0] cfg_kscale,
-  output logic [4:0]  cfg_pshift,
-  output logic        kw_valid,
-  output logic [7:0]  kw_addr,
-  output logic [31:0] kw_data,
-  output logic [3:0]  kw_strb
+  output logic        config_send,
+  output logic [66:0] config_word
 );
 
-  // Cycles from the kernel write leaving here to the acknowledge. They cover
-  // the lane's boundary register and its table write with a margin, so that
-  // the word is in all four tables before the access ends.
-  localparam logic [2:0] KERNEL_SETTLE = 3'd4;
+  // Cycles from a configuration word leaving here to the acknowledge. The word
+  // passes the dispatcher's output register, the pair station's configuration
+  // registers, the lane's boundary register and, for a kernel write, the table
+  // write, so that every write taken is in all four lanes before the access
+  // ends. 4 is the least count that covers them (assertion config_settled in
+  // grd_top), and 6 keeps the two cycles of margin that the count had before.
+  localparam logic [2:0] KERNEL_SETTLE = 3'd6;
 
   localparam logic [2:0] STATE_IDLE = 3'd0;
   localparam logic [2:0] STATE_WAIT = 3'd1;
@@ -53,6 +51,9 @@ module grd_cfg_cdc (
   logic        capture_clock;
   logic        response_clock;
   logic        config_clock;
+  logic        cfg_size6;
+  logic [15:0] cfg_kscale;
+  logic [4:0]  cfg_pshift;
   logic [9:0]  address;
   logic [31:0] wdata;
   logic [3:0]  strb;
@@ -182,7 +183,7 @@ module grd_cfg_cdc (
         end
         STATE_DECIDE: begin
           state <= STATE_SETTLE;
-          if (write_taken & select_kernel) begin
+          if (write_taken & config_select) begin
             settle <= KERNEL_SETTLE;
           end else begin
             settle <= 3'd0;
@@ -279,17 +280,18 @@ module grd_cfg_cdc (
     end
   end
 
-  // kernel write to all four tables, from the captured access that stays stable until the next request
+  // Configuration word for the pair stations, sent once for every write taken
+  // to WINDOW, KSCALE, PSHIFT or KERNEL. It carries the whole configuration,
+  // and a kernel write from the captured access, which stays stable until the
+  // next request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      kw_valid <= 1'b0;
+      config_send <= 1'b0;
     end else begin
-      kw_valid <= write_taken & select_kernel;
+      config_send <= write_taken & config_select;
     end
   end
 
-  assign kw_addr = address[7:0];
-  assign kw_data = wdata;
-  assign kw_strb = strb;
+  assign config_word = {select_kernel, strb, wdata, address[7:0], cfg_pshift, cfg_kscale, cfg_size6};
 
 endmodule

@@ -13,7 +13,11 @@ module grd_dispatch #(
   input  logic [3:0]  tile_done,
   input  logic [3:0]  clearing,
 
+  input  logic        config_send,
+  input  logic [66:0] config_word,
+
   output logic [3:0]  out_valid,
+  output logic        config_valid,
   output logic [95:0] out_data,
 
   output logic [3:0]  lane_open,
@@ -35,6 +39,7 @@ module grd_dispatch #(
   logic [3:0] target;
   logic [3:0] has_credit;
   logic [3:0] send;
+  logic       data_load;
   logic       data_clock;
 
   assign head_tag = head_data[94:88];
@@ -105,24 +110,33 @@ module grd_dispatch #(
     end
   end
 
-  // dispatch register, the broadcast towards the pair stations
+  // Dispatch register, the broadcast towards the pair stations. While RUN is 0
+  // no sample is sent, and it carries the configuration words instead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 4'b0000;
+      config_valid <= 1'b0;
     end else begin
       out_valid <= send;
+      config_valid <= config_send;
     end
   end
 
+  assign data_load = head_pop | config_send;
+
   grd_clock_gate u_data_gate (
     .clk(clk),
-    .enable(head_pop),
+    .enable(data_load),
     .test_enable(scan_en),
     .gclk(data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    out_data <= head_data;
+    if (head_pop) begin
+      out_data <= head_data;
+    end else begin
+      out_data <= {29'd0, config_word};
+    end
   end
 
   assign empty = out_valid == 4'b0000;
@@ -130,5 +144,7 @@ module grd_dispatch #(
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
     credit_bound : assert property (@(posedge clk) disable iff (!rst_n) credit[lane] <= CREDIT_FULL);
   end
+
+  config_apart : assert property (@(posedge clk) disable iff (!rst_n) !(config_send & head_valid));
 
 endmodule

@@ -25,10 +25,14 @@ module grd_drain_arb (
   // registers: the arbiter's credit register, the pair station, the north late
   // stage or the south return stage, the lane's input register, four lane
   // stages from the read to drn_valid, the north station merge, the buffer
-  // write and the buffer read. The drain runs at one beat per cycle as long as
-  // the depth covers the loop, and 16 entries leave 5 cycles to spare.
-  localparam int BUFFER_DEPTH = 16;
-  localparam logic [4:0] BUFFER_FREE = 5'(BUFFER_DEPTH);
+  // write and the buffer read. A credit sent in one cycle is free again 11
+  // cycles later, so 11 entries are the fewest that let the drain run at one
+  // beat per cycle (assertion full_rate). At 10 the drain loses one cycle in 11.
+  // The depth is not a power of two, so the pointers wrap at it and a lap bit
+  // each tells a full buffer from an empty one.
+  localparam int BUFFER_DEPTH = 11;
+  localparam logic [3:0] BUFFER_FREE = 4'(BUFFER_DEPTH);
+  localparam logic [3:0] POINTER_LAST = 4'(BUFFER_DEPTH - 1);
   localparam logic [8:0] LAST_BEAT = 9'd511;
 
   localparam logic [1:0] LANE_IDLE = 2'd0;
@@ -50,14 +54,21 @@ module grd_drain_arb (
   logic [6:0]   tag_entry [2];
   logic         tag_write;
   logic         tag_read;
-  logic [4:0]   free_count;
-  logic [143:0] entry [BUFFER_DEPTH];
-  logic [4:0]   write_pointer;
-  logic [4:0]   read_pointer;
+  logic [3:0]   free_count;
+  logic [127:0] entry [BUFFER_DEPTH];
+  logic [3:0]   write_pointer;
+  logic         write_lap;
+  logic [3:0]   read_pointer;
+  logic         read_lap;
   logic         buffer_empty;
   logic         load;
   logic         take;
   logic         output_clock;
+  logic         tile_clock;
+  logic [6:0]   output_tag;
+  logic [8:0]   output_beat;
+  logic [8:0]   next_beat;
+  logic         last_leaves;
 
   // request tracking: a served request stays masked until the lane drops it
   always_comb begin
@@ -134,7 +145,7 @@ module grd_drain_arb (
 
   // Credits. The next grant is made with the last credit of a drain, so the
   // next lane's beats follow the last beat of this one without a gap.
-  assign issue = draining & (free_count != 5'd0);
+  assign issue = draining & (free_count != 4'd0);
   assign last_credit = issue & (sent == LAST_BEAT);
   assign grant_now = (~draining | last_credit) & (waiting != 4'b0000);
 
@@ -169,7 +180,9 @@ module grd_drain_arb (
     end
   end
 
-  // tags of granted tiles in grant order, at most two in flight
+  // Tags of granted tiles in grant order, read at the grid output register.
+  // A tag is freed when its beat 511 leaves the buffer, which is long before
+  // the grant after next because that grant waits for 511 more credits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_write <= 1'b0;
@@ -178,7 +191,7 @@ module grd_drain_arb (
       if (grant_now) begin
         tag_write <= ~tag_write;
       end
-      if (beat_valid & (beat_number == LAST_BEAT)) begin
+      if (last_leaves) begin
         tag_read <= ~tag_read;
       end
     end
@@ -195,34 +208,40 @@ module grd_drain_arb (
     if (!rst_n) begin
       free_count <= BUFFER_FREE;
     end else if (issue & ~take) begin
-      free_count <= free_count - 5'd1;
+      free_count <= free_count - 4'd1;
     end else if (take & ~issue) begin
-      free_count <= free_count + 5'd1;
+      free_count <= free_count + 4'd1;
     end
   end
 
-  // output buffer
+  // output buffer, data only
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 5'd0;
+      write_pointer <= 4'd0;
+      write_lap <= 1'b0;
     end else if (beat_valid) begin
-      write_pointer <= write_pointer + 5'd1;
+      if (write_pointer == POINTER_LAST) begin
+        write_pointer <= 4'd0;
+        write_lap <= ~write_lap;
+      end else begin
+        write_pointer <= write_pointer + 4'd1;
+      end
     end
   end
 
   for (genvar index = 0; index < BUFFER_DEPTH; index++) begin : g_entry
     logic         entry_clock;
-    logic [143:0] value;
+    logic [127:0] value;
 
     grd_clock_gate u_gate (
       .clk(clk),
-      .enable(beat_valid & (write_pointer[3:0] == 4'(index))),
+      .enable(beat_valid & (write_pointer == 4'(index))),
       .test_enable(scan_en),
       .gclk(entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      value <= {tag_entry[tag_read], beat_number, beat_data};
+      value <= beat_data;
     end
 
     assign entry[index] = value;
@@ -230,16 +249,22 @@ module grd_drain_arb (
 
   // Grid output register. grd_ready is used unregistered here, for the load
   // enable and the read pointer, so that no beat is repeated or dropped.
-  assign buffer_empty = write_pointer == read_pointer;
+  assign buffer_empty = (write_pointer == read_pointer) & (write_lap == read_lap);
   assign load = ~grd_valid | grd_ready;
   assign take = load & ~buffer_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= 5'd0;
+      read_pointer <= 4'd0;
+      read_lap <= 1'b0;
       grd_valid <= 1'b0;
     end else if (load) begin
-      read_pointer <= read_pointer + {4'd0, take};
+      if (take & (read_pointer == POINTER_LAST)) begin
+        read_pointer <= 4'd0;
+        read_lap <= ~read_lap;
+      end else if (take) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
       grd_valid <= ~buffer_empty;
     end
   end
@@ -252,8 +277,31 @@ module grd_drain_arb (
   );
 
   always_ff @(posedge output_clock) begin
-    {grd_tile, grd_data} <= entry[read_pointer[3:0]];
+    output_tag <= tag_entry[tag_read];
+    grd_data <= entry[read_pointer];
   end
+
+  // Beats arrive in order, so the beat number is counted here. It rests at 511
+  // after a reset, so that the first beat to leave is beat 0.
+  assign next_beat = output_beat + 9'd1;
+  assign last_leaves = take & (next_beat == LAST_BEAT);
+
+  grd_clock_gate u_tile_gate (
+    .clk(clk),
+    .enable(take | ~rst_n),
+    .test_enable(scan_en),
+    .gclk(tile_clock)
+  );
+
+  always_ff @(posedge tile_clock) begin
+    if (!rst_n) begin
+      output_beat <= LAST_BEAT;
+    end else begin
+      output_beat <= next_beat;
+    end
+  end
+
+  assign grd_tile = {output_tag, output_beat};
 
   assign empty = ~draining & ~grd_valid & (free_count == BUFFER_FREE);
 
@@ -268,8 +316,27 @@ module grd_drain_arb (
     end
   end
 
+  // entries in the buffer and tags in the table
+  logic [3:0] buffer_count;
+  logic [1:0] tag_count;
+
+  assign buffer_count = (write_lap == read_lap) ? (write_pointer - read_pointer) : (write_pointer + BUFFER_FREE - read_pointer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_count <= 2'd0;
+    end else if (grant_now & ~last_leaves) begin
+      tag_count <= tag_count + 2'd1;
+    end else if (last_leaves & ~grant_now) begin
+      tag_count <= tag_count - 2'd1;
+    end
+  end
+
   beats_in_order : assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || (beat_number == expected_beat));
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || ((write_pointer - read_pointer) != BUFFER_FREE));
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || (buffer_count != BUFFER_FREE));
   credit_bound : assert property (@(posedge clk) disable iff (!rst_n) free_count <= BUFFER_FREE);
+  full_rate : assert property (@(posedge clk) disable iff (!rst_n) !(draining & (free_count == 4'd0) & $past(grd_ready)));
+  tag_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !grant_now || (tag_count != 2'd2));
+  tag_no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !last_leaves || (tag_count != 2'd0));
 
 endmodule

@@ -8,6 +8,7 @@ module grd_pair_station #(
   output logic                 lane_reset_n,
 
   input  logic [1:0]           sample_valid,
+  input  logic                 config_valid,
   input  logic [95:0]          sample_data,
   output logic [1:0]           credit_return,
   output logic [1:0]           stage_empty,
@@ -16,6 +17,14 @@ module grd_pair_station #(
   output logic [1:0]           lane_smp_valid,
   output logic [1:0][95:0]     lane_smp_data,
   input  logic [1:0]           lane_smp_ready,
+
+  output logic                 cfg_size6,
+  output logic [15:0]          cfg_kscale,
+  output logic [4:0]           cfg_pshift,
+  output logic                 kw_valid,
+  output logic [7:0]           kw_addr,
+  output logic [31:0]          kw_data,
+  output logic [3:0]           kw_strb,
 
   input  logic [1:0]           grant,
   input  logic [1:0]           credit,
@@ -47,6 +56,9 @@ module grd_pair_station #(
   logic [1:0]  credit_q;
   logic        merge_load;
   logic        merge_clock;
+  logic        config_load;
+  logic        config_clock;
+  logic        kernel_clock;
 
   // lane reset, registered once more on its way to the pair
   always_ff @(posedge clk) begin
@@ -71,6 +83,52 @@ module grd_pair_station #(
 
   always_ff @(posedge sample_clock) begin
     sample_data_q <= sample_data;
+  end
+
+  // Configuration of the pair, taken from the broadcast word that config_valid
+  // marks: {kernel write, strobes, kernel word, entry, PSHIFT, KSCALE, SIZE6}.
+  // A core reset returns it to the reset values of the active configuration.
+  assign config_load = ~rst_n | config_valid;
+
+  grd_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_load),
+    .test_enable(scan_en),
+    .gclk(config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
+    if (!rst_n) begin
+      cfg_size6 <= 1'b0;
+      cfg_kscale <= 16'h8000;
+      cfg_pshift <= 5'h10;
+    end else begin
+      cfg_size6 <= sample_data[0];
+      cfg_kscale <= sample_data[16:1];
+      cfg_pshift <= sample_data[21:17];
+    end
+  end
+
+  // kernel write, one pulse per word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kw_valid <= 1'b0;
+    end else begin
+      kw_valid <= config_valid & sample_data[66];
+    end
+  end
+
+  grd_clock_gate u_kernel_gate (
+    .clk(clk),
+    .enable(config_valid & sample_data[66]),
+    .test_enable(scan_en),
+    .gclk(kernel_clock)
+  );
+
+  always_ff @(posedge kernel_clock) begin
+    kw_addr <= sample_data[29:22];
+    kw_data <= sample_data[61:30];
+    kw_strb <= sample_data[65:62];
   end
 
   // staging FIFOs
@@ -174,5 +232,7 @@ module grd_pair_station #(
   end
 
   single_drain : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({lane_drn_valid, chain_in_valid}));
+  config_apart : assert property (@(posedge clk) disable iff (!rst_n) !config_valid || (sample_valid == 2'b00));
+  kernel_pulse : assert property (@(posedge clk) disable iff (!rst_n) !(kw_valid & $past(kw_valid)));
 
 endmodule

@@ -43,6 +43,7 @@ module grd_top #(
   logic         head_pop;
 
   logic [3:0]   dispatch_valid;
+  logic         dispatch_config;
   logic [95:0]  dispatch_data;
   logic         dispatch_empty;
   logic [3:0]   lane_open;
@@ -76,13 +77,15 @@ module grd_top #(
   logic         any_clearing;
   logic         engine_idle;
   logic [3:0]   lane_busy;
-  logic         cfg_size6;
-  logic [15:0]  cfg_kscale;
-  logic [4:0]   cfg_pshift;
-  logic         kw_valid;
-  logic [7:0]   kw_addr;
-  logic [31:0]  kw_data;
-  logic [3:0]   kw_strb;
+  logic         config_send;
+  logic [66:0]  config_word;
+  logic [1:0]   cfg_size6;
+  logic [1:0][15:0] cfg_kscale;
+  logic [1:0][4:0] cfg_pshift;
+  logic [1:0]   kw_valid;
+  logic [1:0][7:0] kw_addr;
+  logic [1:0][31:0] kw_data;
+  logic [1:0][3:0] kw_strb;
 
   logic [1:0]   lane_reset_n;
   logic [3:0]   lane_smp_valid;
@@ -150,7 +153,10 @@ module grd_top #(
     .credit_return(credit_return),
     .tile_done(tile_done),
     .clearing(clearing),
+    .config_send(config_send),
+    .config_word(config_word),
     .out_valid(dispatch_valid),
+    .config_valid(dispatch_config),
     .out_data(dispatch_data),
     .lane_open(lane_open),
     .lane_tag(lane_tag),
@@ -167,6 +173,7 @@ module grd_top #(
     .scan_en(scan_en),
     .lane_reset_n(lane_reset_n[0]),
     .sample_valid(dispatch_valid[1:0]),
+    .config_valid(dispatch_config),
     .sample_data(dispatch_data),
     .credit_return(credit_return[1:0]),
     .stage_empty(stage_empty[1:0]),
@@ -174,6 +181,13 @@ module grd_top #(
     .lane_smp_valid(lane_smp_valid[1:0]),
     .lane_smp_data(lane_smp_data[1:0]),
     .lane_smp_ready(lane_smp_ready[1:0]),
+    .cfg_size6(cfg_size6[0]),
+    .cfg_kscale(cfg_kscale[0]),
+    .cfg_pshift(cfg_pshift[0]),
+    .kw_valid(kw_valid[0]),
+    .kw_addr(kw_addr[0]),
+    .kw_data(kw_data[0]),
+    .kw_strb(kw_strb[0]),
     .grant(grant[1:0]),
     .credit(credit[1:0]),
     .lane_drn_grant(lane_drn_grant[1:0]),
@@ -204,6 +218,7 @@ module grd_top #(
     .scan_en(scan_en),
     .lane_reset_n(lane_reset_n[1]),
     .sample_valid(dispatch_valid[3:2]),
+    .config_valid(dispatch_config),
     .sample_data(dispatch_data),
     .credit_return(credit_return[3:2]),
     .stage_empty(stage_empty[3:2]),
@@ -211,6 +226,13 @@ module grd_top #(
     .lane_smp_valid(lane_smp_valid[3:2]),
     .lane_smp_data(lane_smp_data[3:2]),
     .lane_smp_ready(lane_smp_ready[3:2]),
+    .cfg_size6(cfg_size6[1]),
+    .cfg_kscale(cfg_kscale[1]),
+    .cfg_pshift(cfg_pshift[1]),
+    .kw_valid(kw_valid[1]),
+    .kw_addr(kw_addr[1]),
+    .kw_data(kw_data[1]),
+    .kw_strb(kw_strb[1]),
     .grant(grant[3:2]),
     .credit(credit[3:2]),
     .lane_drn_grant(lane_drn_grant[3:2]),
@@ -296,13 +318,8 @@ module grd_top #(
     .any_clearing(any_clearing),
     .lane_busy(lane_busy),
     .accept_next(accept_next),
-    .cfg_size6(cfg_size6),
-    .cfg_kscale(cfg_kscale),
-    .cfg_pshift(cfg_pshift),
-    .kw_valid(kw_valid),
-    .kw_addr(kw_addr),
-    .kw_data(kw_data),
-    .kw_strb(kw_strb)
+    .config_send(config_send),
+    .config_word(config_word)
   );
 
   // lanes: 0 north-west, 1 north-east, 2 south-west, 3 south-east
@@ -315,13 +332,13 @@ module grd_top #(
     .smp_valid(lane_smp_valid[0]),
     .smp_data(lane_smp_data[0]),
     .smp_ready(lane_smp_ready[0]),
-    .cfg_size6(cfg_size6),
-    .cfg_kscale(cfg_kscale),
-    .cfg_pshift(cfg_pshift),
-    .kw_valid(kw_valid),
-    .kw_addr(kw_addr),
-    .kw_data(kw_data),
-    .kw_strb(kw_strb),
+    .cfg_size6(cfg_size6[0]),
+    .cfg_kscale(cfg_kscale[0]),
+    .cfg_pshift(cfg_pshift[0]),
+    .kw_valid(kw_valid[0]),
+    .kw_addr(kw_addr[0]),
+    .kw_data(kw_data[0]),
+    .kw_strb(kw_strb[0]),
     .drn_req(lane_drn_req[0]),
     .drn_grant(lane_drn_grant[0]),
     .drn_credit(lane_drn_credit[0]),
@@ -341,13 +358,13 @@ module grd_top #(
     .smp_valid(lane_smp_valid[1]),
     .smp_data(lane_smp_data[1]),
     .smp_ready(lane_smp_ready[1]),
-    .cfg_size6(cfg_size6),
-    .cfg_kscale(cfg_kscale),
-    .cfg_pshift(cfg_pshift),
-    .kw_valid(kw_valid),
-    .kw_addr(kw_addr),
-    .kw_data(kw_data),
-    .kw_strb(kw_strb),
+    .cfg_size6(cfg_size6[0]),
+    .cfg_kscale(cfg_kscale[0]),
+    .cfg_pshift(cfg_pshift[0]),
+    .kw_valid(kw_valid[0]),
+    .kw_addr(kw_addr[0]),
+    .kw_data(kw_data[0]),
+    .kw_strb(kw_strb[0]),
     .drn_req(lane_drn_req[1]),
     .drn_grant(lane_drn_grant[1]),
     .drn_credit(lane_drn_credit[1]),
@@ -367,13 +384,13 @@ module grd_top #(
     .smp_valid(lane_smp_valid[2]),
     .smp_data(lane_smp_data[2]),
     .smp_ready(lane_smp_ready[2]),
-    .cfg_size6(cfg_size6),
-    .cfg_kscale(cfg_kscale),
-    .cfg_pshift(cfg_pshift),
-    .kw_valid(kw_valid),
-    .kw_addr(kw_addr),
-    .kw_data(kw_data),
-    .kw_strb(kw_strb),
+    .cfg_size6(cfg_size6[1]),
+    .cfg_kscale(cfg_kscale[1]),
+    .cfg_pshift(cfg_pshift[1]),
+    .kw_valid(kw_valid[1]),
+    .kw_addr(kw_addr[1]),
+    .kw_data(kw_data[1]),
+    .kw_strb(kw_strb[1]),
     .drn_req(lane_drn_req[2]),
     .drn_grant(lane_drn_grant[2]),
     .drn_credit(lane_drn_credit[2]),
@@ -393,13 +410,13 @@ module grd_top #(
     .smp_valid(lane_smp_valid[3]),
     .smp_data(lane_smp_data[3]),
     .smp_ready(lane_smp_ready[3]),
-    .cfg_size6(cfg_size6),
-    .cfg_kscale(cfg_kscale),
-    .cfg_pshift(cfg_pshift),
-    .kw_valid(kw_valid),
-    .kw_addr(kw_addr),
-    .kw_data(kw_data),
-    .kw_strb(kw_strb),
+    .cfg_size6(cfg_size6[1]),
+    .cfg_kscale(cfg_kscale[1]),
+    .cfg_pshift(cfg_pshift[1]),
+    .kw_valid(kw_valid[1]),
+    .kw_addr(kw_addr[1]),
+    .kw_data(kw_data[1]),
+    .kw_strb(kw_strb[1]),
     .drn_req(lane_drn_req[3]),
     .drn_grant(lane_drn_grant[3]),
     .drn_credit(lane_drn_credit[3]),
@@ -409,6 +426,21 @@ module grd_top #(
     .tile_done(lane_tile_done[3]),
     .clearing(lane_clearing[3])
   );
+
+  // A configuration word passes the dispatcher, the pair station, the lane's
+  // boundary register and the table write, and is in every lane before the
+  // acknowledge rises.
+  logic [3:0] config_flight;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      config_flight <= 4'b0000;
+    end else begin
+      config_flight <= {config_flight[2:0], config_send};
+    end
+  end
+
+  config_settled : assert property (@(posedge clk) disable iff (!core_reset_n) !acknowledge || !(config_send | (config_flight != 4'b0000)));
 
   // an uncontended sample reaches the lane's input register 4 cycles after the block's input register
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
