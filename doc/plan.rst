@@ -539,8 +539,9 @@ Carrying the configuration words on the idle broadcast wires would remove
 about 70 signals of the cut. The structural cut of broadcast, drain chain and
 control alone (about 255 signals) would still need about 181 um at the kept
 spine's 400 signals in 284.16 um, a die of about 9.48 mm2 against the 117.3 um
-and 9.28 mm2 of the goal. That change alone cannot meet the goal, and it was
-not built.
+and 9.28 mm2 of the goal. That change alone cannot meet the goal. It is now
+built with a smaller output buffer, and the outlines tried with both are in
+Towards the die area goal.
 
 =========================  ==============================================
 Figure                     Top
@@ -680,9 +681,33 @@ its cut (die 9.54 mm2)
 
 No combination meets both bounds on the 9.28 mm2 outline. A and B on the
 strip floorplan leave a cut of about 85% of the kept tracks, and the strip-
-less floorplan crowds its north half. The attempts are judged at global
-route on the 9.28 mm2 outline, each recorded in runs/, and the smallest
-outline that routes and meets timing with A and B is kept.
+less floorplan crowds its north half. A and B were built (the RTL's output
+buffer and configuration path as described in Drain and Configuration), and
+each direction was judged at global route on the 9.28 mm2 outline:
+
+==============  ============================  ===========  ===================================
+Run             Directions, outline           Die (um2)    Result
+==============  ============================  ===========  ===================================
+top-outline-1   spine series, strip, 117.6    9,279,835    legalization failed
+to -4           to 284.2 um
+top-outline-5   C, release RTL                9,279,399    placement diverged, legalization
+                                                           failed after the tree
+top-outline-6   A, B and C                    9,279,399    85,550 overflow
+top-outline-7   A and B, strip, 117.6 um      9,279,872    164,736 overflow
+top-outline-8   A and B, strip, 200 to        9,537,023    zero overflow from 230.4 um, but
+                240 um                        to 9,661,114 the stage's repair stopped and hold
+                                                           read -3.6 to -4.5 ns before repair
+top-outline-9   A and B, strip, 284.16 um     9,798,660    no overflow, setup +0.324 ns, hold
+                                                           +0.136 ns
+==============  ============================  ===========  ===================================
+
+The placed area and the cut behaved as estimated. With A and B the top's
+cells after the tree fell from 466,890 to about 371,500 um2 and the
+configuration left the cut (top-outline-9), but a 117.6 um spine still met a
+cut of about 530 signals (top-outline-7), and the strip-less spine held 86%
+of its north half in cells (top-outline-6). The outline is kept at 9.80 mm2,
+the smallest that routed and met timing at global route, and the die area
+goal stays open.
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -62,6 +62,8 @@ grd_top-signoff-4      top    sign-off          +0.175    0.000     +0.078     n
 `top-outline-5`_       top    clock tree        -12.093   not kept  not kept   not run   not run   364,097 placed
 `top-outline-6`_       top    global route      -0.742    -1.542    +0.117     85,550    not run   362,715 (96.2%)
 `top-outline-7`_       top    global route      -1.770    -16.281   +0.130     164,736   not run   444,140 (97.1%)
+`top-outline-8`_       top    global route      +0.228    0.000     +0.139     4         not run   see record
+`top-outline-9`_       top    global route      +0.324    0.000     +0.136     0         not run   371,537 (91.2%)
 top-final-6            top    detailed route    -0.344    -1.080    +0.074     0         0         469,824 (92.2%)
 top-eco-3              top    ECO               +0.141    0.000     +0.073     n/a       0         469,797 (92.2%)
 `release-1`_           lane   sign-off          +0.707    0.000     +0.057     n/a       0 (deck)  499,965 (55.2%)
@@ -229,4 +231,6 @@ through.
 .. _top-outline-5: top-outline-5.rst
 .. _top-outline-6: top-outline-6.rst
 .. _top-outline-7: top-outline-7.rst
+.. _top-outline-8: top-outline-8.rst
+.. _top-outline-9: top-outline-9.rst
 .. _release-1: release-1.rst
