@@ -627,6 +627,14 @@ hold buffers              29,433       29,433       kept
 all cells                 466,890      about 387,000
 ========================  ===========  ===========  =================================================
 
+The hold buffers serve the shift paths more than the functional ones. Of
+release-2's 1,803 at the top, 1,191 (19,439 um2) delay a scan chain's step
+into the next register's SCD, where the chain passes between branches of the
+tree whose arrivals differ, 140 delay a register's D input, and 402 sit
+ahead of sg13g2_buf_1 cells, the input ports' buffers among them. Each level
+keeps its own margin of 0.15 ns (flow/settings.mk), so none of this is
+given to the other level.
+
 The top's clock insertion comes from the lanes. At the slow corner the clock
 reaches the lanes' pins 3.15 to 3.38 ns after the clk pin (release-2, final
 layout with its extraction), through 21 or 22 buffers from the west edge at

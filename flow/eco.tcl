@@ -275,8 +275,10 @@ proc placement_snapshot {} {
 }
 
 if {$antennas && $::env(ECO_ANTENNA_BUFFER) ne "none"} {
+  # the report escapes a bus bit's brackets as the database names it, so the name is cut from the line and
+  # not read as a list element, which would drop the escapes (north_data\[90\], release-3)
   set names [lsort -unique [lmap line [regexp -all -inline -line {^Net: \S+} [exec cat $reports/5_5_eco_antennas.txt]] {
-    lindex $line 1
+    string range $line 5 end
   }]]
   set routed [dict create]
   foreach net [$block getNets] {
