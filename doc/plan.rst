@@ -171,9 +171,9 @@ The arbiter grants the oldest request, and only one lane drains at a time.
 The drain is credit-based. The arbiter holds the only count of free entries in
 the output buffer, and the credits per grant and the lane's behaviour for each
 credit are as given in the Covellite-GRD interface specification, Lane
-partition. The tag is latched at grant and written with every beat into the
-output buffer, because the lane and its tag can be released while beats of
-the tile still wait there.
+partition. The tag is latched at grant and queued until the tile's last beat
+leaves the output buffer, because the lane and its tag can be released while
+beats of the tile still wait there.
 
 Because one lane drains at a time, the drain buses merge on their way north.
 The south pair station merges lanes 2 and 3, the north pair station merges
@@ -460,9 +460,10 @@ selects, about 150,000 um2 of cells in all (estimate). At 56% they need
 width of 100 um. The spine is therefore planned at about 100 um (estimate), set
 by its logic, with the cut close behind.
 
-The north strip holds the rest of the top's logic. Its largest item is the
-output buffer, 16 x 144 = 2,304 scan flip-flops and about 146,000 um2 with
-its read select. With the grid output register, the skid buffer, the
+The north strip holds the rest of the top's logic. Its largest item was
+planned as the output buffer of 16 x 144 = 2,304 scan flip-flops, about
+146,000 um2 with its read select (11 x 128 = 1,408 as built, Output buffer
+depth). With the grid output register, the skid buffer, the
 dispatcher, the arbiter and the APB and configuration logic, the strip holds
 about 255,000 um2 of cells (estimate). At 56% over the core width of
 2 x 1,420 + 100 = 2,940 um, that is a strip of about 150 um (estimate).
@@ -562,35 +563,37 @@ Size as placed
 ~~~~~~~~~~~~~~
 
 flow/cell_kinds.py counts the cells of a routed level by kind (``make
-cell-reports``). The figures are those of the release run release-2, each
+cell-reports``). The figures are those of the release run release-3, each
 level after its ECO. The estimates were 16,000 cells for the lane and 14,000
 for the top.
 
 ========================  ======  ===========  ======  ===========
 Kind                      Lane    Area (um2)   Top     Area (um2)
 ========================  ======  ===========  ======  ===========
-logic                     22,263  222,572      5,451   54,534
-flip-flops and latches    2,535   161,001      4,345   276,046
-clock gates               40      1,234        36      1,110
-tie cells                 3,513   25,496       775     5,625
-hold buffers              1,142   18,648       1,803   29,433
-repeaters                 6,182   40,641       3,812   29,513
-clock tree                950     32,271       1,609   60,726
+logic                     22,263  222,572      3,953   41,354
+flip-flops and latches    2,535   161,001      3,563   226,279
+clock gates               40      1,234        37      1,141
+tie cells                 3,513   25,496       629     4,565
+hold buffers              1,142   18,648       1,166   19,040
+repeaters                 6,182   40,641       2,797   22,103
+clock tree                950     32,271       1,251   50,065
 lockup latches            0       0            4       116
-antenna diodes            46      250          1,797   9,781
-total without fill        36,671               19,632
+antenna diodes            46      250          163     887
+total without fill        36,671               13,563  365,551
 ========================  ======  ===========  ======  ===========
 
+The top's cells fell from 19,632 (466,890 um2) in release-2 to 13,563, mostly
+by the smaller output buffer, and its diodes from 1,797 to 163 once the
+antenna repair worked from the lane abstract's antenna areas.
+
 Every flip-flop of the kit has a reset pin, and a flip-flop without a reset
-ties it high. The flow gave each tied pin a tie cell of its own (4,353 at
-the top, 3,513 in the lane). At the top, tied pins within 30 um now share a
-cell, up to the kit's fanout of 8, which removed about 3,580 cells; the lane
-keeps one a pin. The top's hold buffers follow from its hold
+ties it high. The flow gave each tied pin a tie cell of its own (3,571 at
+the top, 3,513 in the lane). At the top, tied pins within 30 um share a
+cell, up to the kit's fanout of 8, which leaves 629; the lane keeps one a
+pin. The top's hold buffers follow from its hold
 margin of 0.15 ns (flow/settings.mk), and its clock tree is deep because its
 registers are balanced against the lanes' insertion delay (about 2 ns at
-slow). The top's diodes stand mostly beside the lanes' inputs and the gates
-that the lanes drive, placed before the lane's abstract carried antenna
-areas. The lane holds more than twice its estimate: its multipliers are
+slow). The lane holds more than twice its estimate: its multipliers are
 split into half products to meet the period at the slow corner.
 
 Towards the die area goal

@@ -91,7 +91,11 @@ Port skew, the one check that release-1 failed, reads 0.319 ns at worst
 antenna, electrical, slack, ir (0.42% on the worse rail), power (236.5 mW
 on the workload, 219.7 of it the four lanes' own runs), gatesim, equiv,
 rtl, crossings, coverage (100% of lines and branches) and mutants (29 of
-30, control 19 of 20; lane 30 of 30, control 18 of 20).
+30, control 19 of 20; lane 30 of 30, control 18 of 20). A later clean
+rebuild of commit "Runs: top-eco-7 ..." gave the top's control mutants as
+18 of 20 (survivors 91 and 92): the tool's follow-up proof of mutant 91 has a
+processor-time cap, within which it ended in this run and not in that one
+(mutants-1).
 
 The top in the flow, each figure at slow for setup and at fast for hold:
 
