@@ -49,7 +49,7 @@ Results
 Check                  grd_lane                                     grd_top
 =====================  ===========================================  ==========================================
 verdict                SIGNOFF PASS, 29 passed                      SIGNOFF OPEN, 29 passed, open: goals
---release              SIGNOFF PASS, 30 passed                      RELEASETOP
+--release              SIGNOFF PASS, 30 passed                      SIGNOFF FAIL, 30 passed, failed: goals
 setup, hold            +0.409 ns, +0.057 ns                         +0.126 ns, +0.077 ns
 port skew              0.229 ns                                     0.293 ns
 IR drop                0.10%                                        0.42% (VDD), 0.38% (VSS)

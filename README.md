@@ -21,7 +21,8 @@ and leaves one open, the die area goal: the die of 9.80 mm2 is over the
 9.28 mm2 of the goal, so the verdict is `SIGNOFF OPEN`. Three different
 directions were tried on the 9.28 mm2 outline and none routed (doc/plan.rst,
 Towards the die area goal); the goal stands in signoff/pending with its
-figure and cause. `make checks` passes on the same layouts but for one
+figure and cause. Under the release bars (`make release-check`) the lane
+passes and the top fails on that goal alone. `make checks` passes on the same layouts but for one
 listed miss: in the flat design, u_lane1's outputs keep 0.662 ns of setup
 slack against 1.840 ns for the lane alone at its budget (signoff/pending).
 
