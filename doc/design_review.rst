@@ -306,12 +306,19 @@ the test that is missing.
      - The beat number counted at the output never realigns, so one lost or
        repeated beat mislabels every later beat until a core reset.
      - high
-     - Not changed. A beat can be lost or repeated only by a fault that the
-       credit protocol excludes (assertions ``no_overflow``,
-       ``beats_in_order``, ``full_rate``). The buffer keeps no beat number,
-       so the counter cannot be checked against the lane's drn_beat in
-       silicon. Listed as a weakness of the change.
-     - None beyond the assertions named.
+     - Changed after RTL freeze. Each beat carries a tile-end marker, set
+       from the lane's drn_beat at 511, through the pair stations into the
+       output buffer (129 bits an entry, still 11 entries). The grid output
+       register numbers the beats and frees the tags at the markers
+       (interface specification, Tile-end marker), so a lost or repeated
+       beat mislabels at most the rest of its tile, and a lost marked beat
+       also beat 0 of the next tile. The drain chain is 130 signals, and the
+       lane is unchanged. The credit count is not realigned, and the
+       assertions ``no_overflow``, ``beats_in_order`` and ``full_rate``
+       still exclude a lost or repeated beat.
+     - Planned: bench test beat_loss (drain beat loss). Assertion
+       ``marker_on_last`` (grd_drain_arb.sv) holds in every bench run and
+       fires when the stations mark beat 510.
    * - A6
      - A station that keeps kw_valid until the next configuration word
        writes the kernel table while samples read it.
@@ -350,7 +357,7 @@ the test that is missing.
      - The lane's ports are unchanged and it still drives drn_beat. In
        the RTL the beat number is read only by the order assertion, so
        synthesis removes the stations' beat registers and the drain chain is
-       129 signals (valid and data).
+       129 signals (valid and data), 130 with the tile-end marker of A5.
      - The synthesized netlist holds no chain_out_beat register.
    * - M1
      - A drain ended when tile_done reaches the arbiter lets the next grant

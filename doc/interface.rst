@@ -426,7 +426,8 @@ beats enter the buffer in the order of their credits. The arbiter may
 therefore grant the next drain together with the last credit of the current
 one, and the beats of consecutive drains follow each other without a gap
 and without interleaving. The arbiter queues each tile's tag at grant and
-takes it off the queue when the tile's beat 511 leaves the output buffer. tile_done frees the lane in
+takes it off the queue when the tile's marked beat leaves the output buffer
+(see `Tile-end marker`_). tile_done frees the lane in
 the dispatcher only, because beats of the lane can still be on their way to
 the buffer when it pulses. For each credit the lane reads the next
 beat, in order from 0, sends it with drn_valid after a fixed latency, and
@@ -436,3 +437,37 @@ lane drains it takes no sample.
 
 After a reset the lane clears all 512 words of both banks, with clearing at
 1, and holds smp_ready and drn_req at 0 until it is done.
+
+Tile-end marker
+~~~~~~~~~~~~~~~
+
+Each beat reaches the output buffer with a tile-end marker, which the pair
+station sets when the lane's drn_beat is 511. The grid output register takes
+the beat number and the tag from the markers rather than from a free count,
+so a lost or repeated beat mislabels at most the rest of its own tile, and the
+next tile leaves with its own tag and beat numbers. The number and tag of a
+beat that leaves the buffer follow from its marker and from the beat before
+it:
+
+========  ===============================  ========  ==========================================
+Beat      Beat before it                   Number    Tag
+========  ===============================  ========  ==========================================
+marked    unmarked                         511       the tile's tag, which is then freed
+marked    marked (beat 511 repeated)       511       the same as the beat before, no tag freed
+unmarked  marked                           0         the next tile's tag
+unmarked  unmarked, numbered below 511     one more  the same as the beat before
+unmarked  unmarked, numbered 511 (the      1         the next tile's tag, and the tag of the
+          marked beat was lost)                      tile before is freed
+========  ===============================  ========  ==========================================
+
+After a reset the beat before the first counts as a marked beat 511. With no
+beat lost or repeated, the marked beats are the beats 511 and every tile
+leaves as beats 0 to 511. The loss of a marked beat also mislabels beat 0 of
+the next tile, which leaves as beat 511 of the tile before. Two lost or
+repeated beats in one tile are not covered.
+
+The markers realign the labels only. A lost beat keeps the buffer entry that
+its credit reserved, so from then on the drain loses one cycle in 11 at full
+rate and IDLE stays 0 until a core reset. A repeated beat fills an entry that
+no credit reserved, so the buffer can overflow while grd_ready is low.
+Neither happens while the credit protocol above is kept.

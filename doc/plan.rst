@@ -178,10 +178,22 @@ beats of the tile still wait there.
 Because one lane drains at a time, the drain buses merge on their way north.
 The south pair station merges lanes 2 and 3, the north pair station merges
 lanes 0 and 1 with the bus from the south station, and one drain bus runs
-north of the north station. It carries the lane's drn_valid and drn_data
-(129 signals). The lane's drn_beat is read only by the arbiter's order
+north of the north station. It carries the lane's drn_valid, a tile-end
+marker and drn_data (130 signals). A station sets the marker when the lane's
+drn_beat is 511, and the grid output register numbers the beats and frees the
+tags at the markers, as given in the Covellite-GRD interface specification,
+Tile-end marker. The rest of drn_beat is read only by the arbiter's order
 assertion, so synthesis removes it from the chain. Credits take the reverse
 path.
+
+A station selects the beat to merge with registers of its own. A lane returns
+a beat five cycles after the station drives its credit, so a five-stage copy
+of the credits gives the select, and the RTL assertion select_copy holds it
+equal to the lanes' drn_valid (it fires with the copy one stage shorter or
+longer). drn_valid then loads only the merge's valid register and clock gate,
+and the merge's selects start from registers at the clock edge. The
+credits go to one lane at a time, so the selects are one-hot and the merge is
+an and-or.
 
 Output buffer depth
 ~~~~~~~~~~~~~~~~~~~
@@ -208,10 +220,10 @@ Loop (cycles)                               11              11
 The buffer holds 11 entries, the fewest at which the drain runs at one beat
 per cycle, and the RTL assertion full_rate checks that no credit is withheld
 for want of an entry while grd_ready has been high. At 10 entries it fires in
-every bench run. An entry holds the beat's 128 data bits alone. Beats enter
-the buffer in credit order, so the beat number is counted at the grid
-output register, and the tile's tag is read there from the two-entry tag
-queue, which advances when beat 511 leaves the buffer. The two entries
+every bench run. An entry holds the beat's 128 data bits and its tile-end
+marker. The beat number is counted at the grid output register and realigned
+at every marked beat, and the tile's tag is read there from the two-entry tag
+queue, which advances when a marked beat leaves the buffer. The two entries
 suffice because the grant after next waits for 511 more credits, which need
 every beat of the older tile to have left the buffer first.
 
@@ -462,7 +474,7 @@ by its logic, with the cut close behind.
 
 The north strip holds the rest of the top's logic. Its largest item was
 planned as the output buffer of 16 x 144 = 2,304 scan flip-flops, about
-146,000 um2 with its read select (11 x 128 = 1,408 as built, Output buffer
+146,000 um2 with its read select (11 x 129 = 1,419 as built, Output buffer
 depth). With the grid output register, the skid buffer, the
 dispatcher, the arbiter and the APB and configuration logic, the strip holds
 about 255,000 um2 of cells (estimate). At 56% over the core width of
@@ -543,6 +555,10 @@ spine's 400 signals in 284.16 um, a die of about 9.48 mm2 against the 117.3 um
 and 9.28 mm2 of the goal. That change alone cannot meet the goal. It is now
 built with a smaller output buffer, and the outlines tried with both are in
 Towards the die area goal.
+
+The drain chain's tile-end marker (Drain) adds one signal to every cut that
+the chain crosses, from the south station to the north station and from there
+to the output buffer in the strip.
 
 =========================  ==============================================
 Figure                     Top

@@ -10,6 +10,7 @@ module grd_drain_arb (
 
   input  logic         beat_valid,
   input  logic [8:0]   beat_number,
+  input  logic         beat_last,
   input  logic [127:0] beat_data,
 
   output logic [127:0] grd_data,
@@ -56,6 +57,7 @@ module grd_drain_arb (
   logic         tag_read;
   logic [3:0]   free_count;
   logic [127:0] entry [BUFFER_DEPTH];
+  logic         entry_last [BUFFER_DEPTH];
   logic [3:0]   write_pointer;
   logic         write_lap;
   logic [3:0]   read_pointer;
@@ -67,8 +69,13 @@ module grd_drain_arb (
   logic         tile_clock;
   logic [6:0]   output_tag;
   logic [8:0]   output_beat;
+  logic         output_last;
+  logic         head_last;
+  logic         tile_end;
+  logic         end_repeated;
+  logic         end_missed;
   logic [8:0]   next_beat;
-  logic         last_leaves;
+  logic         tag_advance;
 
   // request tracking: a served request stays masked until the lane drops it
   always_comb begin
@@ -181,8 +188,8 @@ module grd_drain_arb (
   end
 
   // Tags of granted tiles in grant order, read at the grid output register.
-  // A tag is freed when its beat 511 leaves the buffer, which is long before
-  // the grant after next because that grant waits for 511 more credits.
+  // A tag is freed when its tile's last beat leaves the buffer, which is long
+  // before the grant after next because that grant waits for 511 more credits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_write <= 1'b0;
@@ -191,7 +198,7 @@ module grd_drain_arb (
       if (grant_now) begin
         tag_write <= ~tag_write;
       end
-      if (last_leaves) begin
+      if (tag_advance) begin
         tag_read <= ~tag_read;
       end
     end
@@ -214,7 +221,7 @@ module grd_drain_arb (
     end
   end
 
-  // output buffer, data only
+  // output buffer, data and tile-end marker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
@@ -232,6 +239,7 @@ module grd_drain_arb (
   for (genvar index = 0; index < BUFFER_DEPTH; index++) begin : g_entry
     logic         entry_clock;
     logic [127:0] value;
+    logic         last;
 
     grd_clock_gate u_gate (
       .clk(clk),
@@ -242,9 +250,11 @@ module grd_drain_arb (
 
     always_ff @(posedge entry_clock) begin
       value <= beat_data;
+      last <= beat_last;
     end
 
     assign entry[index] = value;
+    assign entry_last[index] = last;
   end
 
   // Grid output register. grd_ready is used unregistered here, for the load
@@ -276,15 +286,24 @@ module grd_drain_arb (
     .gclk(output_clock)
   );
 
+  // Beat number and tag, realigned at every tile-end marker, so a lost or
+  // repeated beat mislabels no more than the rest of its tile. A second marked
+  // beat in a row is a repeat and keeps the tag. An unmarked beat after beat
+  // 511 means that the marked beat was lost, so it takes the next tag and is
+  // numbered 1, because beat 0 of its tile has already left as beat 511.
+  assign head_last = entry_last[read_pointer];
+  assign tile_end = head_last & ~output_last;
+  assign end_repeated = head_last & output_last;
+  assign end_missed = ~head_last & ~output_last & (output_beat == LAST_BEAT);
+  assign next_beat = head_last ? LAST_BEAT : end_missed ? 9'd1 : output_beat + 9'd1;
+  assign tag_advance = take & (tile_end | end_missed);
+
   always_ff @(posedge output_clock) begin
-    output_tag <= tag_entry[tag_read];
+    if (!end_repeated) begin
+      output_tag <= tag_entry[tag_read ^ end_missed];
+    end
     grd_data <= entry[read_pointer];
   end
-
-  // Beats arrive in order, so the beat number is counted here. It rests at 511
-  // after a reset, so that the first beat to leave is beat 0.
-  assign next_beat = output_beat + 9'd1;
-  assign last_leaves = take & (next_beat == LAST_BEAT);
 
   grd_clock_gate u_tile_gate (
     .clk(clk),
@@ -293,11 +312,14 @@ module grd_drain_arb (
     .gclk(tile_clock)
   );
 
+  // rests on a marked beat 511 after a reset, so the first beat out is beat 0
   always_ff @(posedge tile_clock) begin
     if (!rst_n) begin
       output_beat <= LAST_BEAT;
+      output_last <= 1'b1;
     end else begin
       output_beat <= next_beat;
+      output_last <= head_last;
     end
   end
 
@@ -325,18 +347,19 @@ module grd_drain_arb (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_count <= 2'd0;
-    end else if (grant_now & ~last_leaves) begin
+    end else if (grant_now & ~tag_advance) begin
       tag_count <= tag_count + 2'd1;
-    end else if (last_leaves & ~grant_now) begin
+    end else if (tag_advance & ~grant_now) begin
       tag_count <= tag_count - 2'd1;
     end
   end
 
+  marker_on_last : assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || (beat_last == (beat_number == LAST_BEAT)));
   beats_in_order : assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || (beat_number == expected_beat));
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !beat_valid || (buffer_count != BUFFER_FREE));
   credit_bound : assert property (@(posedge clk) disable iff (!rst_n) free_count <= BUFFER_FREE);
   full_rate : assert property (@(posedge clk) disable iff (!rst_n) !(draining & (free_count == 4'd0) & $past(grd_ready)));
   tag_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !grant_now || (tag_count != 2'd2));
-  tag_no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !last_leaves || (tag_count != 2'd0));
+  tag_no_underflow : assert property (@(posedge clk) disable iff (!rst_n) !tag_advance || (tag_count != 2'd0));
 
 endmodule

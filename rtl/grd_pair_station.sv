@@ -43,17 +43,26 @@ module grd_pair_station #(
   input  logic [1:0][127:0]    lane_drn_data,
   input  logic                 chain_in_valid,
   input  logic [8:0]           chain_in_beat,
+  input  logic                 chain_in_last,
   input  logic [127:0]         chain_in_data,
   output logic                 chain_out_valid,
   output logic [8:0]           chain_out_beat,
+  output logic                 chain_out_last,
   output logic [127:0]         chain_out_data
 );
+
+  localparam int BEAT_LATENCY = 5;
+  localparam logic [8:0] LAST_BEAT = 9'd511;
 
   logic [1:0]  sample_valid_q;
   logic [95:0] sample_data_q;
   logic        sample_clock;
   logic [1:0]  grant_q;
   logic [1:0]  credit_q;
+  logic [1:0]  beat_due [BEAT_LATENCY];
+  logic [1:0]  merge_select;
+  logic        chain_select;
+  logic [1:0]  lane_last;
   logic        merge_load;
   logic        merge_clock;
   logic        config_load;
@@ -200,8 +209,35 @@ module grd_pair_station #(
     assign lane_drn_credit = credit_q;
   end
 
-  // drain merge
+  // The merge selects are a copy of the lanes' drn_valid, made from the
+  // credits sent to them, which come back as beats BEAT_LATENCY cycles later.
+  // This keeps the merge's loads off the lane's drn_valid pin (assertion
+  // select_copy).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < BEAT_LATENCY; stage++) begin
+        beat_due[stage] <= 2'b00;
+      end
+      chain_select <= 1'b1;
+    end else begin
+      beat_due[0] <= lane_drn_credit;
+      for (int stage = 1; stage < BEAT_LATENCY; stage++) begin
+        beat_due[stage] <= beat_due[stage - 1];
+      end
+      chain_select <= beat_due[BEAT_LATENCY - 2] == 2'b00;
+    end
+  end
+
+  assign merge_select = beat_due[BEAT_LATENCY - 1];
+
+  // drain merge, with the tile-end marker of each beat
   assign merge_load = (lane_drn_valid != 2'b00) | chain_in_valid;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      lane_last[side] = lane_drn_beat[side] == LAST_BEAT;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,21 +254,22 @@ module grd_pair_station #(
     .gclk(merge_clock)
   );
 
+  // one select at a time, so the merge is a plain and-or
   always_ff @(posedge merge_clock) begin
-    if (lane_drn_valid[0]) begin
-      chain_out_beat <= lane_drn_beat[0];
-      chain_out_data <= lane_drn_data[0];
-    end else if (lane_drn_valid[1]) begin
-      chain_out_beat <= lane_drn_beat[1];
-      chain_out_data <= lane_drn_data[1];
-    end else begin
-      chain_out_beat <= chain_in_beat;
-      chain_out_data <= chain_in_data;
-    end
+    chain_out_beat <= ({9{merge_select[0]}} & lane_drn_beat[0])
+                    | ({9{merge_select[1]}} & lane_drn_beat[1])
+                    | ({9{chain_select}} & chain_in_beat);
+    chain_out_last <= (merge_select[0] & lane_last[0])
+                    | (merge_select[1] & lane_last[1])
+                    | (chain_select & chain_in_last);
+    chain_out_data <= ({128{merge_select[0]}} & lane_drn_data[0])
+                    | ({128{merge_select[1]}} & lane_drn_data[1])
+                    | ({128{chain_select}} & chain_in_data);
   end
 
   single_drain : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({lane_drn_valid, chain_in_valid}));
   config_apart : assert property (@(posedge clk) disable iff (!rst_n) !config_valid || (sample_valid == 2'b00));
+  select_copy : assert property (@(posedge clk) disable iff (!rst_n) (merge_select == lane_drn_valid) && (chain_select == (lane_drn_valid == 2'b00)));
   kernel_pulse : assert property (@(posedge clk) disable iff (!rst_n) !(kw_valid & $past(kw_valid)));
 
 endmodule

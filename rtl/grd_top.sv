@@ -59,9 +59,11 @@ module grd_top #(
   logic [3:0]   credit;
   logic         south_valid;
   logic [8:0]   south_beat;
+  logic         south_last;
   logic [127:0] south_data;
   logic         north_valid;
   logic [8:0]   north_beat;
+  logic         north_last;
   logic [127:0] north_data;
   logic         drain_empty;
 
@@ -203,9 +205,11 @@ module grd_top #(
     .lane_drn_data(lane_drn_data[1:0]),
     .chain_in_valid(south_valid),
     .chain_in_beat(south_beat),
+    .chain_in_last(south_last),
     .chain_in_data(south_data),
     .chain_out_valid(north_valid),
     .chain_out_beat(north_beat),
+    .chain_out_last(north_last),
     .chain_out_data(north_data)
   );
 
@@ -248,9 +252,11 @@ module grd_top #(
     .lane_drn_data(lane_drn_data[3:2]),
     .chain_in_valid(1'b0),
     .chain_in_beat(9'd0),
+    .chain_in_last(1'b0),
     .chain_in_data(128'd0),
     .chain_out_valid(south_valid),
     .chain_out_beat(south_beat),
+    .chain_out_last(south_last),
     .chain_out_data(south_data)
   );
 
@@ -265,6 +271,7 @@ module grd_top #(
     .credit(credit),
     .beat_valid(north_valid),
     .beat_number(north_beat),
+    .beat_last(north_last),
     .beat_data(north_data),
     .grd_data(grd_data),
     .grd_tile(grd_tile),
