@@ -36,7 +36,7 @@ session = env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(call level_threads,$(1)) C
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	LIBS_slow="$(LIBS_$(1)_slow)" LIBS_typ="$(LIBS_$(1)_typ)" LIBS_fast="$(LIBS_$(1)_fast)" \
 	SDC_func=$($(1)_SDC_func) SDC_scan_shift=$($(1)_SDC_scan_shift) RC_TCL=$(or $($(1)_RC_TCL),$(RC_TCL)) PLATFORM_RC=$(RC_TCL) \
-	DONT_USE="$(PLACE_DONT_USE)" ROUTING_LAYERS="$($(1)_ROUTING_LAYERS)" $(FLOORPLAN_ENV_$(1))
+	DONT_USE="$(PLACE_DONT_USE)" ROUTING_LAYERS="$($(1)_ROUTING_LAYERS)" $(FLOORPLAN_ENV_$(1)) $(BUDGET_ENV_$(1))
 
 # $(call stage,LEVEL,LOG,COMMAND): run a tool with its output in the level's log, shown in part on failure
 stage = $(call session,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 \
@@ -125,7 +125,8 @@ build/%/2_floorplan.odb: build/%/hash/floorplan
 # power grid
 # the top's timed stages also restart when the lane's views change; the lane's own libraries are the kit's.
 # Its wire estimates are fitted to its extraction, the lane's are the platform's.
-STAGE_VIEWS_grd_top = $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_fast) $(grd_top_RC_TCL)
+STAGE_VIEWS_grd_top = $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_fast) $(grd_top_RC_TCL) $(LANE_CLOCK_MEAN_slow) \
+	$(LANE_CLOCK_MEAN_fast)
 STAGE_VIEWS_grd_lane =
 
 build/%/hash/pdn: FORCE build/%/2_floorplan.odb
@@ -273,6 +274,8 @@ build/grd_lane/hash/views: FORCE build/grd_lane/$(LANE_VIEW_STAGE).odb
 $(LANE_VIEWS)/grd_lane_%.lib: build/grd_lane/hash/views
 	@echo "== grd_lane $* view from $(LANE_VIEW_STAGE)"
 	@$(call stage,grd_lane,6_view_$*,CORNERS=$* VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/abstract.tcl)
+
+$(LANE_VIEWS)/grd_lane_%.clock_mean: $(LANE_VIEWS)/grd_lane_%.lib ;
 
 $(LANE_VIEWS)/grd_lane.lef: $(LANE_VIEWS)/grd_lane_typ.lib flow/lef_antenna.py
 	@$(call stage,grd_lane,6_view_antenna,$(OPENROAD_PYTHON) flow/lef_antenna.py build/grd_lane/$(LANE_VIEW_STAGE).odb $@ $@)

@@ -4,6 +4,15 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 0.26 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 
+# lane pin budgets, an implementation constraint of the flow (see grd_top_budgets.sdc). They are set once a
+# session, ahead of the first timing update: OpenSTA crashed when an output delay on a lane pin was set
+# after the timing graph had been built, as a stage that reads the constraints again does. They follow the
+# tree through their reference pins.
+if {[info exists ::scan_en_free] && ![info exists ::timing_view] && ![info exists ::lane_budgets]} {
+  source [file join [file dirname [info script]] grd_top_budgets.sdc]
+  set ::lane_budgets 1
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

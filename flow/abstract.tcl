@@ -21,6 +21,11 @@ if {$stage eq "6_final"} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
+# mean clock arrival at the block's registers from its clock pin, in ns, for the top's pin budgets
+set mean [open $views/${level}_$corner.clock_mean w]
+puts $mean [format %.4f [mean_clock_arrival clk]]
+close $mean
+
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

@@ -21,12 +21,16 @@ grd_lane_SDC_scan_shift = constraints/grd_lane_scan_shift.sdc
 grd_top_SDC_func = constraints/grd_top_func.sdc
 grd_top_SDC_scan_shift = constraints/grd_top_scan_shift.sdc
 grd_lane_SDC_FILES = $(grd_lane_SDC_func) $(grd_lane_SDC_scan_shift) constraints/grd_lane_common.sdc
-grd_top_SDC_FILES = $(grd_top_SDC_func) $(grd_top_SDC_scan_shift) constraints/grd_top_common.sdc
+grd_top_SDC_FILES = $(grd_top_SDC_func) $(grd_top_SDC_scan_shift) constraints/grd_top_common.sdc constraints/grd_top_budgets.sdc
 LANE_VIEWS = build/grd_lane/views
 grd_top_MACRO_LEF = $(LANE_VIEWS)/grd_lane.lef
 grd_top_MACRO_LIB_slow = $(LANE_VIEWS)/grd_lane_slow.lib
 grd_top_MACRO_LIB_typ = $(LANE_VIEWS)/grd_lane_typ.lib
 grd_top_MACRO_LIB_fast = $(LANE_VIEWS)/grd_lane_fast.lib
+# the lane's mean register clock arrival from its clock pin, written with its views, for the top's pin budgets
+LANE_CLOCK_MEAN_slow = $(LANE_VIEWS)/grd_lane_slow.clock_mean
+LANE_CLOCK_MEAN_fast = $(LANE_VIEWS)/grd_lane_fast.clock_mean
+BUDGET_ENV_grd_top = LANE_CLOCK_MEAN_slow=$(LANE_CLOCK_MEAN_slow) LANE_CLOCK_MEAN_fast=$(LANE_CLOCK_MEAN_fast)
 
 # synthesis
 SYNTH_LIB = $(CELL_LIB_slow)
