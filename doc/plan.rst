@@ -843,8 +843,39 @@ grd_ready is the one input that is not registered first. After its input
 delay and the setup uncertainty, 8.70 - 3.5 - 0.26 = 4.94 ns remain for the
 output buffer's read pointer and the load enable of the grid output register.
 
+The top times the lanes through their views against the whole period, so a
+path that starts or ends inside a lane meets timing even where the top's side
+takes more than its 60%. The top's flow therefore holds its own side as an
+implementation constraint (constraints/grd_top_budgets.sdc, read by the flow
+alone). Every functional output of a lane is given an input delay at its
+budget, which is the lane's mean register clock arrival (written with the
+lane's views, 1.771 ns from its clock pin at the slow corner in release-3)
+plus 40% of the period less the 0.26 ns uncertainty that the lane's own
+sign-off already charged. Every functional input of a lane gets an output
+delay that makes it due within 60% of the period of that mean. Both are set
+against the lane's clock pin, so they follow the tree. The lane's own arcs
+stay in force beside them, and the later arrival counts, so repair at every
+stage works to the budget. In release 3.0 nothing held the top to it, and
+u_lane1's drn_valid reached the north station's merge selects through an
+inverter and a nand2 on 0.149 pF, which kept 0.662 ns in the flat design
+against 1.840 ns for the lane alone.
+
+Two parts of the budget are not held this way. The hold side is left to the
+lanes' own arcs, because OpenSTA's port delays are not given per corner and
+the flow loads the slow and fast corners together, so a hold budget from the
+fast corner's mean would read a nanosecond short at the slow corner. The
+scan pins are left out too, because a lockup latch that launches on the
+falling edge feeds each lane's scan input by design, and the chain ends take
+the top's scan port budget. The flat comparison below covers both.
+
+The kit's Liberty allows 2.51 ns of slew, which repair at global route, with
+its 40% margin, left at 1.50 ns, so a long select line kept 1.38 ns in release
+3.0. The top's flow now sets a limit of 1.2 ns on its data nets, which repair
+at global route works to with the same margin and the ECO with 20%.
+
 A flat timing run of both levels with extracted parasitics confirms these
-budgets.
+budgets, and compares each lane's boundary in the flat design with the lane
+alone at its budgets (`make check-pins-budgets-flat`).
 
 STAGE_DEPTH
 -----------
