@@ -316,7 +316,21 @@ the test that is missing.
        lane is unchanged. The credit count is not realigned, and the
        assertions ``no_overflow``, ``beats_in_order`` and ``full_rate``
        still exclude a lost or repeated beat.
-     - Planned: bench test beat_loss (drain beat loss). Assertion
+     - ``make bench-beat-loss``, a Verilator case outside the sign-off's
+       bench because it forces the north station's merge load. Beat 200 of
+       a tile from lane 2 is lost, and then the marked beat of the next
+       tile, from lane 3. Every beat's tag, number and data are checked
+       against the Tile-end marker rules and the reference model, and the
+       tile after each loss leaves as specified. The drain then takes 562
+       cycles for 511 beats after one loss and 625 cycles for 512 beats
+       after two, and IDLE stays 0, so RUN cannot be cleared, until a core
+       reset. After it IDLE returns and a tile drains at full rate.
+       ``beats_in_order`` and ``full_rate`` fail in this case and are
+       excused from the first loss to the core reset alone, because
+       Verilator's $assertoff stops every assertion. Every other assertion
+       holds. ``make bench-beat-loss-selftest`` shows the case failing on
+       the free beat count that the markers replaced and on markers set
+       at beat 510. A repeated beat is not exercised. Assertion
        ``marker_on_last`` (grd_drain_arb.sv) holds in every bench run and
        fires when the stations mark beat 510.
    * - A6

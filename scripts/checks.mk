@@ -19,11 +19,11 @@ reject = mkdir -p build/tests; status=0; ( $(2) ) > build/tests/$(1).txt 2>&1 ||
 .PHONY: check-pins-budgets check-pins-budgets-flat check-pins-budgets-selftest
 
 checks: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em \
-	check-pins-budgets-flat
+	check-pins-budgets-flat bench-beat-loss
 
 checks-selftest: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest \
 	check-tm2-spacing-selftest check-em-selftest check-pins-budgets-selftest lef-antenna-selftest \
-	top-views-selftest
+	top-views-selftest bench-beat-loss-selftest
 
 # four-state simulation of the RTL through both resets
 check-xprop:
