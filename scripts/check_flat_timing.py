@@ -24,6 +24,8 @@ def read(path):
             found["summary"] = [float(word) for word in words[1:5]]
         elif words[0] == "lane":
             found[words[1]] = [None if word == "none" else float(word) for word in words[2:8]]
+        elif words[0] == "data_slew":
+            found["data_slew"] = (float(words[1]), words[2], int(words[3]))
     return found
 
 
@@ -76,6 +78,13 @@ def main():
         flat = figures[lane]
         changes = ["n/a" if None in (flat[i], alone[i]) else "%+.3f" % (flat[i] - alone[i]) for i in (2, 5)]
         print("%-10s %12s %12s" % (lane, changes[0], changes[1]))
+
+    # a figure for the plan, held to no limit here: sign-off's electrical check holds the kit's
+    if "data_slew" not in reports["top_func_slow"]:
+        stop("no data slew figure in top_func_slow")
+    slew, pin, counted = reports["top_func_slow"]["data_slew"]
+    print("")
+    print("Worst slew on the top's data nets, func at slow: %.3f ns at %s (%d pins)" % (slew, pin, counted))
 
     for text in failures:
         print("FAIL " + text)

@@ -218,5 +218,34 @@ foreach lane $lanes {
   puts $report "clock $lane [stats $root] [stats [dict values $inside]] [stats [dict values $outside]]\
     [stats $skews] [dict size $inside] [dict size $outside]"
 }
+# worst slew on the top's data nets, lane loads included, clock network left out
+if {$level eq "grd_top"} {
+  set worst 0.0
+  set worst_pin none
+  set counted 0
+  foreach net [get_nets *] {
+    foreach pin [get_pins -of_objects $net] {
+      set loads [list $pin]
+      if {[get_property $pin is_hierarchical]} {
+        set loads {}
+        if {[get_property $pin direction] eq "input"} {
+          set loads [get_pins -of_objects [get_nets [get_full_name $pin]]]
+        }
+      }
+      foreach load $loads {
+        if {[get_property $load is_hierarchical] || [sta::is_clock $load]} {
+          continue
+        }
+        incr counted
+        set slew [get_property $load slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $load]
+        }
+      }
+    }
+  }
+  puts $report "data_slew [format %.3f $worst] $worst_pin $counted"
+}
 puts $report "end"
 close $report
