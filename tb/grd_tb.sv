@@ -245,6 +245,11 @@ module grd_tb;
   bit [95:0] xcheck_samples[1024];
   bit [127:0] xcheck_expected[4 * BEATS];
 
+  // product vectors
+  bit [31:0] products_kernel[256];
+  bit [31:0] products_phases[8];
+  bit [95:0] products_samples[64];
+
   bit smp_ready_low_seen = 1'b0;
   int expected_lanes = -1;
 
@@ -1387,6 +1392,52 @@ module grd_tb;
     configure(1'b1, 30000, 14);
     set_run(1'b1);
     run_tiles(4, 20, STYLE_EDGES, 64, 20000);
+    products_case();
+  endtask
+
+  // Every lane takes each set of product samples twice, first back to back and then with random
+  // gaps, so that each lane sees every bit of its byte products at 0 and 1 on both column parities.
+  task automatic products_case();
+    logic [31:0] entries[256];
+    tile_record tile;
+    bit [95:0] word;
+    int first;
+    int count;
+    $readmemh("tests/cases/products_kernel.hex", products_kernel);
+    $readmemh("tests/cases/products_phases.hex", products_phases);
+    $readmemh("tests/cases/products_samples.hex", products_samples);
+    if (products_phases[3] == 0 || products_phases[7] == 0 || products_phases[3] + products_phases[7] > 64
+        || products_kernel[255] == 0 || products_samples[products_phases[3] + products_phases[7] - 1] == 0) begin
+      fail("the product vectors in tests/cases are missing or malformed");
+    end
+    set_run(1'b0);
+    foreach (entries[i]) begin
+      entries[i] = products_kernel[i];
+    end
+    load_table(entries);
+    first = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      configure(products_phases[4 * phase][0], int'(products_phases[4 * phase + 1]), int'(products_phases[4 * phase + 2]));
+      set_run(1'b1);
+      count = int'(products_phases[4 * phase + 3]);
+      for (int pass = 0; pass < 2; pass++) begin
+        hub_gap = pass == 0 ? 0 : 75;
+        for (int lane = 0; lane < 4; lane++) begin
+          tile = new_tile(96 + 8 * phase + 4 * pass + lane);
+          for (int i = 0; i < count; i++) begin
+            word = products_samples[first + i];
+            word[94:88] = 7'(tile.tag);
+            word[95] = i == count - 1;
+            tile.samples.push_back(word);
+          end
+          pending.push_back(tile);
+        end
+        wait_drained(20000);
+      end
+      hub_gap = 0;
+      first = first + count;
+      set_run(1'b0);
+    end
   endtask
 
   // window sizes, scaling and saturation
