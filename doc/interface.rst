@@ -435,6 +435,22 @@ clears that word of both banks through the write port two cycles after
 reading it. tile_done pulses once the last clear has been written. While a
 lane drains it takes no sample.
 
+The block sends a lane no sample from the one marked last to that lane's
+tile_done, and drn_grant only in a cycle where drn_req is 1. The lane is
+verified under these two rules only. smp_ready alone does not keep the
+first, because it comes from a register and can still be 1 in the cycle
+after the sample marked last is taken. The lane would hold such a sample at
+the head of its queue until tile_done, but since the block never sends one,
+that hold is not exercised. A grant outside a request would start the drain
+of an open tile. The dispatcher keeps the first rule, because it sends a
+lane nothing from the sample marked last until the lane's tile_done reaches
+its lane map. The drain arbiter keeps the second, because it grants only a
+request that it has seen, and the request stays up until its grant. Both in
+turn rely on the lane, which pulses tile_done only for a tile whose sample
+marked last it has taken, drops drn_req only in the cycle after drn_grant or
+after a reset cycle, and needs its rst_n low for at least two cycles.
+``make formal`` proves both sides for lane 0.
+
 After a reset the lane clears all 512 words of both banks, with clearing at
 1, and holds smp_ready and drn_req at 0 until it is done.
 

@@ -1,4 +1,4 @@
-# proofs that mutants of the reset logic change nothing the lanes use
+# proofs that mutants of the reset logic and of the tile state change nothing the lanes use
 FORMAL_WORK = build/formal
 
 # $(call sby_expect,FILE,TASK,CODE): run one task of formal/FILE.sby, which must end with exit code CODE (0 PASS, 2 FAIL)
@@ -17,6 +17,13 @@ formal:
 	@$(call sby_expect,spread_slot_reset,prove,0)
 	@$(call sby_expect,spread_slot_reset,short,0)
 	@$(call sby_expect,spread_slot_reset,reach,0)
+	@echo "== grd_lane, '!tile_closed' held at 1 in allow, under the lane's contract"
+	@$(call sby_expect,lane_closed_tile,lemmas,0)
+	@$(call sby_expect,lane_closed_tile,pair,0)
+	@echo "== grd_lane, a closed tile reaches its grant under the contract (a trace must exist)"
+	@$(call sby_expect,lane_closed_tile,reach,2)
+	@echo "== grd_top, the block keeps the lane's contract at lane 0"
+	@$(call sby_expect,top_closed_tile,contract,0)
 
 # each proof must fail where the design does differ
 formal-selftest:
@@ -27,4 +34,11 @@ formal-selftest:
 	@$(call sby_expect,spread_slot_reset,unqualified,2)
 	@echo "== lane_spread, slot held at zero"
 	@$(call sby_expect,spread_slot_reset,frozen,2)
-	@echo "the proofs fail on all three broken cases, as they should"
+	@echo "== grd_lane, a sample in the cycle after the one marked last"
+	@$(call sby_expect,lane_closed_tile,pair_open,2)
+	@$(call sby_expect,lane_closed_tile,lemmas_open,2)
+	@echo "== grd_lane, a grant without a request"
+	@$(call sby_expect,lane_closed_tile,lemmas_grant,2)
+	@echo "== grd_top, tile_done from a lane without a closed tile"
+	@$(call sby_expect,top_closed_tile,early_done,2)
+	@echo "the proofs fail on all seven broken cases, as they should"
