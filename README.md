@@ -167,6 +167,14 @@ needs Debian's `rumur`, and the model tests need `pytest`.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `signoff run signoff/grd_lane.toml`, then `signoff/grd_top.toml` | sign-off, every check, in every mode |
 
+`make signoff` ends with exit status 0 when every step does, and each
+step's own status stands in build/release/status. `signoff run` exits 0 on
+SIGNOFF PASS and on SIGNOFF OPEN, where the only items open are those listed
+in signoff/pending, 1 on SIGNOFF FAIL and 2 when a check cannot run; `make
+checks` and `make handoff` exit non-zero on any miss. A release build whose
+only open item is a listed sign-off goal therefore exits 0, and the verdict
+lines that `make signoff` prints last tell PASS from OPEN.
+
 `make ci` runs `signoff run --only lock,design,bench` at both levels and
 coverage and mutants at the top, the unit tests of the Python model, the
 lane's flow through global placement with its checks (unconstrained
