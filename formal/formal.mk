@@ -41,4 +41,41 @@ formal-selftest:
 	@$(call sby_expect,lane_closed_tile,lemmas_grant,2)
 	@echo "== grd_top, tile_done from a lane without a closed tile"
 	@$(call sby_expect,top_closed_tile,early_done,2)
-	@echo "the proofs fail on all seven broken cases, as they should"
+	@echo "the proofs fail on every broken case, as they should"
+
+# top mutant 29: bit 4 of the low half product forced to 1 in the odd columns' rounding
+.PHONY: formal-product-low-byte formal-product-low-byte-selftest
+formal: formal-product-low-byte
+formal-selftest: formal-product-low-byte-selftest
+
+formal-product-low-byte:
+	@mkdir -p $(FORMAL_WORK)
+	@echo "== lane_spread, odd_low2[4] forced to 1 in the rounding of odd_wxy3"
+	@$(call sby_expect,product_low_byte,prove,0)
+	@$(call sby_expect,product_low_byte,reach,0)
+
+formal-product-low-byte-selftest:
+	@mkdir -p $(FORMAL_WORK)
+	@echo "== lane_spread, odd_low2[8] forced to 1 in the rounding of odd_wxy3"
+	@$(call sby_expect,product_low_byte,carry,2)
+
+# top mutant 93: valid2 of the weight lookup pipeline stuck at 1
+.PHONY: formal-weight-valid2 formal-weight-valid2-selftest
+formal: formal-weight-valid2
+formal-selftest: formal-weight-valid2-selftest
+
+formal-weight-valid2:
+	@mkdir -p $(FORMAL_WORK)
+	@echo "== lane_weight, valid2 stuck at 1, weights compared where the spread takes them"
+	@$(call sby_expect,weight_valid2,prove,0)
+
+formal-weight-valid2-selftest:
+	@mkdir -p $(FORMAL_WORK)
+	@echo "== lane_weight, valid2 stuck at 1, reset of 1 cycle"
+	@$(call sby_expect,weight_valid2,short,2)
+	@echo "== lane_weight, valid2 stuck at 1, every slot compared where the spread takes it"
+	@$(call sby_expect,weight_valid2,all_slots,2)
+	@echo "== lane_weight, valid2 stuck at 1, window size free to change"
+	@$(call sby_expect,weight_valid2,free_size,2)
+	@echo "== lane_weight, valid2 stuck at 1, kernel written during a lookup"
+	@$(call sby_expect,weight_valid2,kernel,2)
