@@ -43,7 +43,8 @@ stage = $(call session,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 \
 	|| (tail -40 build/$(1)/logs/$(2).log; exit 1); tail -1 build/$(1)/logs/$(2).log
 
 .PHONY: all lane top views lane-final top-final pictures cell-reports top-power-sources top-rc-fit ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
-	check-floorplan-selftest bench-beat-loss bench-beat-loss-selftest model signoff signoff-lane signoff-top release-check \
+	check-floorplan-selftest bench-beat-loss bench-beat-loss-selftest check-bench-vectors check-bench-vectors-selftest \
+	model signoff signoff-lane signoff-top release-check \
 	clean FORCE
 .NOTINTERMEDIATE:
 
@@ -290,7 +291,7 @@ ci:
 	$(MAKE) ci-checks LANE_VIEW_STAGE=4_place
 
 ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest check-pins-budgets formal formal-selftest \
-	bench-beat-loss bench-beat-loss-selftest
+	bench-beat-loss bench-beat-loss-selftest check-bench-vectors check-bench-vectors-selftest
 
 ci-flow: build/grd_lane/4_1_gplace.odb
 	@echo "== grd_lane flow checks"
@@ -386,6 +387,39 @@ bench-beat-loss-selftest:
 		|| { echo "the early-mark copy of grd_pair_station.sv is unchanged"; exit 1; }
 	@$(call reject,beat_loss_count,$(call beat_loss,$(BEAT_LOSS_CASES)/count,$(BEAT_LOSS_COUNT_RTL)),tile tag 43 beat 0 leaves as tag 42 beat 511)
 	@$(call reject,beat_loss_early,$(call beat_loss,$(BEAT_LOSS_CASES)/early,$(BEAT_LOSS_EARLY_RTL)),assertion u_drain_arb.marker_on_last failed)
+
+# the bench's product vectors, written again from the generator and compared with the committed copies
+BENCH_VECTORS = products_kernel products_phases products_samples
+VECTOR_DIR = build/vectors
+GENERATE_PRODUCTS = import sys; from pathlib import Path; sys.path.insert(0, "tests/cases"); \
+	import gen_products; gen_products.HERE = Path("$(VECTOR_DIR)"); gen_products.main()
+
+# $(call compare_vectors,FOLDER): every vector file in FOLDER must equal the one just generated
+compare_vectors = status=0; for name in $(BENCH_VECTORS); do \
+		if ! cmp -s $(VECTOR_DIR)/$$name.hex $(1)/$$name.hex; then \
+			echo "FAIL check-bench-vectors: $(1)/$$name.hex differs from a new run of tests/cases/gen_products.py"; \
+			diff $(VECTOR_DIR)/$$name.hex $(1)/$$name.hex | head -4; status=1; fi; \
+	done; exit $$status
+
+$(foreach name,$(BENCH_VECTORS),$(VECTOR_DIR)/$(name).hex) &: tests/cases/gen_products.py model/grd_model.py
+	@mkdir -p $(VECTOR_DIR)
+	@$(PYTHON) -c '$(GENERATE_PRODUCTS)' > $(VECTOR_DIR)/gen_products.log 2>&1 \
+		|| { tail -5 $(VECTOR_DIR)/gen_products.log; echo "FAIL check-bench-vectors: gen_products.py did not finish"; \
+			rm -f $(foreach name,$(BENCH_VECTORS),$(VECTOR_DIR)/$(name).hex); exit 1; }
+
+check-bench-vectors: $(foreach name,$(BENCH_VECTORS),$(VECTOR_DIR)/$(name).hex)
+	@$(call compare_vectors,tests/cases)
+	@echo "the product vectors in tests/cases are those that gen_products.py writes"
+
+# the check must fail on a copy of the vectors with one sample changed
+VECTOR_CASE = build/tests/vectors_changed
+check-bench-vectors-selftest: $(foreach name,$(BENCH_VECTORS),$(VECTOR_DIR)/$(name).hex)
+	@mkdir -p $(VECTOR_CASE)
+	@cp $(foreach name,$(BENCH_VECTORS),tests/cases/$(name).hex) $(VECTOR_CASE)
+	@sed -i '3s/^0/x/; 3s/^[^x]/0/; 3s/^x/1/' $(VECTOR_CASE)/products_samples.hex
+	@! cmp -s tests/cases/products_samples.hex $(VECTOR_CASE)/products_samples.hex \
+		|| { echo "the changed copy of products_samples.hex is unchanged"; exit 1; }
+	@$(call reject,bench_vectors_changed,$(call compare_vectors,$(VECTOR_CASE)),$(VECTOR_CASE)/products_samples.hex differs)
 
 model:
 	$(MAKE) -C model/murphi
