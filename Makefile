@@ -223,7 +223,7 @@ ECO_SETTINGS = RCX_RULES=$(RCX_RULES) REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) SETUP_M
 	ECO_ANTENNA_BUFFER=$($*_ECO_ANTENNA_BUFFER) PORT_CHAIN_BUFFER=$(PORT_CHAIN_BUFFER) PORT_CHAIN_STAGE=$(PORT_CHAIN_STAGE)
 OPENROAD_ECO = $(TIME) openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 build/%/hash/eco: FORCE build/%/5_4_route.odb
-	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_4_route.odb flow/common.tcl flow/eco.tcl flow/port_skew.tcl $(ECO_FILES_$*) flow/report.tcl $(STAGE_VIEWS_$*) \
+	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_4_route.odb flow/common.tcl flow/eco.tcl flow/route_opens.py flow/port_skew.tcl $(ECO_FILES_$*) flow/report.tcl $(STAGE_VIEWS_$*) \
 		$($*_SDC_FILES) $(RCX_RULES) --set "$(ECO_SETTINGS)" "threads=$(ECO_THREADS)" "dont_use=$(PLACE_DONT_USE)" \
 		"layers=$($*_ROUTING_LAYERS)"
 
@@ -231,6 +231,8 @@ build/%/5_5_eco.odb: build/%/hash/eco
 	@echo "== $* ECO"
 	@$(call stage,$*,5_5_eco_check,$(ECO_SETTINGS) ECO_STEP=check $(OPENROAD_ECO) flow/eco.tcl)
 	@test -f $@ || { $(call stage,$*,5_5_eco,$(ECO_SETTINGS) ECO_STEP=repair $(OPENROAD_ECO) flow/eco.tcl); }
+	@$(OPENROAD_PYTHON) flow/route_opens.py $@ build/$*/reports/5_5_eco_opens.txt > build/$*/logs/5_5_eco_opens.log 2>&1 \
+		|| { tail -22 build/$*/logs/5_5_eco_opens.log; rm -f $@; exit 1; }; grep "^PASS" build/$*/logs/5_5_eco_opens.log
 
 # final database, netlist, parasitics, power and IR drop
 build/grd_top/hash/final: build/grd_lane/reports/6_final_power_summary.txt
@@ -291,7 +293,7 @@ ci:
 	$(MAKE) ci-checks LANE_VIEW_STAGE=4_place
 
 ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest check-pins-budgets formal formal-selftest \
-	bench-beat-loss bench-beat-loss-selftest check-bench-vectors check-bench-vectors-selftest
+	bench-beat-loss bench-beat-loss-selftest check-bench-vectors check-bench-vectors-selftest route-opens-selftest
 
 ci-flow: build/grd_lane/4_1_gplace.odb
 	@echo "== grd_lane flow checks"

@@ -246,10 +246,34 @@ global_route -end_incremental -congestion_report_file $reports/5_5_eco_congestio
 # Antennas of the new routes are repaired on the global routes first, where a jumper to a higher layer can
 # serve. After detailed routing, six diodes in three rounds left south_data[103]_reg/D, 472 um of Metal2
 # down the spine, at a ratio of 386 against 200 (top-eco-4, top-eco-5).
+# The repair draws every net without a wire as its global route, to check it, and leaves that drawing in the
+# database. A net that the incremental global router had routed again without any change of its pins kept
+# it, and the detailed router took it as routed: the first release-3.1 run left smp_data[53] and
+# smp_data[66] open between their ports and their diodes. Every net without a wire before the repair is
+# therefore left without one after it, for the detailed router to route from its guides.
+proc unwired_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 if {$::env(ECO_ANTENNA_BUFFER) ne "none"} {
+  set unwired [unwired_nets]
   repair_antennas $diode -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
   global_connect
   puts "nets routed again after antenna repair on the global routes: [unroute_changed]"
+  set drawn 0
+  foreach net $unwired {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr drawn
+    }
+  }
+  puts "global routes drawn by the antenna repair and removed again: $drawn"
 }
 
 # detailed route and antenna rounds as in the route stage

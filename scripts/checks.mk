@@ -16,14 +16,28 @@ reject = mkdir -p build/tests; status=0; ( $(2) ) > build/tests/$(1).txt 2>&1 ||
 .PHONY: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em
 .PHONY: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest
 .PHONY: check-tm2-spacing-selftest check-em-selftest
-.PHONY: check-pins-budgets check-pins-budgets-flat check-pins-budgets-selftest
+.PHONY: check-pins-budgets check-pins-budgets-flat check-pins-budgets-selftest route-opens-selftest
 
 checks: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em \
 	check-pins-budgets-flat bench-beat-loss
 
 checks-selftest: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest \
 	check-tm2-spacing-selftest check-em-selftest check-pins-budgets-selftest lef-antenna-selftest \
-	top-views-selftest bench-beat-loss-selftest
+	top-views-selftest bench-beat-loss-selftest route-opens-selftest
+
+# the route opens check of the ECO stage must pass a block whose wires join every pin, and reject a wire that
+# stops short of its pin and a net without a wire
+route-opens-selftest:
+	@mkdir -p build/tests/route_opens
+	@TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) $(CHECK_OPENROAD_PYTHON) tests/cases/route_opens_bad.py \
+		build/tests/route_opens > build/tests/route_opens/cases.log 2>&1 || { tail build/tests/route_opens/cases.log; exit 1; }
+	@$(CHECK_OPENROAD_PYTHON) flow/route_opens.py build/tests/route_opens/good.odb build/tests/route_opens/good.txt \
+		> build/tests/route_opens/good.log 2>&1 || { tail -3 build/tests/route_opens/good.log; \
+		echo "FAIL route_opens rejects a block whose wires join every pin"; exit 1; }
+	@$(call reject,route_opens_short,$(CHECK_OPENROAD_PYTHON) flow/route_opens.py build/tests/route_opens/short.odb \
+		build/tests/route_opens/short.txt,data_in: 2 pieces)
+	@$(call reject,route_opens_unwired,$(CHECK_OPENROAD_PYTHON) flow/route_opens.py build/tests/route_opens/unwired.odb \
+		build/tests/route_opens/unwired.txt,data_out: no wire)
 
 # four-state simulation of the RTL through both resets
 check-xprop:
