@@ -366,7 +366,7 @@ views' clock-to-output delays are up to 0.045 ns pessimistic.
 Open items
 ----------
 
-The figures of this guide come from the release run release-3 (runs/),
+The figures of this guide come from the release run release-3.1 (runs/),
 except the comparison of the timing views above, which was made on
 release-1.
 
@@ -374,13 +374,13 @@ release-1.
   9.80 mm2 is over the goal of 9.28 mm2.
 - The supply straps end at the core edge, and the chip draws their
   extension over the core margin.
-- The flow's own static drop analysis of the top reads 0.83% on VDD, where
-  sign-off reads 0.42% on the worse rail with the same feed points. The
+- The flow's own static drop analysis of the top reads 0.79% on VDD, where
+  sign-off reads 0.41% on the worse rail with the same feed points. The
   flow takes an activity of 0.1 in place of the workload and the layer
   resistances of its parasitic estimates in place of the kit's, as the plan
   shows (Power, Flow and sign-off drop). Sign-off's figure is the one held
   to the limit.
-- In the flat design, u_lane1's outputs keep 0.662 ns of setup slack against
-  1.840 ns for the lane alone at its budget: the north station's merge
-  select behind drn_valid takes more than the top's share. The path meets
-  timing.
+- A lost or repeated beat in the drain realigns its tags and beat numbers
+  at the next tile-end marker, but not the drain's credit count: until a
+  core reset the drain runs at 10 beats of 11 and IDLE stays 0, so RUN
+  cannot be cleared (interface specification, Tile-end marker).

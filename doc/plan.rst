@@ -579,33 +579,37 @@ Size as placed
 ~~~~~~~~~~~~~~
 
 flow/cell_kinds.py counts the cells of a routed level by kind (``make
-cell-reports``). The figures are those of the release run release-3, each
+cell-reports``). The figures are those of the release run release-3.1, each
 level after its ECO. The estimates were 16,000 cells for the lane and 14,000
 for the top.
 
 ========================  ======  ===========  ======  ===========
 Kind                      Lane    Area (um2)   Top     Area (um2)
 ========================  ======  ===========  ======  ===========
-logic                     22,263  222,572      3,953   41,354
-flip-flops and latches    2,535   161,001      3,563   226,279
-clock gates               40      1,234        37      1,141
-tie cells                 3,513   25,496       629     4,565
-hold buffers              1,142   18,648       1,166   19,040
-repeaters                 6,182   40,641       2,797   22,103
-clock tree                950     32,271       1,251   50,065
+logic                     22,263  222,572      4,197   43,208
+flip-flops and latches    2,535   161,001      3,598   228,658
+clock gates               40      1,234        36      1,110
+tie cells                 3,513   25,496       648     4,703
+hold buffers              1,142   18,648       1,084   17,701
+repeaters                 6,182   40,641       3,148   26,376
+clock tree                950     32,271       1,227   48,432
 lockup latches            0       0            4       116
-antenna diodes            46      250          163     887
-total without fill        36,671               13,563  365,551
+antenna diodes            46      250          139     757
+total without fill        36,671  502,113      14,081  371,061
 ========================  ======  ===========  ======  ===========
 
-The top's cells fell from 19,632 (466,890 um2) in release-2 to 13,563, mostly
-by the smaller output buffer, and its diodes from 1,797 to 163 once the
-antenna repair worked from the lane abstract's antenna areas.
+The top's cells fell from 19,632 (466,890 um2) in release-2 to 13,563
+(365,551 um2) in release-3, mostly by the smaller output buffer, and its
+diodes from 1,797 to 163 once the antenna repair worked from the lane
+abstract's antenna areas. Release-3.1 has 14,081: 35 more flip-flops for
+the tile-end marker, and 244 more logic cells and 351 more repeaters from
+the marker and from the repair to the lane pin budgets and the 1.2 ns slew
+limit, a split that was not measured.
 
 Every flip-flop of the kit has a reset pin, and a flip-flop without a reset
 ties it high. The flow gave each tied pin a tie cell of its own (3,571 at
 the top, 3,513 in the lane). At the top, tied pins within 30 um share a
-cell, up to the kit's fanout of 8, which leaves 629; the lane keeps one a
+cell, up to the kit's fanout of 8, which leaves 648 in release-3.1; the lane keeps one a
 pin. The top's hold buffers follow from its hold
 margin of 0.15 ns (flow/settings.mk), and its clock tree is deep because its
 registers are balanced against the lanes' insertion delay (about 2 ns at
@@ -849,7 +853,7 @@ takes more than its 60%. The top's flow therefore holds its own side as an
 implementation constraint (constraints/grd_top_budgets.sdc, read by the flow
 alone). Every functional output of a lane is given an input delay at its
 budget, which is the lane's mean register clock arrival (written with the
-lane's views, 1.771 ns from its clock pin at the slow corner in release-3)
+lane's views, 1.767 ns from its clock pin at the slow corner in release-3.1)
 plus 40% of the period less the 0.26 ns uncertainty that the lane's own
 sign-off already charged. Every functional input of a lane gets an output
 delay that makes it due within 60% of the period of that mean. Both are set
@@ -858,7 +862,9 @@ stay in force beside them, and the later arrival counts, so repair at every
 stage works to the budget. In release 3.0 nothing held the top to it, and
 u_lane1's drn_valid reached the north station's merge selects through an
 inverter and a nand2 on 0.149 pF, which kept 0.662 ns in the flat design
-against 1.840 ns for the lane alone.
+against 1.840 ns for the lane alone. In release-3.1 u_lane1's functional
+outputs keep 4.392 ns flat against 1.798 ns alone, and the worst of the four
+lanes 3.964 ns.
 
 Two parts of the budget are not held this way. The hold side is left to the
 lanes' own arcs, because OpenSTA's port delays are not given per corner and
@@ -871,7 +877,9 @@ the top's scan port budget. The flat comparison below covers both.
 The kit's Liberty allows 2.51 ns of slew, which repair at global route, with
 its 40% margin, left at 1.50 ns, so a long select line kept 1.38 ns in release
 3.0. The top's flow now sets a limit of 1.2 ns on its data nets, which repair
-at global route works to with the same margin and the ECO with 20%.
+at global route works to with the same margin and the ECO with 20%. The
+worst slew on the top's data nets of the release-3.1 layout is 0.965 ns, at
+_9372_/A at the slow corner in func (``make check-flat-timing``).
 
 A flat timing run of both levels with extracted parasitics confirms these
 budgets, and compares each lane's boundary in the flat design with the lane

@@ -77,10 +77,16 @@ release-2 ECO          top    ECO               +0.115    0.000     +0.051     n
 `release-2`_           top    sign-off          +0.115    0.000     +0.094     0         0 (deck)  466,885 (92.2%)
 `top-eco-7`_           top    ECO               +0.119    0.000     +0.053     n/a       0         471,329 (92.2%)
 `mutants-1`_           both   RTL mutants       n/a       n/a       n/a        n/a       n/a       n/a
+`mutants-2`_           both   RTL mutants       n/a       n/a       n/a        n/a       n/a       n/a
 `release-3`_           lane   sign-off          +0.409    0.000     +0.057     0         0 (deck)  502,113 (55.3%)
 release-3 grt          top    global route      +0.332    0.000     +0.148     0         not run   364,644 (91.1%)
 release-3 ECO          top    ECO               +0.233    0.000     +0.070     n/a       0         365,551 (91.1%)
 `release-3`_           top    sign-off          +0.126    0.000     +0.077     0         0 (deck)  365,551 (91.1%)
+release-3.1 first      top    sign-off          +0.267    0.000     +0.070     0         0 (deck)  372,025 (91.2%)
+`release-3.1`_         lane   sign-off          +0.453    0.000     +0.059     0         0 (deck)  502,113 (55.3%)
+release-3.1 grt        top    global route      +0.134    0.000     +0.147     0         not run   370,384 (91.2%)
+release-3.1 ECO        top    ECO               +0.093    0.000     +0.068     n/a       0         371,061 (91.2%)
+`release-3.1`_         top    sign-off          +0.170    0.000     +0.095     0         0 (deck)  371,061 (91.2%)
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
 Rows without a link are described in the record of a neighbouring run:
@@ -103,7 +109,7 @@ clock tree's setup where global routing did not end. release-2 grt and
 release-2 ECO are the top's global route and ECO stages in the release run
 release-2, described in its record; the ECO row gives the flow's figures
 after the ECO, against -0.156 ns setup and -0.109 ns hold before it.
-release-3 grt and release-3 ECO are the same stages of release-3. mutants-1 is the mutants check alone, three times on the top and once on
+release-3 grt and release-3 ECO are the same stages of release-3. release-3.1 first is the sign-off of the first release-3.1 run, whose top failed routing, LVS and parasitics on two nets that the ECO left open; release-3.1 grt and release-3.1 ECO are the stages of the release run, and mutants-2 is the mutants check before and after the drain's tile-end marker, all described in release-3.1 and mutants-2. mutants-1 is the mutants check alone, three times on the top and once on
 the lane, so it has no timing or layout figures. Its record gives the
 control mutants of each run and why the top's figure is 19 of 20 in some
 runs and 18 of 20 in others.
@@ -228,6 +234,8 @@ through.
 .. _mutants-1: mutants-1.rst
 .. _release-2: release-2.rst
 .. _release-3: release-3.rst
+.. _release-3.1: release-3.1.rst
+.. _mutants-2: mutants-2.rst
 .. _top-final-5: top-final-5.rst
 .. _top-outline-1: top-outline-1.rst
 .. _top-outline-2: top-outline-2.rst
