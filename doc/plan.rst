@@ -637,18 +637,18 @@ gives it.
 Placed area (A). The largest items of the top can shrink without cutting a
 function:
 
-========================  ===========  ===========  =================================================
-Item                      release-2    Estimate     Change
-========================  ===========  ===========  =================================================
-output buffer             146,000      about 89,000 depth from the credit loop as built (11 registers,
-                                                    so 12 entries), and 128 bits an entry: the tag and
-                                                    beat number are held once at the grid output
-                                                    register, since beats arrive in order
-clock tree                60,726       about 45,000 compact entry branches (below)
-antenna diodes            9,781        about 2,000  repair against the lane abstract's antenna areas
-hold buffers              29,433       29,433       kept
+========================  ===========  =============  =================================================
+Item                      release-2    Estimate       Change
+========================  ===========  =============  =================================================
+output buffer             146,000      about 89,000   depth from the credit loop as built (11 registers,
+                                                      so 12 entries), and 128 bits an entry: the tag and
+                                                      beat number are held once at the grid output
+                                                      register, since beats arrive in order
+clock tree                60,726       about 45,000   compact entry branches (below)
+antenna diodes            9,781        about 2,000    repair against the lane abstract's antenna areas
+hold buffers              29,433       29,433         kept
 all cells                 466,890      about 387,000
-========================  ===========  ===========  =================================================
+========================  ===========  =============  =================================================
 
 The hold buffers serve the shift paths more than the functional ones. Of
 release-2's 1,803 at the top, 1,191 (19,439 um2) delay a scan chain's step
@@ -696,19 +696,19 @@ lanes as buffered feed-through ports would take about 240 signals out of the
 spine's north half, but it changes the lane and needs its sign-off again,
 so it is left out of this release.
 
-==========================  ==========  ============  ===========  ===========  ======  ============
-Combination                 Spine (um)  Logic region  Top cells    Utilization  Cut     Cut share of
-                                        (um2)         (um2)                              kept tracks
-==========================  ==========  ============  ===========  ===========  ======  ============
-release-2, strip            117.6       652,800       466,890      71.5%        412     121%
-A and B, strip              117.6       652,800       395,500      60.6%        290     85%
-C alone                     199.2       599,400       466,890      over 100%    360     62%
-                                                                   north half
-A, B and C                  199.2       599,400       395,500      89% north    290     50%
-                                                                   half
-A and B, strip, spine for   200         about 900,000 395,500      44%          290     50%
+==========================  ==========  ==============  ===========  ===========  ======  ============
+Combination                 Spine (um)  Logic region    Top cells    Utilization  Cut     Cut share of
+                                        (um2)           (um2)                              kept tracks
+==========================  ==========  ==============  ===========  ===========  ======  ============
+release-2, strip            117.6       652,800         466,890      71.5%        412     121%
+A and B, strip              117.6       652,800         395,500      60.6%        290     85%
+C alone                     199.2       599,400         466,890      over 100%    360     62%
+                                                                     north half
+A, B and C                  199.2       599,400         395,500      89% north    290     50%
+                                                                     half
+A and B, strip, spine for   200         about 900,000   395,500      44%          290     50%
 its cut (die 9.54 mm2)
-==========================  ==========  ============  ===========  ===========  ======  ============
+==========================  ==========  ==============  ===========  ===========  ======  ============
 
 No combination meets both bounds on the 9.28 mm2 outline. A and B on the
 strip floorplan leave a cut of about 85% of the kept tracks, and the strip-
@@ -726,8 +726,8 @@ top-outline-5   C, release RTL                9,279,399    placement diverged, l
 top-outline-6   A, B and C                    9,279,399    85,550 overflow
 top-outline-7   A and B, strip, 117.6 um      9,279,872    164,736 overflow
 top-outline-8   A and B, strip, 200 to        9,537,023    zero overflow from 230.4 um, but
-                240 um                        to 9,661,114 the stage's repair stopped and hold
-                                                           read -3.6 to -4.5 ns before repair
+                240 um                        to           the stage's repair stopped and hold
+                                              9,661,114    read -3.6 to -4.5 ns before repair
 top-outline-9   A and B, strip, 284.16 um     9,798,660    no overflow, setup +0.324 ns, hold
                                                            +0.136 ns
 ==============  ============================  ===========  ===================================
