@@ -44,12 +44,12 @@ def round_up(value, step):
 
 
 # the area as the first placement sees it: ABC's buffers removed, each flop as its scan twin
-def cell_area(cells, sizes, scan_map):
+def cell_area(cells, sizes, scan_map, tie_fanout=None):
     loads = {}
     buffers = {}
     ties = []
     area = 0.0
-    counts = {"cells": 0, "buffers_removed": 0, "flops": 0, "ties": 0}
+    counts = {"cells": 0, "buffers_removed": 0, "flops": 0, "ties": 0, "tied_pins": 0}
     for master, _, pins in cells:
         if master.startswith("sg13g2_buf_"):
             buffers.setdefault(dict(pins)["A"], []).append(dict(pins)["X"])
@@ -73,12 +73,16 @@ def cell_area(cells, sizes, scan_map):
         area += width * height
         counts["cells"] += 1
 
-    # once the buffers are gone, each pin that a tie cell reaches gets a tie cell of its own
+    # once the buffers are gone, each pin that a tie cell reaches gets a tie cell of its own, and where the
+    # flow shares them (flow/share_ties.py), pins share a cell up to the fanout. Sharing keeps to nearby pins,
+    # so the flow places somewhat more than this count, which is its least.
     def tied_pins(net):
         return loads.get(net, 0) + sum(tied_pins(output) for output in buffers.get(net, []))
 
     for master, net in ties:
-        count = tied_pins(net)
+        pins = tied_pins(net)
+        counts["tied_pins"] += pins
+        count = math.ceil(pins / tie_fanout) if tie_fanout else pins
         width, height = sizes[master]
         area += count * width * height
         counts["ties"] += count
@@ -187,13 +191,15 @@ def main():
     parser.add_argument("--spine-signals", type=int, default=333)
     parser.add_argument("--track-use", type=float, default=0.7)
     parser.add_argument("--strap-pitch", type=float, default=75.6)
+    parser.add_argument("--tie-fanout", default="none", help="pins a shared tie cell serves, or none")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
     scan_map = dict(pair.split(":") for pair in args.scan_map)
-    area, counts = cell_area(netlist_cells(args.netlist, args.level), sizes, scan_map)
+    tie_fanout = None if args.tie_fanout == "none" else int(args.tie_fanout)
+    area, counts = cell_area(netlist_cells(args.netlist, args.level), sizes, scan_map, tie_fanout)
     if args.level == "grd_lane":
         outline = lane_outline(args, sizes, area, counts)
     else:

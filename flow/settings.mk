@@ -72,7 +72,7 @@ grd_top_PIN_LAYER_NORTH = Metal2
 grd_top_PIN_LAYER_WEST = Metal3
 
 OUTLINE_ARGS_grd_lane = --utilization $(grd_lane_UTILIZATION) --sram-halo $(grd_lane_SRAM_HALO) \
-	--sram-gap $(grd_lane_SRAM_GAP) --margin-x 4.8 --margin-y 3.78
+	--sram-gap $(grd_lane_SRAM_GAP) --margin-x 4.8 --margin-y 3.78 --tie-fanout $(grd_lane_TIE_FANOUT)
 # Floorplans of the top towards the die area goal (doc/plan.rst, Towards the die area goal), chosen with
 # grd_top_FLOORPLAN: strip is the release's. spine has no north strip: the spine runs the die's height, a plain
 # band over the north lanes carries the west pins' wires, and the channel is 11.34 um; at 195.36 um the die is
@@ -99,6 +99,7 @@ endif
 OUTLINE_ARGS_grd_top = --utilization $(grd_top_UTILIZATION) --strip-height $(grd_top_STRIP_HEIGHT) \
 	--channel $(grd_top_CHANNEL) --spine-signals $(grd_top_SPINE_SIGNALS) \
 	--track-use $(grd_top_SPINE_TRACK_USE) --strap-pitch $(grd_top_STRAP_PITCH) --margin-x 10.08 --margin-y 11.34 \
+	--tie-fanout $(grd_top_TIE_FANOUT) \
 	$(if $(filter-out 0,$(grd_top_BAND_HEIGHT)),--band-height $(grd_top_BAND_HEIGHT)) \
 	$(if $(filter-out 0,$(grd_top_SPINE_WIDTH)),--spine-width $(grd_top_SPINE_WIDTH))
 FLOORPLAN_ENV_grd_lane = SRAM_HALO=$(grd_lane_SRAM_HALO) PIN_LAYER=$(grd_lane_PIN_LAYER) \
@@ -120,8 +121,10 @@ grd_top_ROUTING_LAYERS = Metal2 TopMetal1
 grd_lane_PLACE_DENSITY = 0.60
 # the strip-less spine holds every top cell, about 72% of it at the floorplan
 grd_top_PLACE_DENSITY = $(if $(filter spine,$(grd_top_FLOORPLAN)),0.80,0.62)
-# tie cells shared by nearby pins at the top, up to the kit's fanout limit; the lane keeps one a pin
-grd_lane_TIE_FANOUT = none
+# tie cells shared by nearby pins, up to the kit's fanout limit, at both levels: one a pin took 3,513 cells
+# (25,496 um2) in the lane (release-3.1)
+grd_lane_TIE_FANOUT = 8
+grd_lane_TIE_DISTANCE = 30
 grd_top_TIE_FANOUT = 8
 grd_top_TIE_DISTANCE = 30
 

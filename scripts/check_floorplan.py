@@ -17,7 +17,7 @@ PLAIN_FLOPS = re.compile(r"sg13g2_dfrbp")
 SCAN_FLOPS = re.compile(r"sg13g2_sdf")
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp")
 
-PENDING = "signoff/pending"
+PENDING = "tb/pending"
 results = []
 
 
@@ -26,7 +26,7 @@ def check(ok, what, key=None):
 
 
 def listed():
-    """Keys of the project's own open items in signoff/pending (keys without a colon)."""
+    """Keys of the project's own open items in tb/pending (keys without a colon)."""
     if not os.path.exists(PENDING):
         return set()
     return {line.split()[0] for line in open(PENDING) if line.strip() and ":" not in line.split()[0]}
@@ -273,7 +273,7 @@ def main():
     scan_checks(block)
     layer_checks(level, pins)
 
-    # a miss listed in signoff/pending stays open and is printed with its figure; a listed item that
+    # a miss listed in tb/pending stays open and is printed with its figure; a listed item that
     # passes must leave the list
     open_items = listed()
     failed = 0
