@@ -464,3 +464,7 @@ clean:
 include scripts/checks.mk
 include scripts/handoff.mk
 include formal/formal.mk
+
+# a script of one's own in a level's session, for probes of a stage's database: make grd_top-probe SCRIPT=...
+%-probe: FORCE
+	@$(call session,$*) $(GRT_SETTINGS) $(ECO_SETTINGS) openroad -no_init -no_splash -exit -threads 4 $(SCRIPT)

@@ -119,6 +119,9 @@ if {$step eq "check"} {
   puts "misses before the ECO: $count"
   if {$count == 0} {
     file copy -force $build/5_4_route.odb $build/5_5_eco.odb
+    # the copy keeps the routed database's date, which is older than the stage's key: date it now, or make
+    # runs the stage again at every call
+    file mtime $build/5_5_eco.odb [clock seconds]
     puts "nothing to repair, the routed database is copied through"
   }
   exit
