@@ -740,6 +740,52 @@ of its north half in cells (top-outline-6). The outline is kept at 9.80 mm2,
 the smallest that routed and met timing at global route, and the die area
 goal stays open.
 
+Release 4.0 takes two changes that the outlines above did not make: a
+smaller lane, and the strip-less floorplan with a spine wide enough for its
+cut. The estimate was made before the top's runs, from release-3.1's
+figures and the lane's new outline:
+
+- The lane's tie cells are shared as at the top (up to 8 pins within 30 um,
+  flow/share_ties.py). flow/outline.py now counts one tie cell for every 8
+  tied pins, the least that the flow can place: 440 cells for the lane's
+  3,513 tied pins, where it counted 3,513. The cell area that sets the
+  outline falls from 430,036 to 407,734 um2, and the core height by the
+  same rule ((cells + SRAMs) / 0.52 / 1,411.20 um, rounded up to rows)
+  from 1,477.98 to 1,447.74 um. The lane's die becomes 1,420.80 x
+  1,455.30 um, 2,067,690 um2 (2,110,655 in release-3.1). The flow places
+  more tie cells than that count, since sharing keeps to nearby pins (711
+  in the lane's first run with sharing), about 2,000 um2 more than counted,
+  less than a row.
+- With that lane, the release's strip floorplan (spine 284.16 um) has a
+  die of 3,145.92 x 3,054.24 um, 9,608,395 um2.
+- The strip-less floorplan's die height is two lanes, the channel of
+  11.34 um, the band of 30.24 um over the north lanes and two margins of
+  11.34 um: 2,974.86 um. The band is not cut to 26.46 um: its 98 west
+  pins, one 0.42 um track each on Metal3 and Metal5 in turn, need 41.16 um
+  between the lanes' top and the die's edge, which the band and margin
+  give (41.58 um) and 26.46 um would not (37.80 um). At 9.28 mm2 the spine
+  is then 257.28 um, a die of 3,119.04 x 2,974.86 um (9,278,707 um2), where
+  top-outline-6 had 195.36 um.
+- The spine's north half (257.28 x 1,485.54 um, 382,200 um2) would hold
+  about 70% of the top's 371,061 um2 of cells (release-3.1) at about 68%,
+  where top-outline-6 held 86%.
+- The busiest cut of the strip-less top-outline-6 was 445 signals. The
+  spine keeps about 2.87 vertical tracks a um, 738 at 257.28 um, so the
+  cut would take about 60% of them, where top-outline-4 overflowed at 59%
+  and top-outline-3 routed at half. The cut is the risk of the 9.28 mm2
+  outline, and a spine of about 300 um would bring it to half.
+- A strip-less die is (2,861.76 + spine) x 2,974.86 um: 9,358,700 um2 at
+  the release's 284.16 um spine and 9,405,000 at 300 um. Any strip-less
+  spine up to 368 um is smaller than the strip floorplan with the new lane.
+- No further cut of the lane's synthesized cells was estimated: the lane's
+  cells by kind (Size as placed) leave the multipliers' half products and
+  the repeaters, which serve the slow corner's period, and an RTL change
+  for area would need the bench and equivalence again.
+
+The outline chosen from the estimate is the strip-less one at 257.28 um,
+judged at global route first, then wider spines in steps toward 284.16 um
+if it does not close there.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
