@@ -81,12 +81,29 @@ if os.environ.get("STATION_FENCE", "0") == "1":
         print("instances of %s fenced beside its lanes' pins, y %.2f to %.2f: %d" % (station, low / dbu, high / dbu,
                                                                                   fenced))
 
-# no top route passes over a lane, on any layer that the top routes.
+# No top route passes over a lane, on any layer that the top routes, nor between a lane and the die's edge
+# away from the spine, nor through the channels. Open to routing, the channels and the die's margins formed
+# rings round the lanes with the spine and the band or strip, and global routing's overflow removal sent nets
+# round them when the spine was full: a clock net of the drain arbiter between two buffers 420 um apart in
+# the spine went round u_lane1 (1.20 pF at slow; hold -5.14 ns and setup -14.9 ns at global route,
+# top-outline-11), and with the channels closed a scan enable net went round both west lanes by the west and
+# south margins (1.71 pF, top-outline-12). No top net has a pin there: the west pins lie beside the band or
+# strip, above the lanes.
 signal_layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
-for lane in lanes.values():
+north_y = min(lane.getBBox().yMin() for name, lane in lanes.items() if name in ("u_lane0", "u_lane1"))
+spine_x = (um(outline["spine"][0]) + um(outline["spine"][2])) // 2
+for name, lane in sorted(lanes.items()):
     box = lane.getBBox()
-    for name in signal_layers:
-        odb.dbObstruction_create(block, layers.findLayer(name), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    x0, y0, x1, y1 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+    if x1 <= spine_x:
+        x0 = die.xMin()
+    else:
+        x1 = die.xMax()
+    if y1 <= north_y:
+        y0, y1 = die.yMin(), north_y
+    for layer in signal_layers:
+        odb.dbObstruction_create(block, layers.findLayer(layer), x0, y0, x1, y1)
+    print("routing obstruction for %s: (%.2f, %.2f) to (%.2f, %.2f)" % (name, x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu))
 
 
 def bit_order(names, prefix):

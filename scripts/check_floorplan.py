@@ -40,6 +40,10 @@ def same_box(a, b):
     return all(abs(x - y) < 0.01 for x, y in zip(a, b))
 
 
+def covers(outer, inner):
+    return all(outer[i] <= inner[i] + 0.01 for i in (0, 1)) and all(outer[i] >= inner[i] - 0.01 for i in (2, 3))
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -226,7 +230,7 @@ def top_checks(block, dbu, outline, pins):
     for name, lane in lanes.items():
         box = box_um(lane.getBBox(), dbu)
         layers = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
-                  if same_box(box_um(o.getBBox(), dbu), box)}
+                  if covers(box_um(o.getBBox(), dbu), box)}
         check(needed <= layers, "%s under routing obstructions from Metal1 to TopMetal1" % name)
 
     north = sorted((name for name, boxes in pins.items() if any(edge_of(b, die) == "north" for _, b in boxes)),
