@@ -3,8 +3,8 @@ Covellite-GRD integration guide
 
 Covellite-GRD (``grd_top``) is delivered as a hard block of |die|
 (|die_area|) in IHP SG13G2. It holds four placements of the lane partition
-``grd_lane`` (|lane_size| each, five SRAMs each) around a spine of logic, with
-the rest of the top's logic in a strip along the north edge. The memory
+``grd_lane`` (|lane_size| each, five SRAMs each) around a spine that holds
+all of the top's logic and runs from the south edge to the north edge. The memory
 hub abuts the north edge, which carries both streams. APB, clocks, resets
 and scan are on the west edge. The block draws its supply from TopMetal2
 straps that cross the whole die from west to east and are fed at both ends.
@@ -30,7 +30,7 @@ Region              Extent
 die                 |die|
 core                |core|
 spine               |spine|
-north strip         |strip|
+north band          |strip|, over the north lanes and plain
 channel             |channel|, between the north and south lanes
 ==================  ==========================================
 
@@ -39,16 +39,18 @@ channel             |channel|, between the north and south lanes
    :end-before: .. part north pins
 
 The east lanes are mirrored (MY), so every lane has its pins on the edge
-that faces the spine. The outline follows the spine's width, which is set
-by the signal count at its busiest cut (Covellite-GRD plan, Outline at RTL
-freeze) and may still shrink.
+that faces the spine. The spine's width is the narrowest at which the
+signals across its busiest cut routed (Covellite-GRD plan, Towards the die
+area goal). No route of the block passes over a lane, through the channel,
+or between a lane and the die edges to its west, east or south: the block
+routes in the spine, the band and the core margin above it.
 
 Pins
 ----
 
 Pins sit on the north and west edges only. The north edge carries
-|north_pins|, and the west edge carries |west_pins|, all within the north
-strip. Every pin is a rectangle of |pin_shape| (width along the edge by depth
+|north_pins|, and the west edge carries |west_pins|, all above the north
+lanes. Every pin is a rectangle of |pin_shape| (width along the edge by depth
 into the die) that touches the die edge.
 
 The north pins follow the hub's order from west to east, with bit 0
@@ -69,31 +71,34 @@ westmost in every bus. The tables below are the requirement, and
    7     smp_ready         out        Metal2
    ====  ================  =========  ======
 
-The west pins are placed from the top of the strip downwards in the order
-below, and every one of them lies within the north strip.
+The west pins are placed from the top of the die downwards in the order
+below, one 0.42 um track apart on Metal3 and Metal5 in turn (a layer cell
+Metal3/Metal5 gives the turn, the first pin on Metal3), and every one of
+them lies above the north lanes, beside the band over u_lane0 and the core
+margin above it. Their wires reach the spine through that band.
 
 .. table:: West pins
 
-   ================  =========  ======
+   ================  =========  =============
    Port              Direction  Layer
-   ================  =========  ======
-   apb_psel          in         Metal3
-   apb_penable       in         Metal3
-   apb_pwrite        in         Metal3
-   apb_paddr[11:2]   in         Metal3
-   apb_pwdata[31:0]  in         Metal3
-   apb_pstrb[3:0]    in         Metal3
-   apb_prdata[31:0]  out        Metal3
-   apb_pready        out        Metal3
-   apb_pslverr       out        Metal3
-   pclk              in         Metal3
-   presetn           in         Metal3
-   clk               in         Metal3
-   rst_n             in         Metal3
-   scan_en           in         Metal3
-   scan_in[4:0]      in         Metal3
-   scan_out[4:0]     out        Metal3
-   ================  =========  ======
+   ================  =========  =============
+   apb_psel          in         Metal3/Metal5
+   apb_penable       in         Metal3/Metal5
+   apb_pwrite        in         Metal3/Metal5
+   apb_paddr[11:2]   in         Metal3/Metal5
+   apb_pwdata[31:0]  in         Metal3/Metal5
+   apb_pstrb[3:0]    in         Metal3/Metal5
+   apb_prdata[31:0]  out        Metal3/Metal5
+   apb_pready        out        Metal3/Metal5
+   apb_pslverr       out        Metal3/Metal5
+   pclk              in         Metal3/Metal5
+   presetn           in         Metal3/Metal5
+   clk               in         Metal3/Metal5
+   rst_n             in         Metal3/Metal5
+   scan_en           in         Metal3/Metal5
+   scan_in[4:0]      in         Metal3/Metal5
+   scan_out[4:0]     out        Metal3/Metal5
+   ================  =========  =============
 
 The positions of every pin as placed follow.
 

@@ -133,8 +133,10 @@ def top_outline(args, sizes, area, counts):
         spine = round_up(max(spine_cut, spine_logic), SITE)
     core_width = 2 * lane_width + spine
     core_height = 2 * lane_height + channel + band + strip
-    core = [args.margin_x, args.margin_y, args.margin_x + core_width, args.margin_y + core_height]
-    die = [0.0, 0.0, core_width + 2 * args.margin_x, core_height + 2 * args.margin_y]
+    # the south margin holds no pins: it may be narrower than the north one, which the west pins share
+    south_margin = args.margin_y if args.margin_south is None else args.margin_south
+    core = [args.margin_x, south_margin, args.margin_x + core_width, south_margin + core_height]
+    die = [0.0, 0.0, core_width + 2 * args.margin_x, core_height + south_margin + args.margin_y]
     west = core[0]
     east = core[0] + lane_width + spine
     south = core[1]
@@ -182,6 +184,7 @@ def main():
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--margin-x", type=float, default=4.8)
     parser.add_argument("--margin-y", type=float, default=3.78)
+    parser.add_argument("--margin-south", type=float, default=None)
     parser.add_argument("--sram-halo", type=float, default=40)
     parser.add_argument("--sram-gap", type=float, default=40)
     parser.add_argument("--strip-height", type=float, default=100)

@@ -73,12 +73,16 @@ grd_top_PIN_LAYER_WEST = Metal3
 
 OUTLINE_ARGS_grd_lane = --utilization $(grd_lane_UTILIZATION) --sram-halo $(grd_lane_SRAM_HALO) \
 	--sram-gap $(grd_lane_SRAM_GAP) --margin-x 4.8 --margin-y 3.78 --tie-fanout $(grd_lane_TIE_FANOUT)
-# Floorplans of the top towards the die area goal (doc/plan.rst, Towards the die area goal), chosen with
-# grd_top_FLOORPLAN: strip is the release's. spine has no north strip: the spine runs the die's height, a plain
-# band over the north lanes carries the west pins' wires, and the channel is 11.34 um; at 195.36 um the die is
-# 9.28 mm2. grd_top_SPINE_WIDTH sets the spine's width in place of its cut, and grd_top_STATION_FENCE=1 keeps
-# each pair station and its FIFOs beside their lanes' pins.
-grd_top_FLOORPLAN ?= strip
+# Floorplans of the top (doc/plan.rst, Towards the die area goal), chosen with grd_top_FLOORPLAN. spine is the
+# release's: no north strip, the spine runs the die's height and holds every top cell, a plain band over the
+# north lanes carries the west pins' wires, and the channel and the south margin are one row each. Its spine of
+# 270.72 um is the narrowest that routed without overflow with the rings round the lanes closed (257.28 and
+# 264.0 um overflowed, top-outline-13 and -16), and the die is then 9.27 mm2 (top-outline-17). strip is
+# release 3.1's: a north strip of 102.06 um holds the output buffer and the north end's units, and the spine
+# is sized for its cut. grd_top_SPINE_WIDTH sets the spine's width in place of its cut, and
+# grd_top_STATION_FENCE=1 keeps each pair station and its FIFOs beside their lanes' pins.
+grd_top_FLOORPLAN ?= spine
+grd_top_MARGIN_SOUTH = 11.34
 grd_top_BAND_HEIGHT = 0
 grd_top_SPINE_WIDTH = 0
 grd_top_STATION_FENCE = 0
@@ -87,9 +91,11 @@ grd_top_STATION_FENCE = 0
 grd_top_FENCE_TYPE =
 ifeq ($(grd_top_FLOORPLAN),spine)
 grd_top_STRIP_HEIGHT = 0
+# the band and the core margin above it hold the 98 west pins, one 0.42 um track each on two layers in turn
 grd_top_BAND_HEIGHT = 30.24
-grd_top_CHANNEL = 11.4
-grd_top_SPINE_WIDTH = 195.36
+grd_top_CHANNEL = 3.78
+grd_top_MARGIN_SOUTH = 3.78
+grd_top_SPINE_WIDTH = 270.72
 grd_top_NORTH_PIN_PITCH = 0.96
 grd_top_PIN_LAYER_WEST = Metal3 Metal5
 grd_top_STRIP_FENCE =
@@ -98,7 +104,7 @@ endif
 
 OUTLINE_ARGS_grd_top = --utilization $(grd_top_UTILIZATION) --strip-height $(grd_top_STRIP_HEIGHT) \
 	--channel $(grd_top_CHANNEL) --spine-signals $(grd_top_SPINE_SIGNALS) \
-	--track-use $(grd_top_SPINE_TRACK_USE) --strap-pitch $(grd_top_STRAP_PITCH) --margin-x 10.08 --margin-y 11.34 \
+	--track-use $(grd_top_SPINE_TRACK_USE) --strap-pitch $(grd_top_STRAP_PITCH) --margin-x 10.08 --margin-y 11.34 --margin-south $(grd_top_MARGIN_SOUTH) \
 	--tie-fanout $(grd_top_TIE_FANOUT) \
 	$(if $(filter-out 0,$(grd_top_BAND_HEIGHT)),--band-height $(grd_top_BAND_HEIGHT)) \
 	$(if $(filter-out 0,$(grd_top_SPINE_WIDTH)),--spine-width $(grd_top_SPINE_WIDTH))
@@ -119,8 +125,9 @@ PLACE_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13
 grd_lane_ROUTING_LAYERS = Metal2 Metal5
 grd_top_ROUTING_LAYERS = Metal2 TopMetal1
 grd_lane_PLACE_DENSITY = 0.60
-# the strip-less spine holds every top cell, about 72% of it at the floorplan
-grd_top_PLACE_DENSITY = $(if $(filter spine,$(grd_top_FLOORPLAN)),0.80,0.62)
+# the strip-less spine holds every top cell. At 0.80 its north end overflowed under the north pins
+# (top-outline-10); at 0.65 the placer spreads the north half further south.
+grd_top_PLACE_DENSITY = $(if $(filter spine,$(grd_top_FLOORPLAN)),0.65,0.62)
 # tie cells shared by nearby pins, up to the kit's fanout limit, at both levels: one a pin took 3,513 cells
 # (25,496 um2) in the lane (release-3.1)
 grd_lane_TIE_FANOUT = 8

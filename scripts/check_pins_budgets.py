@@ -139,7 +139,8 @@ def pin_order(doc, top_db):
         fail("%d north pins off their documented layer, first %s on %s" % (
             len(wrong), wrong[0], shapes[wrong[0]].getTechLayer().getName()))
 
-    # west edge, within the north strip
+    # west edge, above the north lanes (beside the north strip, or beside the band over u_lane0 and the margin
+    # above it). A layer cell "Metal3/Metal5" puts the west pins on those layers in turn, from the top down.
     west = []
     for row in rst_table(doc, "West pins"):
         bits = expand(row["Port"], ports)
@@ -154,8 +155,10 @@ def pin_order(doc, top_db):
             if box.xMin() != die.xMin() or box.yMin() < strip_low or box.yMax() > die.yMax():
                 fail("west pin %s lies at (%.2f, %.2f), not on the west edge between y = %.2f and %.2f um" % (
                     port, box.xMin() / dbu, box.yMin() / dbu, strip_low / dbu, die.yMax() / dbu))
-            if box.getTechLayer().getName() != row["Layer"]:
-                fail("west pin %s is on %s, documented %s" % (port, box.getTechLayer().getName(), row["Layer"]))
+            turns = row["Layer"].split("/")
+            wanted = turns[(len(west) - 1) % len(turns)]
+            if box.getTechLayer().getName() != wanted:
+                fail("west pin %s is on %s, documented %s" % (port, box.getTechLayer().getName(), wanted))
             if ports[port].getIoType() != DIRECTIONS[row["Direction"]]:
                 fail("west pin %s is %s, documented %s" % (port, ports[port].getIoType(), row["Direction"]))
     loose = sorted(set(ports) - set(expected) - set(west))
@@ -163,7 +166,7 @@ def pin_order(doc, top_db):
         fail("%d pins in neither pin table, first %s" % (len(loose), loose[0]))
     print("north pins: %d placed west to east on %s, in the hub's order as documented" % (
         len(placed), " ".join(sorted({shapes[name].getTechLayer().getName() for name in placed}))))
-    print("west pins: %d, within the north strip (y above %.2f um)" % (len(west), strip_low / dbu))
+    print("west pins: %d, above the north lanes (y above %.2f um)" % (len(west), strip_low / dbu))
 
 
 # the SDC as write_sdc gives it: clocks with their periods and source ports, and each port's delays

@@ -146,6 +146,7 @@ check-pins-budgets-selftest:
 	@mkdir -p $(PINS_CASES)
 	@$(PYTHON) tests/cases/pins_budgets_bad.py doc/integration.rst $(PINS_CASES)
 	@$(call reject,pins_order,$(call pins_budgets,$(PINS_CASES)/swapped.rst,$(PINS_CASES)/sdc),the hub's order puts)
+	@$(call reject,pins_layers,$(call pins_budgets,$(PINS_CASES)/layers.rst,$(PINS_CASES)/sdc),west pin apb_psel is on)
 	@$(call reject,pins_budget,$(call pins_budgets,$(PINS_CASES)/budget.rst,$(PINS_CASES)/sdc),(55%))
 	@$(call reject,pins_flat,$(call pins_budgets,doc/integration.rst,$(PINS_CASES)/sdc,\
 		--flat $(PINS_CASES)/flat),u_lane2 func setup out)

@@ -23,8 +23,8 @@ workload = "test=workload"
 to_ns = "workload_end_ns"
 # feed points: both ends of every TopMetal2 strap, written by flow/power_sources.py from the top's power grid
 # (build/grd_top/3_pdn.odb); write them again whenever the outline or the grid changes
-sources.VDD = [["TopMetal2", 11.08, 36.94], ["TopMetal2", 3134.84, 36.94], ["TopMetal2", 11.08, 112.54], ["TopMetal2", 3134.84, 112.54], ["TopMetal2", 11.08, 188.14], ["TopMetal2", 3134.84, 188.14], ["TopMetal2", 11.08, 263.74], ["TopMetal2", 3134.84, 263.74], ["TopMetal2", 11.08, 339.34], ["TopMetal2", 3134.84, 339.34], ["TopMetal2", 11.08, 414.94], ["TopMetal2", 3134.84, 414.94], ["TopMetal2", 11.08, 490.54], ["TopMetal2", 3134.84, 490.54], ["TopMetal2", 11.08, 566.14], ["TopMetal2", 3134.84, 566.14], ["TopMetal2", 11.08, 641.74], ["TopMetal2", 3134.84, 641.74], ["TopMetal2", 11.08, 717.34], ["TopMetal2", 3134.84, 717.34], ["TopMetal2", 11.08, 792.94], ["TopMetal2", 3134.84, 792.94], ["TopMetal2", 11.08, 868.54], ["TopMetal2", 3134.84, 868.54], ["TopMetal2", 11.08, 944.14], ["TopMetal2", 3134.84, 944.14], ["TopMetal2", 11.08, 1019.74], ["TopMetal2", 3134.84, 1019.74], ["TopMetal2", 11.08, 1095.34], ["TopMetal2", 3134.84, 1095.34], ["TopMetal2", 11.08, 1170.94], ["TopMetal2", 3134.84, 1170.94], ["TopMetal2", 11.08, 1246.54], ["TopMetal2", 3134.84, 1246.54], ["TopMetal2", 11.08, 1322.14], ["TopMetal2", 3134.84, 1322.14], ["TopMetal2", 11.08, 1397.74], ["TopMetal2", 3134.84, 1397.74], ["TopMetal2", 11.08, 1473.34], ["TopMetal2", 3134.84, 1473.34], ["TopMetal2", 11.08, 1548.94], ["TopMetal2", 3134.84, 1548.94], ["TopMetal2", 11.08, 1624.54], ["TopMetal2", 3134.84, 1624.54], ["TopMetal2", 11.08, 1700.14], ["TopMetal2", 3134.84, 1700.14], ["TopMetal2", 11.08, 1775.74], ["TopMetal2", 3134.84, 1775.74], ["TopMetal2", 11.08, 1851.34], ["TopMetal2", 3134.84, 1851.34], ["TopMetal2", 11.08, 1926.94], ["TopMetal2", 3134.84, 1926.94], ["TopMetal2", 11.08, 2002.54], ["TopMetal2", 3134.84, 2002.54], ["TopMetal2", 11.08, 2078.14], ["TopMetal2", 3134.84, 2078.14], ["TopMetal2", 11.08, 2153.74], ["TopMetal2", 3134.84, 2153.74], ["TopMetal2", 11.08, 2229.34], ["TopMetal2", 3134.84, 2229.34], ["TopMetal2", 11.08, 2304.94], ["TopMetal2", 3134.84, 2304.94], ["TopMetal2", 11.08, 2380.54], ["TopMetal2", 3134.84, 2380.54], ["TopMetal2", 11.08, 2456.14], ["TopMetal2", 3134.84, 2456.14], ["TopMetal2", 11.08, 2531.74], ["TopMetal2", 3134.84, 2531.74], ["TopMetal2", 11.08, 2607.34], ["TopMetal2", 3134.84, 2607.34], ["TopMetal2", 11.08, 2682.94], ["TopMetal2", 3134.84, 2682.94], ["TopMetal2", 11.08, 2758.54], ["TopMetal2", 3134.84, 2758.54], ["TopMetal2", 11.08, 2834.14], ["TopMetal2", 3134.84, 2834.14], ["TopMetal2", 11.08, 2909.74], ["TopMetal2", 3134.84, 2909.74], ["TopMetal2", 11.08, 2985.34], ["TopMetal2", 3134.84, 2985.34], ["TopMetal2", 11.08, 3060.94], ["TopMetal2", 3134.84, 3060.94]]
-sources.VSS = [["TopMetal2", 11.08, 24.94], ["TopMetal2", 3134.84, 24.94], ["TopMetal2", 11.08, 100.54], ["TopMetal2", 3134.84, 100.54], ["TopMetal2", 11.08, 176.14], ["TopMetal2", 3134.84, 176.14], ["TopMetal2", 11.08, 251.74], ["TopMetal2", 3134.84, 251.74], ["TopMetal2", 11.08, 327.34], ["TopMetal2", 3134.84, 327.34], ["TopMetal2", 11.08, 402.94], ["TopMetal2", 3134.84, 402.94], ["TopMetal2", 11.08, 478.54], ["TopMetal2", 3134.84, 478.54], ["TopMetal2", 11.08, 554.14], ["TopMetal2", 3134.84, 554.14], ["TopMetal2", 11.08, 629.74], ["TopMetal2", 3134.84, 629.74], ["TopMetal2", 11.08, 705.34], ["TopMetal2", 3134.84, 705.34], ["TopMetal2", 11.08, 780.94], ["TopMetal2", 3134.84, 780.94], ["TopMetal2", 11.08, 856.54], ["TopMetal2", 3134.84, 856.54], ["TopMetal2", 11.08, 932.14], ["TopMetal2", 3134.84, 932.14], ["TopMetal2", 11.08, 1007.74], ["TopMetal2", 3134.84, 1007.74], ["TopMetal2", 11.08, 1083.34], ["TopMetal2", 3134.84, 1083.34], ["TopMetal2", 11.08, 1158.94], ["TopMetal2", 3134.84, 1158.94], ["TopMetal2", 11.08, 1234.54], ["TopMetal2", 3134.84, 1234.54], ["TopMetal2", 11.08, 1310.14], ["TopMetal2", 3134.84, 1310.14], ["TopMetal2", 11.08, 1385.74], ["TopMetal2", 3134.84, 1385.74], ["TopMetal2", 11.08, 1461.34], ["TopMetal2", 3134.84, 1461.34], ["TopMetal2", 11.08, 1536.94], ["TopMetal2", 3134.84, 1536.94], ["TopMetal2", 11.08, 1612.54], ["TopMetal2", 3134.84, 1612.54], ["TopMetal2", 11.08, 1688.14], ["TopMetal2", 3134.84, 1688.14], ["TopMetal2", 11.08, 1763.74], ["TopMetal2", 3134.84, 1763.74], ["TopMetal2", 11.08, 1839.34], ["TopMetal2", 3134.84, 1839.34], ["TopMetal2", 11.08, 1914.94], ["TopMetal2", 3134.84, 1914.94], ["TopMetal2", 11.08, 1990.54], ["TopMetal2", 3134.84, 1990.54], ["TopMetal2", 11.08, 2066.14], ["TopMetal2", 3134.84, 2066.14], ["TopMetal2", 11.08, 2141.74], ["TopMetal2", 3134.84, 2141.74], ["TopMetal2", 11.08, 2217.34], ["TopMetal2", 3134.84, 2217.34], ["TopMetal2", 11.08, 2292.94], ["TopMetal2", 3134.84, 2292.94], ["TopMetal2", 11.08, 2368.54], ["TopMetal2", 3134.84, 2368.54], ["TopMetal2", 11.08, 2444.14], ["TopMetal2", 3134.84, 2444.14], ["TopMetal2", 11.08, 2519.74], ["TopMetal2", 3134.84, 2519.74], ["TopMetal2", 11.08, 2595.34], ["TopMetal2", 3134.84, 2595.34], ["TopMetal2", 11.08, 2670.94], ["TopMetal2", 3134.84, 2670.94], ["TopMetal2", 11.08, 2746.54], ["TopMetal2", 3134.84, 2746.54], ["TopMetal2", 11.08, 2822.14], ["TopMetal2", 3134.84, 2822.14], ["TopMetal2", 11.08, 2897.74], ["TopMetal2", 3134.84, 2897.74], ["TopMetal2", 11.08, 2973.34], ["TopMetal2", 3134.84, 2973.34], ["TopMetal2", 11.08, 3048.94], ["TopMetal2", 3134.84, 3048.94]]
+sources.VDD = [["TopMetal2", 11.08, 29.38], ["TopMetal2", 3121.40, 29.38], ["TopMetal2", 11.08, 104.98], ["TopMetal2", 3121.40, 104.98], ["TopMetal2", 11.08, 180.58], ["TopMetal2", 3121.40, 180.58], ["TopMetal2", 11.08, 256.18], ["TopMetal2", 3121.40, 256.18], ["TopMetal2", 11.08, 331.78], ["TopMetal2", 3121.40, 331.78], ["TopMetal2", 11.08, 407.38], ["TopMetal2", 3121.40, 407.38], ["TopMetal2", 11.08, 482.98], ["TopMetal2", 3121.40, 482.98], ["TopMetal2", 11.08, 558.58], ["TopMetal2", 3121.40, 558.58], ["TopMetal2", 11.08, 634.18], ["TopMetal2", 3121.40, 634.18], ["TopMetal2", 11.08, 709.78], ["TopMetal2", 3121.40, 709.78], ["TopMetal2", 11.08, 785.38], ["TopMetal2", 3121.40, 785.38], ["TopMetal2", 11.08, 860.98], ["TopMetal2", 3121.40, 860.98], ["TopMetal2", 11.08, 936.58], ["TopMetal2", 3121.40, 936.58], ["TopMetal2", 11.08, 1012.18], ["TopMetal2", 3121.40, 1012.18], ["TopMetal2", 11.08, 1087.78], ["TopMetal2", 3121.40, 1087.78], ["TopMetal2", 11.08, 1163.38], ["TopMetal2", 3121.40, 1163.38], ["TopMetal2", 11.08, 1238.98], ["TopMetal2", 3121.40, 1238.98], ["TopMetal2", 11.08, 1314.58], ["TopMetal2", 3121.40, 1314.58], ["TopMetal2", 11.08, 1390.18], ["TopMetal2", 3121.40, 1390.18], ["TopMetal2", 11.08, 1465.78], ["TopMetal2", 3121.40, 1465.78], ["TopMetal2", 11.08, 1541.38], ["TopMetal2", 3121.40, 1541.38], ["TopMetal2", 11.08, 1616.98], ["TopMetal2", 3121.40, 1616.98], ["TopMetal2", 11.08, 1692.58], ["TopMetal2", 3121.40, 1692.58], ["TopMetal2", 11.08, 1768.18], ["TopMetal2", 3121.40, 1768.18], ["TopMetal2", 11.08, 1843.78], ["TopMetal2", 3121.40, 1843.78], ["TopMetal2", 11.08, 1919.38], ["TopMetal2", 3121.40, 1919.38], ["TopMetal2", 11.08, 1994.98], ["TopMetal2", 3121.40, 1994.98], ["TopMetal2", 11.08, 2070.58], ["TopMetal2", 3121.40, 2070.58], ["TopMetal2", 11.08, 2146.18], ["TopMetal2", 3121.40, 2146.18], ["TopMetal2", 11.08, 2221.78], ["TopMetal2", 3121.40, 2221.78], ["TopMetal2", 11.08, 2297.38], ["TopMetal2", 3121.40, 2297.38], ["TopMetal2", 11.08, 2372.98], ["TopMetal2", 3121.40, 2372.98], ["TopMetal2", 11.08, 2448.58], ["TopMetal2", 3121.40, 2448.58], ["TopMetal2", 11.08, 2524.18], ["TopMetal2", 3121.40, 2524.18], ["TopMetal2", 11.08, 2599.78], ["TopMetal2", 3121.40, 2599.78], ["TopMetal2", 11.08, 2675.38], ["TopMetal2", 3121.40, 2675.38], ["TopMetal2", 11.08, 2750.98], ["TopMetal2", 3121.40, 2750.98], ["TopMetal2", 11.08, 2826.58], ["TopMetal2", 3121.40, 2826.58], ["TopMetal2", 11.08, 2902.18], ["TopMetal2", 3121.40, 2902.18]]
+sources.VSS = [["TopMetal2", 11.08, 17.38], ["TopMetal2", 3121.40, 17.38], ["TopMetal2", 11.08, 92.98], ["TopMetal2", 3121.40, 92.98], ["TopMetal2", 11.08, 168.58], ["TopMetal2", 3121.40, 168.58], ["TopMetal2", 11.08, 244.18], ["TopMetal2", 3121.40, 244.18], ["TopMetal2", 11.08, 319.78], ["TopMetal2", 3121.40, 319.78], ["TopMetal2", 11.08, 395.38], ["TopMetal2", 3121.40, 395.38], ["TopMetal2", 11.08, 470.98], ["TopMetal2", 3121.40, 470.98], ["TopMetal2", 11.08, 546.58], ["TopMetal2", 3121.40, 546.58], ["TopMetal2", 11.08, 622.18], ["TopMetal2", 3121.40, 622.18], ["TopMetal2", 11.08, 697.78], ["TopMetal2", 3121.40, 697.78], ["TopMetal2", 11.08, 773.38], ["TopMetal2", 3121.40, 773.38], ["TopMetal2", 11.08, 848.98], ["TopMetal2", 3121.40, 848.98], ["TopMetal2", 11.08, 924.58], ["TopMetal2", 3121.40, 924.58], ["TopMetal2", 11.08, 1000.18], ["TopMetal2", 3121.40, 1000.18], ["TopMetal2", 11.08, 1075.78], ["TopMetal2", 3121.40, 1075.78], ["TopMetal2", 11.08, 1151.38], ["TopMetal2", 3121.40, 1151.38], ["TopMetal2", 11.08, 1226.98], ["TopMetal2", 3121.40, 1226.98], ["TopMetal2", 11.08, 1302.58], ["TopMetal2", 3121.40, 1302.58], ["TopMetal2", 11.08, 1378.18], ["TopMetal2", 3121.40, 1378.18], ["TopMetal2", 11.08, 1453.78], ["TopMetal2", 3121.40, 1453.78], ["TopMetal2", 11.08, 1529.38], ["TopMetal2", 3121.40, 1529.38], ["TopMetal2", 11.08, 1604.98], ["TopMetal2", 3121.40, 1604.98], ["TopMetal2", 11.08, 1680.58], ["TopMetal2", 3121.40, 1680.58], ["TopMetal2", 11.08, 1756.18], ["TopMetal2", 3121.40, 1756.18], ["TopMetal2", 11.08, 1831.78], ["TopMetal2", 3121.40, 1831.78], ["TopMetal2", 11.08, 1907.38], ["TopMetal2", 3121.40, 1907.38], ["TopMetal2", 11.08, 1982.98], ["TopMetal2", 3121.40, 1982.98], ["TopMetal2", 11.08, 2058.58], ["TopMetal2", 3121.40, 2058.58], ["TopMetal2", 11.08, 2134.18], ["TopMetal2", 3121.40, 2134.18], ["TopMetal2", 11.08, 2209.78], ["TopMetal2", 3121.40, 2209.78], ["TopMetal2", 11.08, 2285.38], ["TopMetal2", 3121.40, 2285.38], ["TopMetal2", 11.08, 2360.98], ["TopMetal2", 3121.40, 2360.98], ["TopMetal2", 11.08, 2436.58], ["TopMetal2", 3121.40, 2436.58], ["TopMetal2", 11.08, 2512.18], ["TopMetal2", 3121.40, 2512.18], ["TopMetal2", 11.08, 2587.78], ["TopMetal2", 3121.40, 2587.78], ["TopMetal2", 11.08, 2663.38], ["TopMetal2", 3121.40, 2663.38], ["TopMetal2", 11.08, 2738.98], ["TopMetal2", 3121.40, 2738.98], ["TopMetal2", 11.08, 2814.58], ["TopMetal2", 3121.40, 2814.58], ["TopMetal2", 11.08, 2890.18], ["TopMetal2", 3121.40, 2890.18]]
 
 [[mode]]
 name = "func"

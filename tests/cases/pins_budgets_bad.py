@@ -1,7 +1,8 @@
 """Writes bad cases for scripts/check_pins_budgets.py from the integration guide as it stands.
 
 Run by 'make check-pins-budgets-selftest' as python3 tests/cases/pins_budgets_bad.py GUIDE FOLDER. It writes
-FOLDER/swapped.rst, with grd_valid and grd_ready swapped in the north pin order, FOLDER/budget.rst, with the
+FOLDER/swapped.rst, with grd_valid and grd_ready swapped in the north pin order, FOLDER/layers.rst, with the
+west pins' layers swapped in the first row of the west pin table, FOLDER/budget.rst, with the
 lane's input budget at 55% instead of 60%, and two folders of flat timing reports: FOLDER/flat, in which
 u_lane2's functional outputs have 0.2 ns less setup slack in func than the lane alone, and FOLDER/flat_scan,
 in which u_lane1's scan outputs have 0.1 ns less hold slack in scan_shift than the lane alone.
@@ -21,6 +22,15 @@ swapped, count = ranks.subn(lambda m: m.group(2).replace(" 4 ", " 3 ", 1) + "\n"
 if count != 1:
     sys.exit("pins_budgets_bad: no grd_valid and grd_ready rows in %s" % guide)
 (folder / "swapped.rst").write_text(swapped)
+
+west = text.index(".. table:: West pins")
+row = re.search(r"^   apb_psel +in +(\S+)$", text[west:], re.M)
+if row is None:
+    sys.exit("pins_budgets_bad: no apb_psel row in the west pin table of %s" % guide)
+cell = row.group(1)
+swap = "/".join(reversed(cell.split("/"))) if "/" in cell else ("Metal5" if cell != "Metal5" else "Metal3")
+start = west + row.start(1)
+(folder / "layers.rst").write_text(text[:start] + swap + text[start + len(cell):])
 
 lane = text[text.index(".. table:: Lane port budgets"):]
 row = re.search(r"^   in +clk +both +60% .*$", lane, re.M)
