@@ -354,29 +354,34 @@ Floorplan
 ---------
 
 The memory hub abuts the north edge, and every wide interface sits there.
-APB, clocks, resets and scan are on the west edge.
+APB, clocks, resets and scan are on the west edge. From release 4.0 the
+spine runs the die's height and holds all of the top's logic; releases 1 to
+3.1 had a north strip across the die for the north end's units (Towards the
+die area goal):
 
 ::
 
-       north edge:  grd_data  grd_tile  grd_valid  grd_ready | smp_data  smp_valid  smp_ready
-      +--------------------------------------------------------------------------------------+
-      |  north strip: skid, dispatcher, drain arbiter, output buffer, APB, CDC               |
-      +----------------------------------------+---------+-----------------------------------+
-      |  u_lane0  R0                           |  spine  |  u_lane1  MY                      |
-      |  pins on its east edge                 |  north  |  pins on its west edge            |
-      |                                        | station |                                   |
-      |                                        | FIFO 0,1|                                   |
-      +----------------------------------------+         +-----------------------------------+  <- plain channel, at most 40 um
-      |  u_lane2  R0                           |  south  |  u_lane3  MY                      |
-      |  pins on its east edge                 | station |  pins on its west edge            |
-      |                                        | FIFO 2,3|                                   |
-      +----------------------------------------+---------+-----------------------------------+
-       west edge:  APB, clk, pclk, rst_n, presetn, scan
+       north edge:             grd_data  grd_tile  grd_valid  grd_ready | smp_data  smp_valid  smp_ready
+      +-----------------------------------------+---------------+---------------------------------------+
+      |  band: the west pins' wires, no cells   | spine north   |  band: plain                          |
+      +-----------------------------------------+ end: skid,    +---------------------------------------+
+      |  u_lane0  R0                            | dispatcher,   |  u_lane1  MY                          |
+      |  pins on its east edge                  | APB, CDC,     |  pins on its west edge                |
+      |                                         | drain arbiter,|                                       |
+      |                                         | output buffer,|                                       |
+      |                                         | north station |                                       |
+      +-----------------------------------------+               +---------------------------------------+  <- plain channel, one row
+      |  u_lane2  R0                            |  south        |  u_lane3  MY                          |
+      |  pins on its east edge                  |  station      |  pins on its west edge                |
+      |                                         |  FIFO 2,3     |                                       |
+      +-----------------------------------------+---------------+---------------------------------------+
+       west edge, beside the band:  APB, clk, pclk, rst_n, presetn, scan
 
-No top route passes over a lane. The southern lanes' traffic therefore runs in
-the spine, which is a logic region holding the pair stations and the staging
-FIFOs. The channel between the northern and southern lanes is a plain channel
-and holds no logic.
+No top route passes over a lane, through the channel or between a lane and
+the die's edges away from the spine. The southern lanes' traffic therefore
+runs in the spine, which is a logic region holding the pair stations and the
+staging FIFOs. The channel between the northern and southern lanes is a
+plain channel and holds no logic.
 
 North pins
 ~~~~~~~~~~
@@ -785,6 +790,40 @@ figures and the lane's new outline:
 The outline chosen from the estimate is the strip-less one at 257.28 um,
 judged at global route first, then wider spines in steps toward 284.16 um
 if it does not close there.
+
+==============  =====================================  ===========  ====================================
+Run             Outline                                Die (um2)    Result at global route
+==============  =====================================  ===========  ====================================
+top-outline-10  spine 257.28 um, density 0.80          9,278,707    188 overflow, in the spine's top
+                                                                    120 um under the north pins
+top-outline-11  spine 257.28 um, density 0.65          9,278,707    0 overflow, but hold -5.14 ns and
+                                                                    setup -14.9 ns before repair: nets
+                                                                    routed round the lanes
+top-outline-13  as -11, rings round the lanes closed   9,278,707    122 overflow, vertical, above the
+                                                                    channel
+top-outline-14  spine 284.16 um                        9,358,672    0 overflow, +0.318 / +0.147 ns
+top-outline-15  spine 270.72 um                        9,318,690    0 overflow, +0.125 / +0.133 ns
+top-outline-16  spine 264.00 um, channel one row       9,275,068    100 overflow
+top-outline-17  spine 270.72 um, channel and south     9,271,326    0 overflow, +0.118 / +0.105 ns
+                margin one row each
+==============  =====================================  ===========  ====================================
+
+Two findings moved the outline. First, the channels and the die's margins
+beside the lanes were open to routing and formed rings round the lanes with
+the spine and the band or strip; global routing's overflow removal sent
+nets round them when the spine was full, and their delays were the -3.6 to
+-4.5 ns of hold that top-outline-8 met below a 284 um spine
+(top-grt-5). The floorplan now closes them. Second, the estimate's cut held:
+the busiest cut after placement was 464 signals at the north lanes' middle
+(top-outline-17), about 60% of the tracks that global routing keeps, and
+the spine needed between 264.00 and 270.72 um for it, where 9.28 mm2 left
+257.28 um. The channel, closed to routing and holding nothing, and the south
+margin, which has no pins, were cut to one row each, which brings a 270.72 um
+spine within the goal: die 3,132.48 x 2,959.74 um, 9,271,326 um2. The
+floorplan check's rule for the spine (the cut at 37.5% of all vertical
+tracks, which sized the strip floorplan's spine) is not met by this spine,
+484 signals against 382 tracks, and stands open in the project's list of
+open items; the spine routes.
 
 Routing layers
 ~~~~~~~~~~~~~~

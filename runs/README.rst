@@ -64,6 +64,14 @@ grd_top-signoff-4      top    sign-off          +0.175    0.000     +0.078     n
 `top-outline-7`_       top    global route      -1.770    -16.281   +0.130     164,736   not run   444,140 (97.1%)
 `top-outline-8`_       top    global route      +0.228    0.000     +0.139     4         not run   see record
 `top-outline-9`_       top    global route      +0.324    0.000     +0.136     0         not run   371,537 (91.2%)
+`top-outline-10`_      top    global route      -0.077    not kept  +0.142     188       not run   365,589
+top-outline-11         top    global route      -4.912    -61.639   +0.066     0         not run   see record
+top-outline-12         top    global route      not kept  not kept  not kept   0         not run   see record
+top-outline-13         top    global route      +0.526    0.000     +0.138     122       not run   373,650
+`top-outline-14`_      top    detailed route    +0.318    0.000     +0.147     0         0         371,769 (93.7%)
+top-outline-15         top    global route      +0.125    0.000     +0.133     0         not run   376,279 (94.1%)
+top-outline-16         top    global route      not kept  not kept  not kept   100       not run   see record
+top-outline-17         top    global route      +0.118    0.000     +0.105     0         not run   374,499 (94.3%)
 top-final-6            top    detailed route    -0.344    -1.080    +0.074     0         0         469,824 (92.2%)
 top-eco-3              top    ECO               +0.141    0.000     +0.073     n/a       0         469,797 (92.2%)
 `release-1`_           lane   sign-off          +0.707    0.000     +0.057     n/a       0 (deck)  499,965 (55.2%)
@@ -109,7 +117,7 @@ clock tree's setup where global routing did not end. release-2 grt and
 release-2 ECO are the top's global route and ECO stages in the release run
 release-2, described in its record; the ECO row gives the flow's figures
 after the ECO, against -0.156 ns setup and -0.109 ns hold before it.
-release-3 grt and release-3 ECO are the same stages of release-3. release-3.1 first is the sign-off of the first release-3.1 run, whose top failed routing, LVS and parasitics on two nets that the ECO left open; release-3.1 grt and release-3.1 ECO are the stages of the release run, and mutants-2 is the mutants check before and after the drain's tile-end marker, all described in release-3.1 and mutants-2. mutants-1 is the mutants check alone, three times on the top and once on
+top-outline-11 to -13 are described in the record of top-outline-10, and top-outline-15 to -17 in that of top-outline-14; the global-route row of top-outline-11 reads the stage after its repairs, which routes round the lanes spoiled (`top-grt-5`_ describes the cause), and that of top-outline-13 gives the clock tree's slacks where global routing did not end. top-outline-14's detailed route row gives global route's slacks and the router's marker count. release-3 grt and release-3 ECO are the same stages of release-3. release-3.1 first is the sign-off of the first release-3.1 run, whose top failed routing, LVS and parasitics on two nets that the ECO left open; release-3.1 grt and release-3.1 ECO are the stages of the release run, and mutants-2 is the mutants check before and after the drain's tile-end marker, all described in release-3.1 and mutants-2. mutants-1 is the mutants check alone, three times on the top and once on
 the lane, so it has no timing or layout figures. Its record gives the
 control mutants of each run and why the top's figure is 19 of 20 in some
 runs and 18 of 20 in others.
@@ -246,4 +254,7 @@ through.
 .. _top-outline-7: top-outline-7.rst
 .. _top-outline-8: top-outline-8.rst
 .. _top-outline-9: top-outline-9.rst
+.. _top-outline-10: top-outline-10.rst
+.. _top-outline-14: top-outline-14.rst
+.. _top-grt-5: top-grt-5.rst
 .. _release-1: release-1.rst

@@ -3,7 +3,7 @@ top-outline-10 to -13
 
 The strip-less floorplan (``grd_top_FLOORPLAN=spine``) with the lane of
 shared tie cells (1,420.80 x 1,455.30 um) and release-3.1's RTL, on the
-9.28 mm2 outline of the estimate in doc/plan.rst (Towards the die area
+9.28 mm2 outline of the estimate in the Covellite-GRD plan (Towards the die area
 goal): spine 257.28 um, channel 11.34 um, band 30.24 um, die 3,119.04 x
 2,974.86 um (9,278,707 um2). Each run is ``make grd_top-grt
 grd_top_FLOORPLAN=spine grd_top_SPINE_WIDTH=257.28`` with the settings
@@ -60,7 +60,7 @@ gcells at y 2,840 to 2,920 um), horizontal, among the grid output's nets
 
 At the density of 0.65 (top-outline-11) the placer spread the north half
 further down and global routing reached zero overflow, but the slacks
-before repair collapsed. The cause is in runs/top-grt-4.rst: routes round
+before repair collapsed. The cause is in the record of top-grt-5: routes round
 the lanes through the channels and the die's margins. With every such ring
 closed (top-outline-13, now the flow's floorplan), the nets that had gone
 round the lanes (85 to 90 nets) stayed in the spine, and its north half

@@ -1,4 +1,4 @@
-top-grt-4
+top-grt-5
 =========
 
 The cause of the hold misses that the top's global-route stage read below
