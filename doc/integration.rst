@@ -328,11 +328,11 @@ the die edge.
    =========  ========================  ===============================================
    Metal1     none                      none
    Metal2     244 at the north edge     0.62 um wide, 1.21 um deep from the die edge
-   Metal3     98 at the west edge       0.62 um wide, 1.21 um deep from the die edge
+   Metal3     49 at the west edge       0.62 um wide, 1.21 um deep from the die edge
    Metal4     none                      none
-   Metal5     none                      none
+   Metal5     49 at the west edge       0.62 um wide, 1.21 um deep from the die edge
    TopMetal1  none                      none
-   TopMetal2  41 VDD and 41 VSS straps  10 um wide (the 6 um strap and 2 um either
+   TopMetal2  39 VDD and 39 VSS straps  10 um wide (the 6 um strap and 2 um either
                                         side), from the west to the east die edge
    =========  ========================  ===============================================
 
@@ -371,15 +371,17 @@ views' clock-to-output delays are up to 0.045 ns pessimistic.
 Open items
 ----------
 
-The figures of this guide come from the release run release-3.1 (runs/),
+The figures of this guide come from the release run release-4.0 (runs/),
 except the comparison of the timing views above, which was made on
 release-1.
 
-- The top is not signed off: its sign-off passes every check, and its die of
-  9.80 mm2 is over the goal of 9.28 mm2.
+- The block is signed off at both levels. The floorplan check's own rule
+  for the spine's cut (the plan's track use, which sized the strip
+  floorplan's spine) is not met by the 270.72 um spine, which routed
+  without overflow; it stands open in the project's list of open items.
 - The supply straps end at the core edge, and the chip draws their
   extension over the core margin.
-- The flow's own static drop analysis of the top reads 0.79% on VDD, where
+- The flow's own static drop analysis of the top reads 2.03% on VDD, where
   sign-off reads 0.41% on the worse rail with the same feed points. The
   flow takes an activity of 0.1 in place of the workload and the layer
   resistances of its parasitic estimates in place of the kit's, as the plan

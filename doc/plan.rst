@@ -496,16 +496,19 @@ flow/outline.py derives both outlines from the synthesized netlists, with
 every flip-flop counted at its scan cell's area and the synthesis buffers
 left out. The figures below are those of lane-final-4 and top-place-6.
 
-The lane: 430,036 um2 of cells and 652,089 um2 of SRAMs at 52% need a core of
-2,081,000 um2. The SRAM rows with their 40 um halos set the width, and the
-height follows, rounded up to whole rows (2,085,730 um2):
+The lane: 407,734 um2 of cells and 652,089 um2 of SRAMs at 52% need a core of
+2,038,121 um2. The SRAM rows with their 40 um halos set the width, and the
+height follows, rounded up to whole rows (2,043,051 um2). From release 4.0
+the tie cells are counted shared, one for every 8 tied pins, as the flow
+places them; with one a pin the cells counted 430,036 um2 and the lane was
+1,485.54 um high (2.111 mm2) up to release 3.1:
 
 =========================  ==============================================
 Figure                     Lane
 =========================  ==============================================
-die                        1,420.80 x 1,485.54 um (2.111 mm2)
-core                       1,411.20 x 1,477.98 um (2.086 mm2)
-utilization                51.9% at the floorplan, 55.3% routed (release-2)
+die                        1,420.80 x 1,455.30 um (2.068 mm2)
+core                       1,411.20 x 1,447.74 um (2.043 mm2)
+utilization                51.9% at the floorplan, 55.3% routed (release-4.0)
 =========================  ==============================================
 
 The top: four lanes in two rows with a plain channel of 18.90 um between
@@ -565,16 +568,22 @@ The drain chain's tile-end marker (Drain) adds one signal to every cut that
 the chain crosses, from the south station to the north station and from there
 to the output buffer in the strip.
 
-=========================  ==============================================
-Figure                     Top
-=========================  ==============================================
-die                        3,145.92 x 3,114.72 um (9.799 mm2)
-core                       3,125.76 x 3,092.04 um
-spine                      284.16 x 2,989.98 um
-north strip                3,125.76 x 102.06 um
-channel                    18.90 um between the north and south lanes
-logic utilization          31.3% of the strip and spine at the floorplan
-=========================  ==============================================
+The outline of release 3.1 and that of release 4.0, which has no strip
+(Towards the die area goal):
+
+=========================  ==================================  ==========================================
+Figure                     Top, release 3.1                    Top, release 4.0
+=========================  ==================================  ==========================================
+die                        3,145.92 x 3,114.72 um (9.799 mm2)  3,132.48 x 2,959.74 um (9.271 mm2)
+core                       3,125.76 x 3,092.04 um              3,112.32 x 2,944.62 um
+spine                      284.16 x 2,989.98 um                270.72 x 2,944.62 um
+north strip                3,125.76 x 102.06 um                none; a plain band of 30.24 um over each
+                                                               north lane
+channel                    18.90 um between the lanes          3.78 um between the lanes
+south margin               11.34 um                            3.78 um
+logic utilization          31.3% of the strip and spine at     34.8% of the spine at the floorplan
+                           the floorplan
+=========================  ==================================  ==========================================
 
 A spine sized at 70% of every vertical track (138.7 um, top-place-2) left
 global routing without an end (top-grt-1), which is why the cut is counted
@@ -584,38 +593,41 @@ Size as placed
 ~~~~~~~~~~~~~~
 
 flow/cell_kinds.py counts the cells of a routed level by kind (``make
-cell-reports``). The figures are those of the release run release-3.1, each
+cell-reports``). The figures are those of the release run release-4.0, each
 level after its ECO. The estimates were 16,000 cells for the lane and 14,000
 for the top.
 
 ========================  ======  ===========  ======  ===========
 Kind                      Lane    Area (um2)   Top     Area (um2)
 ========================  ======  ===========  ======  ===========
-logic                     22,263  222,572      4,197   43,208
-flip-flops and latches    2,535   161,001      3,598   228,658
+logic                     22,263  222,572      4,197   43,504
+flip-flops and latches    2,535   161,001      3,598   228,678
 clock gates               40      1,234        36      1,110
-tie cells                 3,513   25,496       648     4,703
-hold buffers              1,142   18,648       1,084   17,701
-repeaters                 6,182   40,641       3,148   26,376
-clock tree                950     32,271       1,227   48,432
+tie cells                 711     5,160        637     4,623
+hold buffers              1,002   16,362       1,195   19,514
+repeaters                 6,150   39,859       3,004   26,432
+clock tree                942     31,777       1,250   49,673
 lockup latches            0       0            4       116
-antenna diodes            46      250          139     757
-total without fill        36,671  502,113      14,081  371,061
+antenna diodes            59      321          303     1,649
+total without fill        33,702  478,286      14,224  375,300
 ========================  ======  ===========  ======  ===========
 
 The top's cells fell from 19,632 (466,890 um2) in release-2 to 13,563
 (365,551 um2) in release-3, mostly by the smaller output buffer, and its
 diodes from 1,797 to 163 once the antenna repair worked from the lane
-abstract's antenna areas. Release-3.1 has 14,081: 35 more flip-flops for
-the tile-end marker, and 244 more logic cells and 351 more repeaters from
-the marker and from the repair to the lane pin budgets and the 1.2 ns slew
-limit, a split that was not measured.
+abstract's antenna areas. Release-3.1 had 14,081 (371,061 um2): 35 more
+flip-flops for the tile-end marker, and more logic and repeaters from the
+marker and from the repair to the lane pin budgets and the 1.2 ns slew
+limit. Release-4.0 has 14,224 (375,300 um2) on the strip-less floorplan,
+with 164 more antenna diodes and 111 more hold buffers than release-3.1; a
+split of the causes was not measured.
 
 Every flip-flop of the kit has a reset pin, and a flip-flop without a reset
-ties it high. The flow gave each tied pin a tie cell of its own (3,571 at
-the top, 3,513 in the lane). At the top, tied pins within 30 um share a
-cell, up to the kit's fanout of 8, which leaves 648 in release-3.1; the lane keeps one a
-pin. The top's hold buffers follow from its hold
+ties it high. The flow gave each tied pin a tie cell of its own (3,606 at
+the top, 3,513 in the lane). From release 4.0 tied pins within 30 um share a
+cell at both levels, up to the kit's fanout of 8, which leaves 711 in the
+lane (from 3,513, 25,496 um2 in release-3.1) and 637 at the top. The top's
+hold buffers follow from its hold
 margin of 0.15 ns (flow/settings.mk), and its clock tree is deep because its
 registers are balanced against the lanes' insertion delay (about 2 ns at
 slow). The lane holds more than twice its estimate: its multipliers are
@@ -938,7 +950,7 @@ takes more than its 60%. The top's flow therefore holds its own side as an
 implementation constraint (constraints/grd_top_budgets.sdc, read by the flow
 alone). Every functional output of a lane is given an input delay at its
 budget, which is the lane's mean register clock arrival (written with the
-lane's views, 1.767 ns from its clock pin at the slow corner in release-3.1)
+lane's views, 1.774 ns from its clock pin at the slow corner in release-4.0)
 plus 40% of the period less the 0.26 ns uncertainty that the lane's own
 sign-off already charged. Every functional input of a lane gets an output
 delay that makes it due within 60% of the period of that mean. Both are set
@@ -947,9 +959,9 @@ stay in force beside them, and the later arrival counts, so repair at every
 stage works to the budget. In release 3.0 nothing held the top to it, and
 u_lane1's drn_valid reached the north station's merge selects through an
 inverter and a nand2 on 0.149 pF, which kept 0.662 ns in the flat design
-against 1.840 ns for the lane alone. In release-3.1 u_lane1's functional
-outputs keep 4.392 ns flat against 1.798 ns alone, and the worst of the four
-lanes 3.964 ns.
+against 1.840 ns for the lane alone. In release-4.0 u_lane1's functional
+outputs keep 3.791 ns flat against 1.802 ns alone, and the worst of the four
+lanes 3.750 ns (4.392 and 3.964 ns in release-3.1).
 
 Two parts of the budget are not held this way. The hold side is left to the
 lanes' own arcs, because OpenSTA's port delays are not given per corner and
@@ -963,8 +975,9 @@ The kit's Liberty allows 2.51 ns of slew, which repair at global route, with
 its 40% margin, left at 1.50 ns, so a long select line kept 1.38 ns in release
 3.0. The top's flow now sets a limit of 1.2 ns on its data nets, which repair
 at global route works to with the same margin and the ECO with 20%. The
-worst slew on the top's data nets of the release-3.1 layout is 0.965 ns, at
-_9372_/A at the slow corner in func (``make check-flat-timing``).
+worst slew on the top's data nets of the release-4.0 layout is 1.067 ns, at
+u_north_station.g_stage[0].u_fifo.push_data[31]_reg/D at the slow corner in
+func (``make check-flat-timing``; 0.965 ns in release-3.1).
 
 A flat timing run of both levels with extracted parasitics confirms these
 budgets, and compares each lane's boundary in the flat design with the lane

@@ -2,31 +2,31 @@ name,figure,value
 grd_lane,bench_samples_per_kcycle,438
 grd_lane,bench_samples_per_kcycle_whole_run,421
 grd_lane,bench_workload_end_ns,402222
-grd_lane,cell_area_um2,502113
-grd_lane,core_area_um2,2.08573e+06
-grd_lane,die_area_um2,2.11066e+06
+grd_lane,cell_area_um2,478287
+grd_lane,core_area_um2,2.04305e+06
+grd_lane,die_area_um2,2.06769e+06
 grd_lane,excepted_endpoints,0
 grd_lane,exceptions,1
-grd_lane,hold_slack_ns,0.059486
+grd_lane,hold_slack_ns,0.050933
 grd_lane,period_ns,8.7
-grd_lane,power_mw,54.0085
-grd_lane,setup_slack_ns,0.452816
+grd_lane,power_mw,53.8143
+grd_lane,setup_slack_ns,0.389457
 grd_lane,synth_cells,34786
 grd_lane,timed_endpoints,10923
-grd_lane,wire_length_um,1.4131e+06
+grd_lane,wire_length_um,1.38662e+06
 grd_top,bench_samples_per_kcycle,438
 grd_top,bench_samples_per_kcycle_whole_run,421
 grd_top,bench_workload_end_ns,402222
-grd_top,cell_area_um2,371061
-grd_top,core_area_um2,9.66497e+06
-grd_top,die_area_um2,9.79866e+06
-grd_top,excepted_endpoints,276
+grd_top,cell_area_um2,375300
+grd_top,core_area_um2,9.1646e+06
+grd_top,die_area_um2,9.27133e+06
+grd_top,excepted_endpoints,280
 grd_top,exceptions,7
-grd_top,hold_slack_ns,0.09461
+grd_top,hold_slack_ns,0.095314
 grd_top,max_delays_ns,48.7
 grd_top,period_ns,8.7
-grd_top,power_mw,231.391
-grd_top,setup_slack_ns,0.170394
+grd_top,power_mw,231.154
+grd_top,setup_slack_ns,0.087352
 grd_top,synth_cells,8794
-grd_top,timed_endpoints,16098
-grd_top,wire_length_um,1.63286e+06
+grd_top,timed_endpoints,16100
+grd_top,wire_length_um,1.7649e+06

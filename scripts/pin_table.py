@@ -147,8 +147,12 @@ def main():
     define("die", "%s x %s um" % (um(die[2] - die[0]), um(die[3] - die[1])))
     define("die_area", "%.3f mm2" % ((die[2] - die[0]) * (die[3] - die[1]) / 1e6))
     define("core", "(%s, %s) to (%s, %s) um" % tuple(um(v) for v in core))
-    define("margin", "%s um on the west and east edges and %s um on the south and north edges"
-           % (um(core[0] - die[0]), um(core[1] - die[1])))
+    if abs((core[1] - die[1]) - (die[3] - core[3])) < 0.005:
+        define("margin", "%s um on the west and east edges and %s um on the south and north edges"
+               % (um(core[0] - die[0]), um(core[1] - die[1])))
+    else:
+        define("margin", "%s um on the west and east edges, %s um on the south edge and %s um on the north edge"
+               % (um(core[0] - die[0]), um(core[1] - die[1]), um(die[3] - core[3])))
     define("lane_size", "%s x %s um" % (um(lane[2] - lane[0]), um(lane[3] - lane[1])))
     define("spine", "x = %s to %s um, %s um wide" % (um(spine[0]), um(spine[1]), um(spine[1] - spine[0])))
     define("strip", "y = %s to %s um, %s um high" % (um(strip[0]), um(strip[1]), um(strip[1] - strip[0])))
