@@ -759,8 +759,10 @@ goal stays open.
 
 Release 4.0 takes two changes that the outlines above did not make: a
 smaller lane, and the strip-less floorplan with a spine wide enough for its
-cut. The estimate was made before the top's runs, from release-3.1's
-figures and the lane's new outline:
+cut. The estimate below was worked out from release-3.1's figures and the
+lane's new outline, and its outline at 257.28 um was that of the top's
+first run (top-outline-10). It was written down here after that run had
+overflowed at global route, and uses none of its figures:
 
 - The lane's tie cells are shared as at the top (up to 8 pins within 30 um,
   flow/share_ties.py). flow/outline.py now counts one tie cell for every 8
