@@ -110,7 +110,10 @@ lane's tie sharing removed 2,802 of its 3,513 tie cells, leaving 711, and
 the top's 2,985 of 3,606; the top's routed layout holds 637.
 
 Not checked in this run: the proofs of ``make formal``, the self-tests and
-the model tests are not part of ``make signoff``; they ran in a CI run
-(.ci/run with an empty HOME) on a clean clone of the release's records
-commit, which is named in the README's closing figures. The top's wire
-estimates were not fitted again to this floorplan (README, open items).
+the model tests are not part of ``make signoff``. They ran in a CI run
+(.ci/run with an empty HOME, 10:09 to 10:28 UTC) on a clean clone of the
+records commit "Release 4.0 records: ..." (2d8564a), which ended with exit
+status 0; in that run the floorplan check counted 494 signals across the
+spine's cut of CI's own placed top, and printed the item as open. The
+top's wire estimates were not fitted again to this floorplan (README, open
+items).
