@@ -102,8 +102,8 @@ open since tb/pending lists it: the spine's cut rule (484 signals at y
 2,191 um against 382 tracks).
 
 The hand-off wrote 28 files (build/handoff/MANIFEST.csv). The pictures, the
-integration guide's pin table (doc/integration_pins.rst) and the cells by
-kind of doc/plan.rst (Size as placed) come from this run; the pin table
+integration guide's pin table and the cells by kind of the Covellite-GRD
+plan (Size as placed) come from this run; the pin table
 was written again from the same database after the run, with the margins
 of the south and north edges told apart (scripts/pin_table.py). The
 lane's tie sharing removed 2,802 of its 3,513 tie cells, leaving 711, and

@@ -34,13 +34,13 @@ Release 4.0 changes, against release 3.1:
 - The top has no north strip. The spine runs the die's height and holds
   every top cell, a plain band over the north lanes carries the west pins'
   wires, the spine is 270.72 um wide, and the channel between the lanes and
-  the south margin are one row each (doc/plan.rst, Towards the die area
-  goal): die 3,132.48 x 2,959.74 um, 9,271,326 um2, from 9,798,660 um2.
+  the south margin are one row each (Covellite-GRD plan, Towards the die
+  area goal): die 3,132.48 x 2,959.74 um, 9,271,326 um2, from 9,798,660 um2.
 - The top's routing no longer passes through the channels or between a lane
   and the die's edges away from the spine. Those regions formed rings round
   the lanes that global routing took when the spine was full, which was the
   cause of the -3.6 to -4.5 ns of hold that spines below 284 um met at global
-  route (runs/top-grt-5.rst).
+  route (the record of run top-grt-5).
 - The west pins lie on Metal3 and Metal5 in turn beside the band over
   u_lane0; the integration guide, its pin table and `make check-pins-budgets`
   follow, and the sign-off's feed points follow the new grid.
@@ -66,7 +66,7 @@ runs are described in [runs/](runs/README.rst).
 | Clock gate enables of the top, slow corner | at least 0 | +0.198 ns at worst (u_drain_arb.u_output_gate) | release-4.0, build/grd_top/reports/6_final_clock_gates.txt |
 | Port registers within 0.5 ns of the mean clock arrival | at most 0.5 ns | top 0.408 ns, lane 0.299 ns | release-4.0 |
 | Sample to lane input register | at most 5 cycles | 4 cycles, RTL assertion sample_latency | every bench run |
-| Grid word read-modify-write | at most 5 cycles | 3 cycles | lane RTL, doc/plan.rst |
+| Grid word read-modify-write | at most 5 cycles | 3 cycles | lane RTL, Covellite-GRD plan (Lane update pipeline) |
 | Output buffer at one beat per cycle | no credit withheld with grd_ready high | 11 entries, RTL assertion full_rate (fires at 10) | every bench run |
 | Lane size | about 16,000 cells, 5 SRAMs | 33,702 cells placed and routed (34,786 at synthesis), 711 of them tie cells shared by nearby pins | release-4.0 |
 | Top size | about 14,000 cells | 14,224 cells placed and routed (8,794 at synthesis), 637 of them tie cells shared by nearby pins | release-4.0 |
@@ -77,15 +77,15 @@ runs are described in [runs/](runs/README.rst).
 | Top static IR drop, fed at both ends of every TopMetal2 strap | at most 1.0% | 0.41% on the worse rail | release-4.0 |
 | Power, workload, typical corner | reported | lane 53.81 mW; top 231.2 mW, with each lane counted at its own run's 53.81 mW | release-4.0 |
 | Coverage | 90% lines and branches | lane 100% and 100%; top 100% of 863 lines and 99.3% of branches (304 of 306: the lost and repeated marker cases, reached by `make bench-beat-loss` alone) | release-4.0 |
-| Mutants | 85% and 70% control | top 29 of 30 and 18 of 20; lane 30 of 30 and 18 of 20; each survivor proved by `make formal` to change nothing the block uses | release-4.0, runs/mutants-2.rst |
+| Mutants | 85% and 70% control | top 29 of 30 and 18 of 20; lane 30 of 30 and 18 of 20; each survivor proved by `make formal` to change nothing the block uses | release-4.0, mutants-2 |
 | DRC and LVS | clean | 0 markers, LVS passes at both levels, no open net | release-4.0 |
 | Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, top SIGNOFF PASS; both pass `--release` | release-4.0 |
 
 The lane holds more than twice the planned cells: its multipliers are split
 into half products to meet 8.70 ns at the slow corner, and every flip-flop
 of the kit has a reset pin, so each flip-flop with a synchronous reset ties
-that pin high, now through tie cells shared by nearby pins. doc/plan.rst
-(Size as placed) gives both levels' cells by kind.
+that pin high, now through tie cells shared by nearby pins. The
+Covellite-GRD plan (Size as placed) gives both levels' cells by kind.
 
 ## Release 4.0
 
@@ -152,7 +152,7 @@ Open at release 4.0:
 - The flow's own static drop of the top reads 2.03% on VDD (0.79% in
   release 3.1) against sign-off's 0.41%, because it takes an activity of
   0.1 for the workload and the layer resistances that the flow's parasitic
-  estimates leave in the database (doc/plan.rst, Flow and sign-off drop);
+  estimates leave in the database (Covellite-GRD plan, Flow and sign-off drop);
   sign-off's is held to the limit. Why the flow's figure rose with the
   strip-less floorplan was not looked into.
 
