@@ -479,11 +479,66 @@ unmarked  unmarked, numbered 511 (the      1         the next tile's tag, and th
 After a reset the beat before the first counts as a marked beat 511. With no
 beat lost or repeated, the marked beats are the beats 511 and every tile
 leaves as beats 0 to 511. The loss of a marked beat also mislabels beat 0 of
-the next tile, which leaves as beat 511 of the tile before. Two lost or
-repeated beats in one tile are not covered.
+the next tile, which leaves as beat 511 of the tile before. Two faults in one
+tile are given in `Credit recovery`_.
 
-The markers realign the labels only. A lost beat keeps the buffer entry that
-its credit reserved, so from then on the drain loses one cycle in 11 at full
-rate and IDLE stays 0 until a core reset. A repeated beat fills an entry that
-no credit reserved, so the buffer can overflow while grd_ready is low.
-Neither happens while the credit protocol above is kept.
+Credit recovery
+~~~~~~~~~~~~~~~
+
+The markers realign the labels. The credits are realigned by the arbiter's
+credit echo, from release 4.1 on. Every lane's beat reaches the buffer a fixed
+8 cycles after the arbiter's credit register sent its credit, so the arbiter
+delays each cycle's credit by 8 cycles and knows in which cycles a beat is
+due. The buffer then applies two rules:
+
+- A beat that is due and does not arrive is lost. The entry that its credit
+  reserved is freed in the cycle in which it was due, as if the beat had
+  been taken.
+- A beat that arrives when no beat is due had no credit, and is dropped
+  without being written, whether the buffer is full or not.
+
+Every beat written therefore has its entry reserved, so the buffer never
+overflows, and the free count equals the entries neither reserved nor
+filled from the cycle after the fault. That cycle is the recovery point.
+From there the drain runs at one beat per cycle with all 11 entries, IDLE
+returns once the drain ends, and RUN can be cleared without a core reset. A
+repeated beat that arrives in a cycle where a beat is due cannot be told
+from that beat. It is written in its place, and the beat that was due is
+lost as above. No status bit records a fault. The grid stream shows a lost
+beat as a skipped number, and the register map is that of release 4.0.
+Without a fault the echo changes nothing, and the function, latencies and
+throughput are those of release 4.0. Assertion ``echo_in_step``
+(grd_drain_arb.sv) checks that every beat arrives exactly when due.
+
+The outcomes below are for a tile with tag T followed by a tile with tag
+T+1, with beats numbered as the lane sends them and labels given as
+tag/number. A repeated beat arrives in a cycle where no beat is due. A north
+lane (0 or 1) and a south lane (2 or 3) give the same outcome, because their
+round trips are equal.
+
+==========================  =================================================  ====================================
+Fault in tile T             Grid stream                                        Credits
+==========================  =================================================  ====================================
+unmarked beat b lost        T/0 to T/b-1, then beats b+1 to 510 as T/b to      entry freed in the cycle in which
+                            T/509, beat 511 as T/511, then T+1/0 to T+1/511    beat b was due
+marked beat 511 lost        T/0 to T/510, then beat 0 of T+1 as T/511 (T's     entry freed in the cycle in which
+                            tag is freed), then T+1/1 to T+1/511               beat 511 was due
+unmarked beat b repeated    T/0 to T/511, then T+1/0 to T+1/511                copy dropped on arrival, buffer
+                                                                               never over 11 entries
+marked beat 511 repeated    T/0 to T/511, then T+1/0 to T+1/511                copy dropped on arrival
+beats b1 < b2 lost          beats b1+1 to b2-1 one short, b2+1 to 510 two      each entry freed in its own due cycle
+                            short, beat 511 as T/511, then T+1 as sent
+beats b and 511 lost        beats b+1 to 510 as T/b to T/509, beats 0 and 1    each entry freed in its own due cycle
+                            of T+1 as T/510 and T/511, beats 2 to 510 of
+                            T+1 as T+1/1 to T+1/509, beat 511 as T+1/511
+one lost, one repeated      as for the lost beat alone                         as for the lost beat alone
+fault before a core reset   beats still in the block are lost with the reset   the reset clears the echo, the count,
+                            (Resets), and the first tile after it leaves as    the buffer and the tag queue
+                            0 to 511 with its own tag
+==========================  =================================================  ====================================
+
+A fault in the last cycles before a core reset is cleared with everything
+else, including a lost beat whose due cycle falls after the reset. In
+release 4.0 a lost beat kept its entry until a core reset, so the drain lost
+one cycle in 11 and IDLE stayed 0, and a repeated beat filled an entry that
+no credit reserved, so the buffer could overflow while grd_ready was low.
