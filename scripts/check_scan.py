@@ -33,17 +33,17 @@ def run(command, log, timeout):
         stop("%s stopped with exit %d, see %s" % (command[0], status, log))
 
 
-def placed_netlist(level, work):
-    final = Path("build") / level / "6_final.v"
+def placed_netlist(level, folder, work):
+    final = folder / "6_final.v"
     if final.exists():
         return final
 
     # before the final netlist, the newest database that has the chains
     stages = ["5_4_route", "5_3_grt", "5_2_cts", "5_1_scan"]
-    found = [Path("build") / level / (stage + ".odb") for stage in stages]
+    found = [folder / (stage + ".odb") for stage in stages]
     found = sorted([path for path in found if path.exists()], key=lambda path: -path.stat().st_mtime)
     if not found:
-        stop("%s has neither 6_final.v nor a database with scan chains" % level)
+        stop("%s has neither 6_final.v nor a database with scan chains in %s" % (level, folder))
     print("note: %s has no final netlist yet, so %s is simulated" % (level, found[0]))
     netlist = work / (level + "_" + found[0].stem + ".v")
     script = work / "write_netlist.tcl"
@@ -185,6 +185,7 @@ def main():
     parser.add_argument("--chains", type=Path)
     parser.add_argument("--lane-chains", type=Path, default=Path("build/grd_lane/scan_chains.json"))
     parser.add_argument("--netlist", type=Path, action="append")
+    parser.add_argument("--build", type=Path, help="folder of the level's layout, build/LEVEL by default")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--macro-liberty", nargs="*", default=[])
     parser.add_argument("--work", type=Path, required=True)
@@ -197,10 +198,13 @@ def main():
             stop("%s not found" % tool)
 
     # inputs
-    chains = load_chains(args.chains or Path("build") / args.level / "scan_chains.json", args.lane_chains)
-    netlists = args.netlist or [placed_netlist(args.level, work)]
+    folder = args.build or Path("build") / args.level
+    chains_path = args.chains or folder / "scan_chains.json"
+    chains = load_chains(chains_path, args.lane_chains)
+    netlists = args.netlist or [placed_netlist(args.level, folder, work)]
     if args.level == "grd_top" and not args.netlist:
-        netlists.append(placed_netlist("grd_lane", work))
+        netlists.append(placed_netlist("grd_lane", Path("build/grd_lane"), work))
+    print("%s: chains of %s, netlists %s" % (args.level, chains_path, " ".join(str(path) for path in netlists)))
     design = json.loads(Path("designs/%s.json" % args.level).read_text())
     resets = {entry["port"]: entry["active"] for entry in [design["reset"]] + design.get("more_resets", [])}
     libraries = [args.liberty] + args.macro_liberty

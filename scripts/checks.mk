@@ -1,4 +1,11 @@
 # design checks that the sign-off command does not make
+
+# the top under check, release 4.0's by default, and the folder of the checks' outputs
+TOP_BUILD ?= build/grd_top
+TOP_SIGNOFF ?= build/signoff/grd_top
+TOP_RTL ?= $(RTL_grd_top)
+CHECK_WORK ?= build
+
 CHECK_SCAN = $(PYTHON) scripts/check_scan.py --liberty $(CELL_LIB_typ) --macro-liberty $(SRAM_LIB_typ)
 FLAT_LIBS = LIBS_slow="$(LIBS_grd_lane_slow)" LIBS_fast="$(LIBS_grd_lane_fast)"
 FLAT_SDC = TOP_SDC_func=$(grd_top_SDC_func) TOP_SDC_scan_shift=$(grd_top_SDC_scan_shift) \
@@ -42,7 +49,7 @@ route-opens-selftest:
 # four-state simulation of the RTL through both resets
 check-xprop:
 	@echo "== four-state run of the RTL after reset"
-	@scripts/check_xprop.sh build/xprop $(RTL_grd_top)
+	@scripts/check_xprop.sh $(CHECK_WORK)/xprop $(TOP_RTL)
 
 check-xprop-selftest:
 	@$(call reject,xprop,scripts/check_xprop.sh build/tests/xprop_work tests/cases/xprop_bad_top.sv,smp_ready=x)
@@ -50,9 +57,9 @@ check-xprop-selftest:
 # scan shift through every chain of both levels
 check-scan:
 	@echo "== scan shift, grd_lane"
-	@$(CHECK_SCAN) --level grd_lane --work build/scan/grd_lane
+	@$(CHECK_SCAN) --level grd_lane --work $(CHECK_WORK)/scan/grd_lane
 	@echo "== scan shift, grd_top with four lanes"
-	@$(CHECK_SCAN) --level grd_top --work build/scan/grd_top
+	@$(CHECK_SCAN) --level grd_top --build $(TOP_BUILD) --work $(CHECK_WORK)/scan/grd_top
 
 check-scan-selftest:
 	@$(call reject,scan,$(CHECK_SCAN) --level grd_lane --netlist tests/cases/scan_bad_lane.v \
@@ -61,12 +68,12 @@ check-scan-selftest:
 # flat timing of the top with its four lanes, one corner a session
 flat-sessions:
 	@echo "== flat timing sessions"
-	@scripts/flat_inputs.sh grd_lane build/flat
-	@scripts/flat_inputs.sh grd_top build/flat
-	@$(FLAT_LIBS) $(FLAT_SDC) scripts/flat_sessions.sh build/flat
+	@scripts/flat_inputs.sh grd_lane $(CHECK_WORK)/flat build/grd_lane build/signoff/grd_lane
+	@scripts/flat_inputs.sh grd_top $(CHECK_WORK)/flat $(TOP_BUILD) $(TOP_SIGNOFF)
+	@$(FLAT_LIBS) $(FLAT_SDC) scripts/flat_sessions.sh $(CHECK_WORK)/flat
 
 check-flat-timing: flat-sessions
-	@$(PYTHON) scripts/check_flat_timing.py build/flat/reports
+	@$(PYTHON) scripts/check_flat_timing.py $(CHECK_WORK)/flat/reports
 
 check-flat-timing-selftest:
 	@$(call reject,flat_timing,rm -rf build/tests/flat && $(PYTHON) tests/cases/flat_bad.py build/tests/flat \
@@ -78,8 +85,8 @@ check-flat-timing-selftest:
 
 # clock arrival across the lane boundary, and utilization
 check-clock-boundary: flat-sessions
-	@$(CHECK_OPENROAD_PYTHON) scripts/check_clock_boundary.py build/flat/reports build/grd_lane/6_final.odb \
-		build/grd_top/6_final.odb
+	@$(CHECK_OPENROAD_PYTHON) scripts/check_clock_boundary.py $(CHECK_WORK)/flat/reports build/grd_lane/6_final.odb \
+		$(TOP_BUILD)/6_final.odb
 
 check-clock-boundary-selftest:
 	@$(call reject,clock_boundary,mkdir -p build/tests/clock \
@@ -91,12 +98,12 @@ check-clock-boundary-selftest:
 # TopMetal2 spacing beside lines wider than 5 um (TM2.bR)
 check-tm2-spacing:
 	@echo "== TopMetal2 spacing of the top"
-	@if [ -f build/grd_top/6_final.gds ]; then \
-		$(PYTHON) scripts/check_tm2_spacing.py --gds build/grd_top/6_final.gds; \
+	@if [ -f $(TOP_BUILD)/6_final.gds ]; then \
+		$(PYTHON) scripts/check_tm2_spacing.py --gds $(TOP_BUILD)/6_final.gds; \
 	else \
-		echo "note: the top has no GDS yet, so TopMetal2 is read from its routed database"; mkdir -p build/tm2; \
-		$(CHECK_OPENROAD_PYTHON) scripts/tm2_boxes.py build/grd_top/6_final.odb build/tm2/boxes.txt \
-		&& $(PYTHON) scripts/check_tm2_spacing.py --boxes build/tm2/boxes.txt; \
+		echo "note: the top has no GDS yet, so TopMetal2 is read from its routed database"; mkdir -p $(CHECK_WORK)/tm2; \
+		$(CHECK_OPENROAD_PYTHON) scripts/tm2_boxes.py $(TOP_BUILD)/6_final.odb $(CHECK_WORK)/tm2/boxes.txt \
+		&& $(PYTHON) scripts/check_tm2_spacing.py --boxes $(CHECK_WORK)/tm2/boxes.txt; \
 	fi
 
 check-tm2-spacing-selftest:
@@ -105,14 +112,16 @@ check-tm2-spacing-selftest:
 
 # DC current density of every supply segment from the sign-off run's static IR analysis
 check-em:
-	@for level in grd_lane grd_top; do \
-		echo "== current density, $$level"; \
-		currents=$$(ls build/signoff/$$level/ir/*.current.csv 2> /dev/null || true); \
-		if [ -z "$$currents" ]; then \
-			echo "FAIL no build/signoff/$$level/ir/*.current.csv from a full sign-off run"; exit 1; \
-		fi; \
-		$(CHECK_OPENROAD_PYTHON) scripts/check_em.py --lef $(TECH_LEF) --odb build/$$level/6_final.odb $$currents || exit 1; \
-	done
+	@$(call current_density,grd_lane,build/grd_lane,build/signoff/grd_lane)
+	@$(call current_density,grd_top,$(TOP_BUILD),$(TOP_SIGNOFF))
+
+# $(call current_density,LEVEL,LAYOUT FOLDER,SIGN-OFF FOLDER)
+current_density = echo "== current density, $(1)"; \
+	currents=$$(ls $(3)/ir/*.current.csv 2> /dev/null || true); \
+	if [ -z "$$currents" ]; then \
+		echo "FAIL no $(3)/ir/*.current.csv from a full sign-off run"; exit 1; \
+	fi; \
+	$(CHECK_OPENROAD_PYTHON) scripts/check_em.py --lef $(TECH_LEF) --odb $(2)/6_final.odb $$currents
 
 check-em-selftest:
 	@$(call reject,em,TECH_LEF=$(TECH_LEF) $(CHECK_OPENROAD_PYTHON) tests/cases/em_bad.py build/tests/em \
@@ -122,24 +131,26 @@ check-em-selftest:
 # north pin order, west pins and both levels' port budgets against the integration guide, on the databases of
 # PINS_STAGE as they stand: CI's placed ones, which check-floorplan has built by then, or the routed ones
 PINS_STAGE ?= 4_place
-pins_sdc = $(call session,$(2)) ODB=build/$(2)/$(PINS_STAGE).odb SPEF= MODE=$(3) SDC_OUT=$(1)/$(2)_$(3).sdc \
+pins_sdc = $(call session,$(2)) ODB=$(4)/$(PINS_STAGE).odb SPEF= MODE=$(3) SDC_OUT=$(1)/$(2)_$(3).sdc \
 	openroad -no_init -no_splash -exit scripts/sdc_as_read.tcl > $(1)/$(2)_$(3).log 2>&1 \
 	|| { grep -v "^Warning" $(1)/$(2)_$(3).log | tail -20; echo "FAIL the $(3) constraints of $(2) were not read"; exit 1; }
-# $(call pins_budgets,GUIDE,FOLDER,OPTIONS)
-pins_budgets = mkdir -p $(2) && $(call pins_sdc,$(2),grd_lane,func) && $(call pins_sdc,$(2),grd_lane,scan_shift) \
-	&& $(call pins_sdc,$(2),grd_top,func) && $(call pins_sdc,$(2),grd_top,scan_shift) \
-	&& $(CHECK_OPENROAD_PYTHON) scripts/check_pins_budgets.py --doc $(1) --top-db build/grd_top/$(PINS_STAGE).odb \
+# $(call pins_budgets,GUIDE,FOLDER,OPTIONS,TOP FOLDER), on build/grd_top when no top is named, as in the self-tests
+pins_budgets = mkdir -p $(2) && $(call pins_sdc,$(2),grd_lane,func,build/grd_lane) \
+	&& $(call pins_sdc,$(2),grd_lane,scan_shift,build/grd_lane) \
+	&& $(call pins_sdc,$(2),grd_top,func,$(or $(4),build/grd_top)) \
+	&& $(call pins_sdc,$(2),grd_top,scan_shift,$(or $(4),build/grd_top)) \
+	&& $(CHECK_OPENROAD_PYTHON) scripts/check_pins_budgets.py --doc $(1) --top-db $(or $(4),build/grd_top)/$(PINS_STAGE).odb \
 	--lane-db build/grd_lane/$(PINS_STAGE).odb --sdc $(2) $(3) 2>&1 | grep -v ORD-0039
 
 check-pins-budgets:
 	@echo "== pin order and port budgets, $(PINS_STAGE)"
-	@$(call pins_budgets,doc/integration.rst,build/pins_budgets/$(PINS_STAGE))
+	@$(call pins_budgets,doc/integration.rst,$(CHECK_WORK)/pins_budgets/$(PINS_STAGE),,$(TOP_BUILD))
 
 # the same on the routed layouts, and each lane's boundary in the flat timing against the lane alone
 check-pins-budgets-flat: PINS_STAGE = 6_final
 check-pins-budgets-flat: flat-sessions
 	@echo "== pin order and port budgets, $(PINS_STAGE), and the lanes' boundary in the flat timing"
-	@$(call pins_budgets,doc/integration.rst,build/pins_budgets/$(PINS_STAGE),--flat build/flat/reports)
+	@$(call pins_budgets,doc/integration.rst,$(CHECK_WORK)/pins_budgets/$(PINS_STAGE),--flat $(CHECK_WORK)/flat/reports,$(TOP_BUILD))
 
 PINS_CASES = build/tests/pins_budgets
 check-pins-budgets-selftest:

@@ -3,8 +3,9 @@ set -euo pipefail
 
 level=$1
 out=$2/$level
-odb=build/$level/6_final.odb
-signoff=build/signoff/$level
+build=$3
+signoff=$4
+odb=$build/6_final.odb
 mkdir -p "$out"
 test -f "$odb" || { echo "FAIL $odb is missing, so $level has no routed layout"; exit 1; }
 
@@ -15,17 +16,17 @@ if [ -n "$slow" ] && [ -n "$fast" ] && [ -f "$signoff/layout/final.v" ] && [ "$s
   ln -sf "$(realpath "$signoff/layout/final.v")" "$out/final.v"
   ln -sf "$(realpath "$slow")" "$out/slow.spef"
   ln -sf "$(realpath "$fast")" "$out/fast.spef"
-  echo "$level: netlist and parasitics of the sign-off run"
+  echo "$level: netlist and parasitics of the sign-off run in $signoff"
   exit 0
 fi
 
 # otherwise the final stage's extraction, one file a corner, or one of our own, with one set for both corners
-if [ build/$level/6_final_slow.spef -nt "$odb" ] && [ build/$level/6_final_fast.spef -nt "$odb" ] \
-    && [ -s build/$level/6_final.v ]; then
-  ln -sf "$(realpath build/$level/6_final.v)" "$out/final.v"
-  ln -sf "$(realpath build/$level/6_final_slow.spef)" "$out/slow.spef"
-  ln -sf "$(realpath build/$level/6_final_fast.spef)" "$out/fast.spef"
-  echo "note: $level has no sign-off parasitics newer than its layout, so the final stage's are used"
+if [ "$build/6_final_slow.spef" -nt "$odb" ] && [ "$build/6_final_fast.spef" -nt "$odb" ] \
+    && [ -s "$build/6_final.v" ]; then
+  ln -sf "$(realpath "$build/6_final.v")" "$out/final.v"
+  ln -sf "$(realpath "$build/6_final_slow.spef")" "$out/slow.spef"
+  ln -sf "$(realpath "$build/6_final_fast.spef")" "$out/fast.spef"
+  echo "note: $level has no sign-off parasitics newer than its layout, so the final stage's in $build are used"
   exit 0
 fi
 if [ ! "$out/extracted.spef" -nt "$odb" ] || [ ! -s "$out/final.v" ]; then
