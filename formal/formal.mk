@@ -1,8 +1,9 @@
 # proofs that mutants of the reset logic and of the tile state change nothing the lanes use
 FORMAL_WORK = build/formal
+FORMAL_DIR = formal
 
 # $(call sby_expect,FILE,TASK,CODE): run one task of formal/FILE.sby, which must end with exit code CODE (0 PASS, 2 FAIL)
-sby_expect = status=0; (cd formal && sby -f -d ../$(FORMAL_WORK)/$(1)_$(2) $(1).sby $(2)) > $(FORMAL_WORK)/$(1)_$(2).txt 2>&1 || status=$$?; \
+sby_expect = status=0; (cd $(FORMAL_DIR) && sby -f -d $(abspath $(FORMAL_WORK))/$(1)_$(2) $(1).sby $(2)) > $(FORMAL_WORK)/$(1)_$(2).txt 2>&1 || status=$$?; \
 	grep -h "summary: .*\(returned\|failed assertion\|reached\)\|DONE" $(FORMAL_WORK)/$(1)_$(2).txt | sed 's/^SBY [0-9:]* //'; \
 	if [ $$status -ne $(3) ]; then echo "$(1) $(2) ended with exit $$status, not $(3); see $(FORMAL_WORK)/$(1)_$(2).txt"; exit 1; fi
 
