@@ -149,7 +149,7 @@ Offset   Name      Access  Reset         Fields
 =======  ========  ======  ============  ========================================
 0x000    CTRL      RW      0x0000_0000   bit 0 RUN
 0x004    STATUS    RO      see below     bit 0 RUN, bit 1 IDLE, bit 2 CLEARING,
-                                         bits 7:4 LANE_BUSY[3:0]
+                                         bit 3 BEAT_FAULT, bits 7:4 LANE_BUSY[3:0]
 0x008    WINDOW    RW      0x0000_0000   bit 0 SIZE6: 0 for 4x4, 1 for 6x6
 0x00C    KSCALE    RW      0x0000_8000   bits 15:0, unsigned Q8.8
 0x010    PSHIFT    RW      0x0000_0010   bits 4:0, product shift
@@ -165,8 +165,10 @@ STATUS reads the clk side at the time of the read. IDLE is 1 when the input
 buffer, the dispatcher, the pair stations, the staging FIFOs, the output
 buffer and the grid output register are empty, no lane holds a tile, and no
 lane is clearing. CLEARING is 1 while any lane clears its tile memory after a
-core reset. LANE_BUSY[i] is 1 while lane i holds a tile (from its allocation
-to the end of its drain) or clears its memory.
+core reset. BEAT_FAULT is 1 once a beat that was due at the output buffer
+has not arrived, or a beat has arrived when none was due (see `Credit
+recovery`_), and only a core reset clears it. LANE_BUSY[i] is 1 while lane i holds a tile (from its allocation to the
+end of its drain) or clears its memory. Release 4.0 reads BEAT_FAULT as 0.
 
 A kernel word holds the value at the entry in bits 15:0 (unsigned Q0.16)
 and the slope to the next entry in bits 31:16 (signed, in the same units as
@@ -485,11 +487,12 @@ tile are given in `Credit recovery`_.
 Credit recovery
 ~~~~~~~~~~~~~~~
 
-The markers realign the labels. The credits are realigned by the arbiter's
-credit echo, from release 4.1 on. Every lane's beat reaches the buffer a fixed
-8 cycles after the arbiter's credit register sent its credit, so the arbiter
-delays each cycle's credit by 8 cycles and knows in which cycles a beat is
-due. The buffer then applies two rules:
+The markers realign the labels. From release 4.1 the arbiter's credit echo
+realigns the free count as well. A beat reaches the arbiter's beat_valid
+input exactly 8 cycles after its credit left the arbiter's credit register,
+over 8 registers on either a north or a south lane. The arbiter delays each
+cycle's credit by those 8 cycles, so it knows in which cycles a beat is due,
+and applies two rules at the buffer:
 
 - A beat that is due and does not arrive is lost. The entry that its credit
   reserved is freed in the cycle in which it was due, as if the beat had
@@ -498,47 +501,88 @@ due. The buffer then applies two rules:
   without being written, whether the buffer is full or not.
 
 Every beat written therefore has its entry reserved, so the buffer never
-overflows, and the free count equals the entries neither reserved nor
-filled from the cycle after the fault. That cycle is the recovery point.
-From there the drain runs at one beat per cycle with all 11 entries, IDLE
-returns once the drain ends, and RUN can be cleared without a core reset. A
-repeated beat that arrives in a cycle where a beat is due cannot be told
-from that beat. It is written in its place, and the beat that was due is
-lost as above. No status bit records a fault. The grid stream shows a lost
-beat as a skipped number, and the register map is that of release 4.0.
-Without a fault the echo changes nothing, and the function, latencies and
-throughput are those of release 4.0. Assertion ``echo_in_step``
-(grd_drain_arb.sv) checks that every beat arrives exactly when due.
+overflows, and from the cycle after the fault (the recovery point) the free
+count again equals the entries neither reserved nor filled. The drain then
+runs at one beat per cycle with all 11 entries. Both rules set
+STATUS.BEAT_FAULT. Without a fault the echo changes nothing, and the
+function, latencies and throughput are those of release 4.0. Assertion
+``echo_in_step`` (grd_drain_arb.sv) checks that every beat arrives exactly
+when due.
+
+The arbiter sees arrivals only. A copy of a beat, or a beat one cycle late,
+that arrives in a cycle where another beat is due is written in that beat's
+place and under its label, and the beat that was due is lost. The count
+stays in line, so the echo sees no fault, BEAT_FAULT stays 0, and the
+outcome is that of release 4.0. When the
+marked beat of the last tile before the drain goes idle is lost, no later
+beat frees its tag. Once the drain is empty (no drain, no beat in the buffer
+or the grid output register, 11 entries free), the arbiter frees that tag and
+returns the labels to their state after a reset, so the next tile leaves as
+beats 0 to 511 with its own tag.
 
 The outcomes below are for a tile with tag T followed by a tile with tag
 T+1, with beats numbered as the lane sends them and labels given as
-tag/number. A repeated beat arrives in a cycle where no beat is due. A north
-lane (0 or 1) and a south lane (2 or 3) give the same outcome, because their
-round trips are equal.
+tag/number. A repeated beat arrives in a cycle where no beat is due, a
+replaced one in a cycle where another is due. A north lane (0 or 1) and a
+south lane (2 or 3) give the same outcome, because both round trips are 8
+cycles. IDLE returns once the last drain has ended, and RUN can then be
+cleared, in every case.
 
-==========================  =================================================  ====================================
-Fault in tile T             Grid stream                                        Credits
-==========================  =================================================  ====================================
-unmarked beat b lost        T/0 to T/b-1, then beats b+1 to 510 as T/b to      entry freed in the cycle in which
-                            T/509, beat 511 as T/511, then T+1/0 to T+1/511    beat b was due
-marked beat 511 lost        T/0 to T/510, then beat 0 of T+1 as T/511 (T's     entry freed in the cycle in which
-                            tag is freed), then T+1/1 to T+1/511               beat 511 was due
-unmarked beat b repeated    T/0 to T/511, then T+1/0 to T+1/511                copy dropped on arrival, buffer
-                                                                               never over 11 entries
-marked beat 511 repeated    T/0 to T/511, then T+1/0 to T+1/511                copy dropped on arrival
-beats b1 < b2 lost          beats b1+1 to b2-1 one short, b2+1 to 510 two      each entry freed in its own due cycle
-                            short, beat 511 as T/511, then T+1 as sent
-beats b and 511 lost        beats b+1 to 510 as T/b to T/509, beats 0 and 1    each entry freed in its own due cycle
-                            of T+1 as T/510 and T/511, beats 2 to 510 of
-                            T+1 as T+1/1 to T+1/509, beat 511 as T+1/511
-one lost, one repeated      as for the lost beat alone                         as for the lost beat alone
-fault before a core reset   beats still in the block are lost with the reset   the reset clears the echo, the count,
-                            (Resets), and the first tile after it leaves as    the buffer and the tag queue
-                            0 to 511 with its own tag
-==========================  =================================================  ====================================
+============================  =================================================  ====================================
+Fault in tile T               Grid stream                                        Credits
+============================  =================================================  ====================================
+unmarked beat b lost          T/0 to T/b-1, then beats b+1 to 510 as T/b to      entry freed in the cycle in which
+                              T/509, beat 511 as T/511 (label T/510 never        beat b was due
+                              appears), then T+1/0 to T+1/511
+marked beat 511 lost, T+1     T/0 to T/510, then beat 0 of T+1 as T/511, then    entry freed in the cycle in which
+granted                       T+1/1 to T+1/511; T's tag is freed as beat 1 of    beat 511 was due
+                              T+1 leaves
+marked beat 511 lost, drain   T/0 to T/510, and T's tag is freed once the        entry freed in the cycle in which
+then idle                     drain is empty; the next tile leaves as 0 to 511   beat 511 was due
+                              with its own tag
+unmarked beat b repeated      T/0 to T/511, then T+1/0 to T+1/511                copy dropped on arrival, buffer
+                                                                                 never over 11 entries
+marked beat 511 repeated      T/0 to T/511, then T+1/0 to T+1/511                copy dropped on arrival
+beat b replaced by a copy     T/0 to T/511, with T/b carrying beat b-1's data    the copy takes the entry reserved
+of beat b-1                                                                      for beat b
+beat 511 replaced by a copy   T/0 to T/511, with T/511 carrying beat 510's       as above
+of beat 510                   data, then beats 0 to 510 of T+1 as T+1/1 to
+                              T+1/511, beat 511 as T+1/511
+beat 0 of T+1 replaced by a   T/0 to T/511, T/511 again, then beats 1 to 510     as above
+copy of beat 511              of T+1 as T+1/0 to T+1/509, beat 511 as T+1/511
+beats b1 < b2 lost            beats b1+1 to b2-1 one short, b2+1 to 510 two      each entry freed in its own due cycle
+                              short, beat 511 as T/511, then T+1 as sent
+beats b and 511 lost, T+1     beats b+1 to 510 as T/b to T/509, beats 0 and 1    each entry freed in its own due cycle
+granted                       of T+1 as T/510 and T/511, beats 2 to 510 of
+                              T+1 as T+1/1 to T+1/509, beat 511 as T+1/511
+one lost, one repeated        as for the lost beat alone                         as for the lost beat alone
+fault before a core reset     beats still in the block are lost with the reset   the reset clears the echo, the count,
+                              (Resets), and the first tile after it leaves as    the buffer, the tag queue and
+                              0 to 511 with its own tag                          BEAT_FAULT
+============================  =================================================  ====================================
 
 A fault in the last cycles before a core reset is cleared with everything
-else, including a lost beat whose due cycle falls after the reset. In
-release 4.0 a lost beat kept its entry until a core reset, so the drain lost
-one cycle in 11 and IDLE stayed 0, and a repeated beat filled an entry that
-no credit reserved, so the buffer could overflow while grd_ready was low.
+else, including a lost beat whose due cycle falls after the reset.
+
+The rules cover a beat lost or repeated on the drain chain, between a lane's
+drn_valid register and beat_valid. A fault on the grant or credit path, or
+inside a lane, upsets the lane's own count of its beats, which only a core
+reset realigns. BEAT_FAULT is set in those cases too, because the beats do
+not arrive when due:
+
+==========================  ======================================================================
+Fault                       Outcome until a core reset
+==========================  ======================================================================
+credit lost on its way to   the lane stays one beat short of its tile, never ends its drain, and
+a lane                      keeps LANE_BUSY and IDLE at 0, so RUN cannot be cleared
+extra credit to a lane      the extra beat is dropped, and the lane's later tiles leave one beat
+                            out of step
+grant lost                  the tile is never drained and its lane stays busy, and the tag queue
+                            runs one tile behind
+beat lost inside a lane     the lane's markers fall on the wrong beats of its later tiles
+==========================  ======================================================================
+
+In release 4.0 a lost beat kept its entry until a core reset, so the drain
+lost one cycle in 11 and IDLE stayed 0, and a repeated beat filled an entry
+that no credit reserved, so the buffer could overflow while grd_ready was
+low.
