@@ -44,7 +44,7 @@ stage = $(call session,$(1)) $(3) > build/$(1)/logs/$(2).log 2>&1 \
 
 .PHONY: all lane top views lane-final top-final pictures cell-reports top-power-sources top-rc-fit ci ci-checks ci-flow ci-flow-selftest ci-early check-floorplan \
 	check-floorplan-selftest bench-beat-loss bench-beat-loss-selftest check-bench-vectors check-bench-vectors-selftest \
-	model signoff signoff-lane signoff-top release-check \
+	model signoff signoff-lane signoff-top signoff-eco release-check \
 	clean FORCE
 .NOTINTERMEDIATE:
 
@@ -286,14 +286,17 @@ $(LANE_VIEWS)/grd_lane.lef: $(LANE_VIEWS)/grd_lane_typ.lib flow/lef_antenna.py
 
 # checks
 # CI stays within placement, so the top reads views of the placed lane
-ci:
+ci: eco-tree
 	$(PYTHON) -m pytest -q model
-	signoff run signoff/grd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-grd_top
+	$(PYTHON) -m pytest -q $(ECO_TREE)/model
+	signoff run signoff/grd_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-grd_top_eco
+	signoff run signoff/grd_top.toml --only lock,design,bench --out build/signoff/ci-grd_top
 	signoff run signoff/grd_lane.toml --only lock,design,bench --out build/signoff/ci-grd_lane
 	$(MAKE) ci-checks LANE_VIEW_STAGE=4_place
 
 ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest check-pins-budgets formal formal-selftest \
-	bench-beat-loss bench-beat-loss-selftest check-bench-vectors check-bench-vectors-selftest route-opens-selftest
+	eco-formal bench-beat-loss bench-beat-loss-release40 bench-beat-loss-selftest check-bench-vectors \
+	check-bench-vectors-selftest route-opens-selftest
 
 ci-flow: build/grd_lane/4_1_gplace.odb
 	@echo "== grd_lane flow checks"
@@ -311,9 +314,10 @@ ci-flow-selftest: build/grd_lane/4_1_gplace.odb
 	done
 	@echo "the flow checks reject both bad cases, as they should"
 
-ci-early: build/grd_lane/4_1_gplace.odb build/grd_top/1_synth.v views
+ci-early: build/grd_lane/4_1_gplace.odb build/grd_top/1_synth.v build/grd_top_eco/1_synth.v views
 	signoff run signoff/grd_lane.toml --early build/grd_lane/4_1_gplace.odb
 	signoff run signoff/grd_top.toml --early build/grd_top/1_synth.v
+	signoff run signoff/grd_top_eco.toml --early build/grd_top_eco/1_synth.v
 
 check-floorplan: build/grd_lane/4_place.odb build/grd_top/4_place.odb
 	@$(call session,grd_lane) $(OPENROAD_PYTHON) scripts/check_floorplan.py build/grd_lane/4_place.odb
@@ -332,63 +336,6 @@ check-floorplan-selftest:
 # models and the project's model of the clock-gate cell
 BENCH_MODELS = scripts/sg13g2_slgcp_1.sv $(foreach m,$(SRAMS),$(SRAM_DIR)/verilog/$(m).v) \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-
-# Verilator's $assertoff ignores its list and stops every assertion, so the lost-beat case runs on past
-# assertion errors instead. Its judge excuses beats_in_order and full_rate of the drain arbiter, which
-# exclude a lost beat, between the bench's two loss window lines, and fails on any other assertion.
-BEAT_LOSS_EXCUSED = u_drain_arb.beats_in_order u_drain_arb.full_rate
-BEAT_LOSS_JUDGE = \
-	BEGIN { split(excusable, list, " "); for (i in list) allowed[list[i]] = 1 } \
-	/^loss window opens at/ { opened = $$NF + 0 } \
-	/^loss window closes at/ { closed = $$NF + 0 } \
-	/Assertion failed in/ { \
-		when = substr($$1, 2, length($$1) - 2) + 0; name = $$0; \
-		sub(/.*Assertion failed in [^ ]*dut[.]/, "", name); sub(/:.*/, "", name); \
-		if ((name in allowed) && opened > 0 && when >= opened && (closed == 0 || when <= closed)) excused[name]++; \
-		else { print "FAIL bench-beat-loss: assertion " name " failed at " when " ps"; failed = 1 } \
-		next } \
-	/ignored due to [+]verilator[+]error[+]limit/ { next } \
-	/%Error|%Fatal/ { print "FAIL bench-beat-loss: " $$0; failed = 1; next } \
-	/^FAIL/ { failed = 1 } \
-	/^PASS/ { verdict = $$0; next } \
-	/^(tile|after|FAIL)/ { print } \
-	END { for (name in excused) print "excused in the loss window: " excused[name] " failures of " name; \
-		if (status != 0) { print "FAIL bench-beat-loss: the run ended with exit " status; failed = 1 } \
-		else if (verdict == "" && !failed) { print "FAIL bench-beat-loss: the run ended without a verdict"; failed = 1 } \
-		if (!failed) print verdict; \
-		exit failed }
-
-# $(call beat_loss,FOLDER,RTL FILES): build and run the lost-beat case on the given RTL
-beat_loss = mkdir -p $(1) && for tool in verilator timeout; do command -v $$tool > /dev/null \
-		|| { echo "FAIL bench-beat-loss: $$tool not found"; exit 1; }; done \
-	&& { verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-		-j $(THREADS) --top-module grd_beat_loss_tb -Itb --Mdir $(1)/obj $(BENCH_MODELS) $(2) tb/grd_beat_loss_tb.sv \
-		> $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; \
-		echo "FAIL bench-beat-loss: Verilator did not build the case, see $(1)/build.log"; exit 1; }; } \
-	&& status=0; timeout 300 $(1)/obj/Vgrd_beat_loss_tb +verilator+error+limit+1000000 > $(1)/sim.log 2>&1 \
-		|| status=$$?; awk -v status=$$status -v excusable="$(BEAT_LOSS_EXCUSED)" '$(BEAT_LOSS_JUDGE)' $(1)/sim.log
-
-# one beat lost in the drain chain in mid-tile and one at a tile's end: the next tiles keep their labels
-bench-beat-loss:
-	@echo "== lost beat in the drain chain"
-	@$(call beat_loss,build/bench/beat_loss,$(RTL_grd_top))
-
-# The case must fail on the free beat count that the tile-end marker replaced, and on marks set at beat
-# 510, each in a copy of the RTL.
-BEAT_LOSS_CASES = build/tests/beat_loss
-BEAT_LOSS_COUNT_RTL = $(subst rtl/grd_drain_arb.sv,$(BEAT_LOSS_CASES)/count/grd_drain_arb.sv,$(RTL_grd_top))
-BEAT_LOSS_EARLY_RTL = $(subst rtl/grd_pair_station.sv,$(BEAT_LOSS_CASES)/early/grd_pair_station.sv,$(RTL_grd_top))
-bench-beat-loss-selftest:
-	@mkdir -p $(BEAT_LOSS_CASES)/count $(BEAT_LOSS_CASES)/early
-	@sed "s/assign head_last = entry_last\[read_pointer\];/assign head_last = output_beat == 9'd510;/" \
-		rtl/grd_drain_arb.sv > $(BEAT_LOSS_CASES)/count/grd_drain_arb.sv
-	@sed "s/LAST_BEAT = 9'd511;/LAST_BEAT = 9'd510;/" rtl/grd_pair_station.sv > $(BEAT_LOSS_CASES)/early/grd_pair_station.sv
-	@! cmp -s rtl/grd_drain_arb.sv $(BEAT_LOSS_CASES)/count/grd_drain_arb.sv \
-		|| { echo "the free-count copy of grd_drain_arb.sv is unchanged"; exit 1; }
-	@! cmp -s rtl/grd_pair_station.sv $(BEAT_LOSS_CASES)/early/grd_pair_station.sv \
-		|| { echo "the early-mark copy of grd_pair_station.sv is unchanged"; exit 1; }
-	@$(call reject,beat_loss_count,$(call beat_loss,$(BEAT_LOSS_CASES)/count,$(BEAT_LOSS_COUNT_RTL)),tile tag 43 beat 0 leaves as tag 42 beat 511)
-	@$(call reject,beat_loss_early,$(call beat_loss,$(BEAT_LOSS_CASES)/early,$(BEAT_LOSS_EARLY_RTL)),assertion u_drain_arb.marker_on_last failed)
 
 # the bench's product vectors, written again from the generator and compared with the committed copies
 BENCH_VECTORS = products_kernel products_phases products_samples
@@ -441,22 +388,33 @@ signoff-top: top-final signoff-lane
 	@status=0; signoff run signoff/grd_top.toml -j $(SIGNOFF_JOBS) --record | tee build/release/grd_top.txt \
 		|| status=$$?; echo "grd_top sign-off exit $$status" > build/release/grd_top.status
 
-signoff: signoff-top
-	@status=0; $(MAKE) checks > build/release/checks.txt 2>&1 || status=$$?; \
+# the ECO'd top of release 4.1, signed off after release 4.0's top, which it starts from
+signoff-eco: eco signoff-top
+	@echo "== sign-off, grd_top_eco"
+	@status=0; $(MAKE) --no-print-directory eco-frozen-list > build/release/grd_top_eco_frozen.txt 2>&1 || status=$$?; \
+		cat build/release/grd_top_eco_frozen.txt; echo "grd_top_eco frozen list exit $$status" > build/release/grd_top_eco_frozen.status
+	@status=0; signoff run signoff/grd_top_eco.toml -j $(SIGNOFF_JOBS) --record | tee build/release/grd_top_eco.txt \
+		|| status=$$?; echo "grd_top_eco sign-off exit $$status" > build/release/grd_top_eco.status
+
+# the own checks and the hand-off are made on the ECO'd top
+signoff: signoff-eco
+	@status=0; $(MAKE) checks $(ECO_TOP) > build/release/checks.txt 2>&1 || status=$$?; \
 		echo "checks exit $$status" > build/release/checks.status; tail -40 build/release/checks.txt
-	@status=0; $(MAKE) handoff > build/release/handoff.txt 2>&1 || status=$$?; \
+	@status=0; $(MAKE) handoff $(ECO_TOP) > build/release/handoff.txt 2>&1 || status=$$?; \
 		echo "handoff exit $$status" > build/release/handoff.status; tail -5 build/release/handoff.txt
 	@cat build/release/*.status | tee build/release/status
-	@grep -h "SIGNOFF" build/release/grd_lane.txt build/release/grd_top.txt
+	@grep -h "SIGNOFF" build/release/grd_lane.txt build/release/grd_top.txt build/release/grd_top_eco.txt
 	@! grep -qv " exit 0$$" build/release/status
 
 # the release bars at both levels, where nothing may stand open
-release-check: lane-final top-final
+release-check: lane-final top-final eco
 	@mkdir -p build/release
 	@status=0; signoff run signoff/grd_lane.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-grd_lane \
 		| tee build/release/release-grd_lane.txt || status=$$?; echo "grd_lane release exit $$status"
 	@status=0; signoff run signoff/grd_top.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-grd_top \
 		| tee build/release/release-grd_top.txt || status=$$?; echo "grd_top release exit $$status"
+	@status=0; signoff run signoff/grd_top_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-grd_top_eco \
+		| tee build/release/release-grd_top_eco.txt || status=$$?; echo "grd_top_eco release exit $$status"
 
 clean:
 	rm -rf build/grd_lane build/grd_top build/tests
@@ -464,6 +422,7 @@ clean:
 include scripts/checks.mk
 include scripts/handoff.mk
 include formal/formal.mk
+include eco/eco.mk
 
 # a script of one's own in a level's session, for probes of a stage's database: make grd_top-probe SCRIPT=...
 %-probe: FORCE
