@@ -13,6 +13,14 @@ cases were worked against the RTL afterwards. Rows M1 and M2 are
 faults of the first interface specification that the Murphi model
 ``tile_protocol`` found (Murphi models, Findings).
 
+Rows R41-1 to R41-10 come from the review of release 4.1's credit echo
+(interface specification, Credit recovery), made by a reader who had no part
+in the change. It read the requirements, the plan and the specification's
+change, and worked the fault cases through the rules, the RTL patch and two
+Verilator benches of its own (the arbiter alone, and the whole top with
+faults written into its registers). Its cases were then made fault cases of
+``make bench-beat-loss`` where the patched block can be steered into them.
+
 The testbench's nine runs (workload, size6, hazard, backpressure, apb,
 reset_core, reset_apb, reset_both and crosscheck) pass on the RTL at
 STAGE_DEPTH 4, and the sign-off checks design, bench, coverage and mutants
@@ -333,6 +341,9 @@ the test that is missing.
        at beat 510. A repeated beat is not exercised. Assertion
        ``marker_on_last`` (grd_drain_arb.sv) holds in every bench run and
        fires when the stations mark beat 510.
+       Release 4.1 realigns the credits too (rows R41-1 to R41-10), and
+       this case is now the fault case lost_unmarked_south, which expects
+       the recovery.
    * - A6
      - A station that keeps kw_valid until the next configuration word
        writes the kernel table while samples read it.
@@ -409,3 +420,111 @@ the test that is missing.
      - The contract's rule, and the early fifth tile of
        ``+test=backpressure`` as in F12, which passes. The deadlocking order
        breaks the contract and is not run.
+   * - R41-1
+     - A credit or grant lost on its way to a lane, or an extra credit, is
+       not a beat fault. With lane 0's credit dropped before beat 100, the
+       stream looks like a lost marked beat, lane 0 never ends its drain,
+       IDLE stays 0 and RUN cannot be cleared; the lane's read count is
+       never realigned at a grant.
+     - high
+     - Outside the ECO, because the cure (the lane's read count cleared at
+       each grant) is in the lane, which stays as released. The
+       specification states the scope of the recovery (the drain chain
+       from drn_valid to the arbiter) and the outcome of each fault outside
+       it until a core reset. BEAT_FAULT is set in each of them.
+     - Not exercised by the fault cases. The outcomes in the specification
+       rest on the review's own full-top runs, which were not kept in the
+       project.
+   * - R41-2
+     - A beat lost inside a lane, between its read and drn_valid, shifts
+       that lane's tile-end markers for every later tile, because drn_beat
+       is a free-running count.
+     - medium
+     - As R41-1: stated in Credit recovery as needing a core reset.
+     - Not exercised by the fault cases, as R41-1.
+   * - R41-3
+     - A copy of a beat, or a late beat, that arrives in another beat's due
+       cycle is written in its place. The first text said the outcome was
+       that of a lost beat, but no label is skipped: the copy carries the
+       lost beat's label, and a copy at beat 511 or at beat 0 of the next
+       tile mislabels the whole next tile.
+     - high
+     - Credit recovery gives the three replaced-beat rows, and says that
+       the echo cannot see such a fault, so BEAT_FAULT stays 0 and the
+       outcome is release 4.0's.
+     - Fault case replaced_in_slot: beat 300 of tag 41 held into the 301
+       slot, the marked beat of tag 42 into beat 0 of tag 43, and beat 510
+       of tag 44 into its own 511 slot; every label follows the table, and
+       the case passes on release 4.0's RTL as well.
+   * - R41-4
+     - The first text said a lost beat shows as a skipped number; the
+       skipped label is 510 and not b, a lost marked beat skips none, and
+       with the free count realigned nothing else showed the fault.
+     - medium
+     - STATUS bit 3, BEAT_FAULT, is set by a missing due beat or a beat that
+       arrives when none is due, and cleared only by a core reset. The
+       lost-beat row names the label that never appears.
+     - Every fault case checks BEAT_FAULT: 0 at its start, 1 from two
+       cycles after the fault, and 0 again after a core reset
+       (before_reset). ``make bench-beat-loss-selftest`` fails a copy of
+       the arbiter that sets the bit for lost beats only.
+   * - R41-5
+     - A marked beat lost from the last tile before the drain goes idle
+       leaves its tag queued and the labels at beat 510. IDLE returns, RUN
+       can be cleared, and the next tile's beat 0 then leaves as beat 511
+       of the old tile.
+     - medium
+     - The arbiter frees that tag and returns the labels to their state
+       after a reset once the drain is empty (free count 11, nothing in
+       the buffer or the grid output register) while the last beat out was
+       unmarked, which a fault-free stream never leaves.
+     - Fault case lost_marked_idle: tag 42 loses its marked beat, IDLE
+       returns, RUN is cleared and set again, and tag 43 leaves as 0 to
+       511. On release 4.0's RTL IDLE stays 0. The self-test fails a copy
+       without the realignment.
+   * - R41-6
+     - The sign-off's bench has no fault run, so without a fault the echo's
+       lost and write terms change nothing that it sees, and a mutant there
+       survives the mutants check.
+     - medium
+     - None in the sign-off: its bench may not reach inside the block, and
+       a beat cannot be lost from the ports. The fault cases stand in for
+       it, outside the sign-off.
+     - ``make bench-beat-loss-selftest`` fails copies of the arbiter with
+       the echo one cycle short, without the dropped-beat rule, without the
+       idle realignment and with BEAT_FAULT set for lost beats only. The
+       draw of the sign-off's mutants on the patched RTL kept release 4.0's
+       survivors and drew none in the echo.
+   * - R41-7
+     - The first ECO database read -9.153 ns before repair at
+       u_drain_arb.free_count[3]_reg from grd_ready, with the new gates
+       drawn along the reset and scan nets away from their registers and
+       the unregistered grd_ready in front of a three-operand add.
+     - high
+     - The free count is formed from registers first and take only selects
+       between it and one more. The patch places each new gate at the mean
+       of the registers whose logic it computes.
+     - The ECO stage's reports (runs/eco-1.rst) and the release run's
+       sign-off of grd_top_eco.
+   * - R41-8
+     - The marked-beat-lost row said the old tile's tag is freed at beat 0
+       of the next tile; it is freed as beat 1 leaves.
+     - low
+     - Row corrected.
+     - Fault case lost_marked.
+   * - R41-9
+     - The plan and the specification called the 8 cycles the first eight
+       stages of the loop and the same stages on every lane; they are the 8
+       registers after the credit register, whose number, not kind, is the
+       same on both sides, up to beat_valid.
+     - low
+     - Wording corrected.
+     - Assertion ``echo_in_step`` holds in all nine sign-off runs, and the
+       self-test's copy with the echo one cycle short fails.
+   * - R41-10
+     - IDLE returning and RUN clearing after a fault, and every written beat
+       having an entry, hold for faults on the drain chain only.
+     - low
+     - Credit recovery states its scope once, ahead of the faults outside
+       it.
+     - As R41-1.

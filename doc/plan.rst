@@ -231,13 +231,17 @@ Credit echo
 ~~~~~~~~~~~
 
 Release 4.1 brings the free count back into line after a lost or repeated
-beat (Covellite-GRD interface specification, Credit recovery). The first
-eight stages of the loop above are the same for every lane, so a beat reaches
-beat_valid exactly 8 cycles after its credit leaves the arbiter's credit
-register. An 8-stage shift register of the credit register's OR gives the
-cycles in which a beat is due. A due beat that is missing frees its entry in
-that cycle, and a beat that is not due is not written. No other part of the
-loop changes, and the lanes, stations and ports are untouched.
+beat (Covellite-GRD interface specification, Credit recovery). The 8
+registers after the arbiter's credit register, up to beat_valid, are as many
+on a north lane as on a south one, so a beat reaches beat_valid exactly 8
+cycles after its credit left. An 8-stage shift register of the credit
+register's OR gives the cycles in which a beat is due. A due beat that is
+missing frees its entry in that cycle, and a beat that is not due is not
+written. Either sets a sticky fault flag, which STATUS shows as BEAT_FAULT
+through one more register in the configuration block. Once the drain is
+empty after a tile whose marked beat was lost, the tag queue and the labels
+are set back as after a reset. The lanes, the stations and the ports are
+untouched.
 
 The change is made as a functional ECO on release 4.0's routed top
 (eco/eco.mk). The patch script compares every register's next-state logic in
@@ -248,32 +252,36 @@ those that differ. Its estimate, before placement:
 ==========================================  =====================================================
 Item                                        Estimate
 ==========================================  =====================================================
-registers added                             8 scan flip-flops (the echo), none removed
+registers added                             10 scan flip-flops (the echo's 8, the fault flag and
+                                            its STATUS copy), none removed
 registers and clock gates with new logic    free count (4), write pointer (4), write lap, the
-                                            11 entry clock gates' enables, the 8 new flip-flops
-logic added                                 81 gates, reusing every net of release 4.0 that
-                                            computes the same function, and one clock leaf
-                                            buffer for the new flip-flops
-logic removed                               64 gates, 11 of them buffers of the old beat_valid
-                                            fanout to the entry clock gates
-place                                       beside the arbiter's registers in the spine,
-                                            about x 1,450 to 1,600 um and y 1,400 to 1,930 um
-nets routed again                           about 140
-scan                                        the 8 flip-flops join the top's chain 0 in the arbiter
+                                            11 entry clock gates' enables, the tile gate, the
+                                            beat count (9), the marker register, the tag read
+                                            pointer, STATUS bit 3, and the 10 new flip-flops
+                                            (53 pins)
+logic added                                 144 gates, two clock leaf buffers for the new
+                                            flip-flops (the 8 of the echo, and the 2 of the
+                                            fault flag), 156 cells in all
+logic removed                               106 cells left without a load, among them 11
+                                            buffers of the old beat_valid fanout
+place                                       beside the registers that each gate serves, in the
+                                            spine, about x 1,440 to 1,600 um and y 1,350 to
+                                            2,650 um
+nets routed again                           about 220
+scan                                        each new flip-flop joins the chain that passes
+                                            nearest to it
 ==========================================  =====================================================
 
-The paths that change end at the free count, the write pointer and the
-entry clock gates. In release 4.0 the free count's inputs had +0.240 to
-+0.549 ns of setup slack at the final stage's estimate, and the entry clock
-gates' enables more than 5 ns. The top's worst path at sign-off, +0.087 ns,
-runs from the read pointer through the buffer's read multiplexer to the grid
+The paths that change end at the free count, the write pointer, the beat
+count and the clock gates. In release 4.0 the free count's inputs had
++0.240 to +0.549 ns of setup slack at the final stage's estimate, and the
+entry clock gates' enables more than 5 ns. The free count is formed from
+registers, and take (from grd_ready) only selects between that count and one
+more, as in release 4.0, so its slack is expected to stay within about
+0.1 ns of release 4.0's. The top's worst path at sign-off, +0.087 ns, runs
+from the read pointer through the buffer's read multiplexer to the grid
 output register (u_drain_arb.read_pointer[2]_reg to grd_data[123]_reg), and
-the patch leaves that logic as it is. The free count gains one term, the echo's last stage
-and beat_valid from registers, so its slack is expected to stay within about
-0.1 ns of release 4.0's. The write pointer and the entry gates' enables gain
-an AND with the echo. The echo itself is register to register. The top's
-+0.087 ns is therefore not expected to move, and the timing ECO of the
-released flow repairs whatever the extraction finds.
+the patch leaves that logic as it is.
 
 Clocking
 --------
