@@ -55,11 +55,11 @@ top: build/grd_top/4_place.odb
 views: $(grd_top_MACRO_LEF) $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_typ) $(grd_top_MACRO_LIB_fast)
 lane-final: build/grd_lane/6_final.gds views
 top-final: build/grd_top/6_final.gds
-pictures: runs/grd_lane.png runs/grd_top.png runs/grd_top_floorplan.png
+pictures: runs/grd_lane.png runs/grd_top.png runs/grd_top_floorplan.png runs/grd_top_eco.png runs/grd_top_eco_floorplan.png
 
 # cells of each level by kind, as routed
-cell-reports: build/grd_lane/6_final.odb build/grd_top/6_final.odb
-	@for level in grd_lane grd_top; do echo "== $$level"; \
+cell-reports: build/grd_lane/6_final.odb build/grd_top/6_final.odb build/grd_top_eco/6_final.odb
+	@for level in grd_lane grd_top grd_top_eco; do echo "== $$level"; \
 		openroad -python -no_splash -exit flow/cell_kinds.py build/$$level/6_final.odb \
 		build/$$level/reports/6_final_cells.txt 2>&1 | grep -v ORD-0039; done
 

@@ -387,7 +387,9 @@ release-1.
   resistances of its parasitic estimates in place of the kit's, as the plan
   shows (Power, Flow and sign-off drop). Sign-off's figure is the one held
   to the limit.
-- A lost or repeated beat in the drain realigns its tags and beat numbers
-  at the next tile-end marker, but not the drain's credit count: until a
-  core reset the drain runs at 10 beats of 11 and IDLE stays 0, so RUN
-  cannot be cleared (interface specification, Tile-end marker).
+- A beat lost or repeated on the drain chain is recovered without a core
+  reset from release 4.1 on, and STATUS bit 3 (BEAT_FAULT, new in release
+  4.1) records it until the next core reset (interface specification,
+  Credit recovery). A fault on a lane's grant or credit path, or inside a
+  lane, sets BEAT_FAULT too but needs a core reset. Software that sees
+  BEAT_FAULT should treat the tiles in flight as suspect.

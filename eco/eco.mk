@@ -123,3 +123,9 @@ ECO_TOP = TOP_BUILD=build/grd_top_eco TOP_SIGNOFF=build/signoff/grd_top_eco TOP_
 eco-frozen-list: build/grd_top_eco/6_final.odb
 	@$(OPENROAD_PYTHON) eco/frozen_list.py build/grd_top/6_final.odb build/grd_top_eco/6_final.odb \
 		signoff/grd_top_eco.toml $(if $(UPDATE),--update) 2>&1 | grep -v ORD-0039
+
+# the ECO'd top's floorplan, as release 4.0's (runs/grd_top_eco.png comes from the pattern rule of the pictures)
+runs/grd_top_eco_floorplan.png: build/grd_top_eco/6_final.odb flow/floorplan_picture.py build/eco/tree/.applied
+	@$(TIME) openroad -python -no_splash -exit -threads 1 flow/floorplan_picture.py $< $@ --pixels $(PICTURE_PIXELS) \
+		--outline build/grd_top/outline.json --rtl build/eco/tree/rtl/grd_top.sv > build/grd_top_eco/logs/6_floorplan_picture.log 2>&1 \
+		|| (tail -20 build/grd_top_eco/logs/6_floorplan_picture.log; exit 1)
