@@ -256,3 +256,35 @@ on theirs.
 The SDC sets no clock-path slew limit (set_max_transition -clock_path), so
 no own check of it is needed; sign-off holds the clock-pin slew to 150 ps at
 the typical corner.
+
+## Checks and hand-off of another top
+
+`make checks` and `make handoff` read release 4.0's routed top by default.
+Make variables name another top with the same file names, such as the ECO'd
+top of release 4.1. The lane is always build/grd_lane, and the delivered
+block keeps the name grd_top in every hand-off file and view.
+
+| Variable | Default | Names |
+|---|---|---|
+| `TOP_BUILD` | build/grd_top | the top's routed database, DEF, GDS, netlist, parasitics and scan chains |
+| `TOP_SIGNOFF` | build/signoff/grd_top | the top's sign-off run, for its netlist, parasitics and static drop currents |
+| `TOP_RTL` | the files of designs/grd_top.json | the RTL of `check-xprop` |
+| `CHECK_WORK` | build | the folder of the checks' outputs (flat/, scan/, xprop/, tm2/, pins_budgets/) |
+| `HANDOFF` | build/handoff | the hand-off folder |
+
+Another top should be given a CHECK_WORK of its own, because
+flat_inputs.sh reuses its own extraction of a top while that extraction is
+newer than the layout, so a shared folder could time one top on the other's
+parasitics. `make signoff` runs the checks and the hand-off of release 4.1
+on the ECO'd top with the variables of ECO_TOP (eco/eco.mk):
+
+```
+make checks TOP_BUILD=build/grd_top_eco TOP_SIGNOFF=build/signoff/grd_top_eco \
+    TOP_RTL='$(addprefix build/eco/tree/,$(RTL_grd_top))' CHECK_WORK=build/eco_checks
+make handoff TOP_BUILD=build/grd_top_eco TOP_SIGNOFF=build/signoff/grd_top_eco \
+    TOP_RTL='$(addprefix build/eco/tree/,$(RTL_grd_top))' CHECK_WORK=build/eco_checks
+```
+
+The logs of the top's timing views and abstract are written to
+TOP_BUILD/logs. The self-tests read release 4.0's top whatever the
+variables say.
