@@ -371,14 +371,16 @@ views' clock-to-output delays are up to 0.045 ns pessimistic.
 Open items
 ----------
 
-The figures of this guide come from the release run release-4.0 (runs/),
-except the comparison of the timing views above, which was made on
-release-1.
+The figures of this guide come from the release run release-4.1 (runs/),
+from the ECO'd top of release 4.1, except the comparison of the timing
+views above, which was made on release-1.
 
-- The block is signed off at both levels. The floorplan check's own rule
-  for the spine's cut (the plan's track use, which sized the strip
-  floorplan's spine) is not met by the 270.72 um spine, which routed
-  without overflow; it stands open in the project's list of open items.
+- The block is signed off at every level: the lane, and the ECO'd top of
+  release 4.1 as well as release 4.0's top that it starts from. The
+  floorplan check's own rule for the spine's cut (the plan's track use,
+  which sized the strip floorplan's spine) is not met by the 270.72 um
+  spine, which routed without overflow; it stands open in the project's
+  list of open items.
 - The supply straps end at the core edge, and the chip draws their
   extension over the core margin.
 - The flow's own static drop analysis of the top reads 2.03% on VDD, where

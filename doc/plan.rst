@@ -283,6 +283,17 @@ from the read pointer through the buffer's read multiplexer to the grid
 output register (u_drain_arb.read_pointer[2]_reg to grd_data[123]_reg), and
 the patch leaves that logic as it is.
 
+In the release run release-4.1 the patch was as estimated (156 cells added
+and 105 removed, the diodes of the removed logic kept), and the flow's
+timing ECO added 28 cells and resized 10 to repair what the extraction found
+(-1.804 ns of setup and -0.162 ns of hold before repair). Against release
+4.0's routed top the sign-off counted 184 cells added, 105 removed, 5 moved
+and 573 nets with new wiring: the 216 that the patch routed again and those
+that detailed routing and the antenna rounds touched beside them, which the
+estimate left out. The worst path is now grd_ready to the tag read pointer
+at +0.072 ns, whose next state also takes the idle realignment, against
+release 4.0's +0.087 ns.
+
 Clocking
 --------
 
@@ -649,8 +660,9 @@ Size as placed
 ~~~~~~~~~~~~~~
 
 flow/cell_kinds.py counts the cells of a routed level by kind (``make
-cell-reports``). The figures are those of the release run release-4.0, each
-level after its ECO. The estimates were 16,000 cells for the lane and 14,000
+cell-reports``). The figures are those of release 4.0's levels, each after
+its ECO stage, which the release run release-4.1 rebuilt with the same
+counts. The estimates were 16,000 cells for the lane and 14,000
 for the top.
 
 ========================  ======  ===========  ======  ===========
@@ -677,6 +689,10 @@ marker and from the repair to the lane pin budgets and the 1.2 ns slew
 limit. Release-4.0 has 14,224 (375,300 um2) on the strip-less floorplan,
 with 164 more antenna diodes and 111 more hold buffers than release-3.1; a
 split of the causes was not measured.
+The ECO'd top of release 4.1 (release-4.1) has 14,316 cells (376,708 um2):
+against release 4.0's top, 10 more flip-flops, 30 more logic cells, 37 more
+repeaters (the two leaf buffers of the new flip-flops among them, since
+their names are the ECO's), 2 more hold buffers and 13 more antenna diodes.
 
 Every flip-flop of the kit has a reset pin, and a flip-flop without a reset
 ties it high. The flow gave each tied pin a tie cell of its own (3,606 at

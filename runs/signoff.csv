@@ -30,3 +30,19 @@ grd_top,setup_slack_ns,0.087352
 grd_top,synth_cells,8794
 grd_top,timed_endpoints,16100
 grd_top,wire_length_um,1.7649e+06
+grd_top_eco,bench_samples_per_kcycle,438
+grd_top_eco,bench_samples_per_kcycle_whole_run,421
+grd_top_eco,bench_workload_end_ns,402222
+grd_top_eco,cell_area_um2,376708
+grd_top_eco,core_area_um2,9.1646e+06
+grd_top_eco,die_area_um2,9.27133e+06
+grd_top_eco,excepted_endpoints,280
+grd_top_eco,exceptions,7
+grd_top_eco,hold_slack_ns,0.091274
+grd_top_eco,max_delays_ns,48.7
+grd_top_eco,period_ns,8.7
+grd_top_eco,power_mw,231.279
+grd_top_eco,setup_slack_ns,0.072085
+grd_top_eco,synth_cells,8796
+grd_top_eco,timed_endpoints,16140
+grd_top_eco,wire_length_um,1.79429e+06

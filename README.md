@@ -10,76 +10,106 @@ top level (`grd_top`).
 
 | Routed | Floorplan |
 |---|---|
-| ![grd_top as routed: four lanes around the spine, and the TopMetal2 straps over the die](runs/grd_top.png) | ![grd_top's floorplan: the lanes, and every standard cell coloured by its unit](runs/grd_top_floorplan.png) |
+| ![grd_top of release 4.1 as routed: four lanes around the spine, and the TopMetal2 straps over the die](runs/grd_top_eco.png) | ![grd_top of release 4.1: the lanes, and every standard cell coloured by its unit](runs/grd_top_eco_floorplan.png) |
 
-Release 4.0 is built from a clean clone by `make signoff` in one run (run
-release-4.0 of commit 1fa14da, described in
-[runs/release-4.0.rst](runs/release-4.0.rst)). Both levels are **signed
-off**: the lane `SIGNOFF PASS` with 29 checks, and the top `SIGNOFF PASS`
-with 30 checks (DRC, LVS, routing, antenna, electrical, slack, clocks, IR
-drop, gate simulation, equivalence, mutants, the goals and the rest), on a
-die of 9,271,326 um2 within the 9.28 mm2 goal. Under the release bars
-(`make release-check`) both levels pass. `make checks` passes on the same
-layouts, and `make signoff` ends with exit status 0. One own check stands
-open in tb/pending: the floorplan check's rule for the spine's cut (484
-signals after placement against 382 tracks by the plan's track use), which
-the spine does not meet although it routes without overflow.
+Release 4.1 is built from a clean clone by `make signoff` in one run (run
+release-4.1 of commit 151d62e, described in
+[runs/release-4.1.rst](runs/release-4.1.rst)). It is release 4.0 with a
+functional ECO on its routed top, which makes the drain recover from a lost
+or repeated beat. The rebuilt release 4.0 levels and the ECO'd top are all
+**signed off**: the lane `SIGNOFF PASS` with 29 checks, release 4.0's top
+`SIGNOFF PASS` with 30, and the ECO'd top (`grd_top_eco`) `SIGNOFF PASS`
+with 31 checks (DRC, LVS, routing, antenna, electrical, slack, clocks, IR
+drop, gate simulation, equivalence with the resynthesized patched RTL, the
+frozen table against release 4.0's routed top, mutants, the goals and the
+rest), on the same die of 9,271,326 um2 within the 9.28 mm2 goal. Under
+the release bars (`make release-check`) all three pass. `make checks`
+passes on the ECO'd top, the hand-off is written from it, and `make
+signoff` ends with exit status 0. One own check stands open in tb/pending:
+the floorplan check's rule for the spine's cut (484 signals after placement
+against 382 tracks by the plan's track use), which the spine does not meet
+although it routes without overflow.
 
-Release 4.0 changes, against release 3.1:
+Release 4.1 changes, against release 4.0:
 
-- The lane's tie cells are shared by nearby pins, as at the top (up to 8
-  pins within 30 um), and its outline is derived again from the cells that
-  the flow places: 1,420.80 x 1,455.30 um (2,067,690 um2, from 2,110,655),
-  33,702 cells routed (from 36,671).
-- The top has no north strip. The spine runs the die's height and holds
-  every top cell, a plain band over the north lanes carries the west pins'
-  wires, the spine is 270.72 um wide, and the channel between the lanes and
-  the south margin are one row each (Covellite-GRD plan, Towards the die
-  area goal): die 3,132.48 x 2,959.74 um, 9,271,326 um2, from 9,798,660 um2.
-- The top's routing no longer passes through the channels or between a lane
-  and the die's edges away from the spine. Those regions formed rings round
-  the lanes that global routing took when the spine was full, which was the
-  cause of the -3.6 to -4.5 ns of hold that spines below 284 um met at global
-  route (the record of run top-grt-5).
-- The west pins lie on Metal3 and Metal5 in turn beside the band over
-  u_lane0; the integration guide, its pin table and `make check-pins-budgets`
-  follow, and the sign-off's feed points follow the new grid.
-- The open items stand in tb/pending, the one list of open items that the
-  locked files allow.
+- The drain arbiter echoes each credit 8 cycles later, when its beat is due
+  at the output buffer. A due beat that is missing frees its entry in that
+  cycle, and a beat that arrives when none is due is dropped, so the free
+  count is back in line from the cycle after a lost or repeated beat, the
+  drain runs at one beat per cycle with 11 entries, IDLE returns and RUN can
+  be cleared without a core reset (interface specification, Credit
+  recovery). A tile whose marked beat was lost with no tile after it frees
+  its tag once the drain is empty.
+- STATUS bit 3, BEAT_FAULT, records such a fault until the next core reset.
+  Without a fault the function, latencies and throughput are release 4.0's.
+- rtl/, tb/ and constraints/ stay as released and are locked; flow/ and the
+  levels' rules are unchanged, so `make signoff` still rebuilds release
+  4.0's databases (byte for byte, in the release run). The RTL, model,
+  bench and proof changes are patches in eco/, applied to a copy under
+  build/eco/tree.
+- The ECO stage (`make eco`) synthesizes the patched RTL with the frozen
+  script, copies into release 4.0's routed top only the logic of the 53
+  register and clock-gate pins whose function changed, removes the 105
+  cells left dead, places the new cells at their registers with every other
+  cell held, routes incrementally, and hands over to the flow's own timing
+  ECO and final stage. Against release 4.0's routed top: 184 cells added,
+  105 removed, 10 resized, 5 moved, 573 nets with new wiring; top setup
+  +0.072 ns (from +0.087), hold +0.091 ns (from +0.095).
+- Nine drain fault cases (`make bench-beat-loss`) pass on the patched RTL,
+  and `make bench-beat-loss-release40` records each failing on release
+  4.0's RTL wherever the ECO changes the outcome.
+
+| Release | Commit | Run | Top |
+|---|---|---|---|
+| 1.0 | bb227d2 | [release-1](runs/release-1.rst) | north strip, top port skew 0.555 ns |
+| 2.0 | eddf040 | [release-2](runs/release-2.rst) | 19,632 top cells, top SIGNOFF OPEN on the die area goal |
+| 3.0 | a31e77a | [release-3](runs/release-3.rst) | area RTL, 13,563 top cells, top SIGNOFF OPEN on the die area goal |
+| 3.1 | 806b075 | [release-3.1](runs/release-3.1.rst) | tile-end marker, 9,798,660 um2, top SIGNOFF OPEN on the die area goal |
+| 4.0 | 1fa14da | [release-4.0](runs/release-4.0.rst) | strip-less spine, 9,271,326 um2, both levels SIGNOFF PASS |
+| 4.1 | 151d62e | [release-4.1](runs/release-4.1.rst) | 4.0 with the credit echo ECO, three configurations SIGNOFF PASS |
+
+The commit of each release is the one from which its run built the
+layouts; the runs of releases 1.0 to 3.0 were restarted on later commits
+during the run, and the table gives the last of those. Tags do not reach
+the landed repository, so the releases are named here by their commits.
 
 ## Targets
 
-Figures come from release-4.0 (commit 1fa14da) unless another run is named;
-runs are described in [runs/](runs/README.rst).
+Figures come from release-4.1 (commit 151d62e) and are those of the ECO'd
+top unless another run is named; release 4.0's top, rebuilt in the same
+run, gave release-4.0's figures. Runs are described in
+[runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 4x4, 512-sample tiles, steady state | at least 420 samples per kcycle | 438 | release-4.0, bench `+test=workload` at STAGE_DEPTH 2 |
+| Throughput, 4x4, 512-sample tiles, steady state | at least 420 samples per kcycle | 438 | release-4.1, bench `+test=workload` at STAGE_DEPTH 2 |
 | Throughput, whole run of 8 tiles per lane | reported beside it | 421 | same run |
-| Lane setup at 8.70 ns, worst mode and corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.389 ns | release-4.0 |
-| Lane hold, worst mode and corner | at least 0 | +0.051 ns | release-4.0 |
-| Top setup at 8.70 ns, lanes by their views | at least 0 | +0.087 ns | release-4.0 |
-| Top hold, lanes by their views | at least 0 | +0.095 ns | release-4.0 |
-| Flat timing, top and four lanes, setup at slow and hold at fast, both modes | at least 0 | setup +0.087 ns, hold +0.059 ns | release-4.0, `make check-flat-timing` |
-| Lane boundary in the flat design against the lane alone at its budgets | no less than alone | functional: inputs 2.532 ns against 1.464, outputs 3.750 ns against 1.802 (worst lanes); scan outputs in scan_shift 16.777 against 14.296 | release-4.0, `make check-pins-budgets-flat` |
-| Slew on the top's data nets, slow corner | 1.2 ns (the flow's limit; the kit allows 2.507) | 1.067 ns at u_north_station.g_stage[0].u_fifo.push_data[31]_reg/D | release-4.0, `make check-flat-timing` |
-| Clock gate enables of the top, slow corner | at least 0 | +0.198 ns at worst (u_drain_arb.u_output_gate) | release-4.0, build/grd_top/reports/6_final_clock_gates.txt |
-| Port registers within 0.5 ns of the mean clock arrival | at most 0.5 ns | top 0.408 ns, lane 0.299 ns | release-4.0 |
+| Lane setup at 8.70 ns, worst mode and corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.389 ns | release-4.1 |
+| Lane hold, worst mode and corner | at least 0 | +0.051 ns | release-4.1 |
+| Top setup at 8.70 ns, lanes by their views | at least 0 | +0.072 ns (grd_ready to u_drain_arb.tag_read_reg; release 4.0's top +0.087 ns) | release-4.1 |
+| Top hold, lanes by their views | at least 0 | +0.091 ns (release 4.0's top +0.095 ns) | release-4.1 |
+| Flat timing, top and four lanes, setup at slow and hold at fast, both modes | at least 0 | setup +0.162 ns, hold +0.059 ns | release-4.1, `make check-flat-timing` |
+| Lane boundary in the flat design against the lane alone at its budgets | no less than alone | functional: inputs 2.459 ns against 1.464, outputs 3.699 ns against 1.802 (worst lanes); scan outputs in scan_shift 16.777 against 14.296 | release-4.1, `make check-pins-budgets-flat` |
+| Slew on the top's data nets, slow corner | 1.2 ns (the flow's limit; the kit allows 2.507) | 1.165 ns at eco_cell_267/A2 | release-4.1, `make check-flat-timing` |
+| Clock gate enables of the top, slow corner | at least 0 | +0.135 ns at worst (u_drain_arb.u_output_gate) | release-4.1, build/grd_top_eco/reports/6_final_clock_gates.txt |
+| Port registers within 0.5 ns of the mean clock arrival | at most 0.5 ns | top 0.409 ns, lane 0.299 ns | release-4.1 |
 | Sample to lane input register | at most 5 cycles | 4 cycles, RTL assertion sample_latency | every bench run |
 | Grid word read-modify-write | at most 5 cycles | 3 cycles | lane RTL, Covellite-GRD plan (Lane update pipeline) |
-| Output buffer at one beat per cycle | no credit withheld with grd_ready high | 11 entries, RTL assertion full_rate (fires at 10) | every bench run |
-| Lane size | about 16,000 cells, 5 SRAMs | 33,702 cells placed and routed (34,786 at synthesis), 711 of them tie cells shared by nearby pins | release-4.0 |
-| Top size | about 14,000 cells | 14,224 cells placed and routed (8,794 at synthesis), 637 of them tie cells shared by nearby pins | release-4.0 |
-| Lane die | at most 2,111,000 um2 | 1,420.80 x 1,455.30 um (2,067,690 um2), 55.3% routed | release-4.0 |
-| Top die | at most 9,280,000 um2 | 3,132.48 x 2,959.74 um (9,271,326 um2), spine 270.72 um | release-4.0, top-outline-10 to -17 |
-| Channel between lanes | at most 40 um | 3.78 um | release-4.0 |
-| Lane static IR drop | at most 2.0% | 0.10% on the worse rail | release-4.0 |
-| Top static IR drop, fed at both ends of every TopMetal2 strap | at most 1.0% | 0.41% on the worse rail | release-4.0 |
-| Power, workload, typical corner | reported | lane 53.81 mW; top 231.2 mW, with each lane counted at its own run's 53.81 mW | release-4.0 |
-| Coverage | 90% lines and branches | lane 100% and 100%; top 100% of 863 lines and 99.3% of branches (304 of 306: the lost and repeated marker cases, reached by `make bench-beat-loss` alone) | release-4.0 |
-| Mutants | 85% and 70% control | top 29 of 30 and 18 of 20; lane 30 of 30 and 18 of 20; each survivor proved by `make formal` to change nothing the block uses | release-4.0, mutants-2 |
-| DRC and LVS | clean | 0 markers, LVS passes at both levels, no open net | release-4.0 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, top SIGNOFF PASS; both pass `--release` | release-4.0 |
+| Output buffer at one beat per cycle | no credit withheld with grd_ready high | 11 entries, RTL assertion full_rate (fires at 10); after a lost or repeated beat as well (fault cases) | every bench run, `make bench-beat-loss` |
+| Drain fault cases | pass on the patched RTL, fail on release 4.0's where the outcome changes | 9 of 9 pass; 8 fail on release 4.0's, and replaced_in_slot, whose outcome the ECO does not change, passes there | release-4.1 |
+| Lane size | about 16,000 cells, 5 SRAMs | 33,702 cells placed and routed (34,786 at synthesis), 711 of them tie cells shared by nearby pins | release-4.1 |
+| Top size | about 14,000 cells | 14,316 cells placed and routed (8,796 at synthesis); release 4.0's top 14,224 | release-4.1 |
+| ECO against release 4.0's routed top | goals of signoff/grd_top_eco.toml | 184 cells added (at most 200), 105 removed (110), 10 resized (20), 5 moved (10), 573 nets rerouted (650); ports, pins, pin order and outline unchanged | release-4.1 |
+| Lane die | at most 2,111,000 um2 | 1,420.80 x 1,455.30 um (2,067,690 um2), 55.3% routed | release-4.1 |
+| Top die | at most 9,280,000 um2 | 3,132.48 x 2,959.74 um (9,271,326 um2), spine 270.72 um | release-4.1, top-outline-10 to -17 |
+| Channel between lanes | at most 40 um | 3.78 um | release-4.1 |
+| Lane static IR drop | at most 2.0% | 0.10% on the worse rail | release-4.1 |
+| Top static IR drop, fed at both ends of every TopMetal2 strap | at most 1.0% | 0.41% on the worse rail | release-4.1 |
+| Power, workload, typical corner | reported | lane 53.81 mW; top 231.3 mW, with each lane counted at its own run's 53.81 mW | release-4.1 |
+| Coverage | 90% lines and branches | lane 100% and 100%; top 99.8% of lines and 99.0% of branches (the arbiter's fault paths, reached by `make bench-beat-loss` alone) | release-4.1 |
+| Mutants | 85% and 70% control | top 29 of 30 and 18 of 20; lane 30 of 30 and 18 of 20; each survivor proved by `make formal` to change nothing the block uses, on the patched copy too (`make eco-formal`) | release-4.1, mutants-2 |
+| DRC and LVS | clean | 0 markers, LVS passes at every level, no open net | release-4.1 |
+| Sign-off | SIGNOFF PASS at every level | lane, release 4.0's top and the ECO'd top SIGNOFF PASS; all three pass `--release` | release-4.1 |
 
 The lane holds more than twice the planned cells: its multipliers are split
 into half products to meet 8.70 ns at the slow corner, and every flip-flop
@@ -87,11 +117,11 @@ of the kit has a reset pin, so each flip-flop with a synchronous reset ties
 that pin high, now through tie cells shared by nearby pins. The
 Covellite-GRD plan (Size as placed) gives both levels' cells by kind.
 
-## Release 4.0
+## Hand-off
 
 `make handoff` writes the hand-off views under build/handoff/, listed with
-their corner or mode and checksum in build/handoff/MANIFEST.csv (28 files in
-release-4.0):
+their corner or mode and checksum in build/handoff/MANIFEST.csv. `make
+signoff` writes them from the ECO'd top (28 files in release-4.1):
 
 | View | grd_top | grd_lane |
 |---|---|---|
@@ -108,7 +138,7 @@ hub's order, clocks, resets, scan, power hookup, keep-outs, the SRAMs' BIST
 ports and the port budgets; `make check-pins-budgets` holds the placed pin
 order and the budgets to it in CI.
 
-Open at release 4.0:
+Open at release 4.1:
 
 - The floorplan check's rule for the spine's cut, which sized the strip
   floorplan's spine: the cut after placement carries 484 signals, where the
@@ -123,17 +153,26 @@ Open at release 4.0:
   capacitance per layer (Metal2 0.162 against 0.127 fF/um, 6% more over all
   signal wire); it was not applied, since the release's flow closed with
   the old estimates and sign-off extracts its own parasitics.
-- The tile-end marker realigns the beat number and the tags, not the
-  drain's credit count. After a lost beat the drain runs at 10 beats of 11
-  (562 cycles for 511 beats), IDLE stays 0 and RUN cannot be cleared until
-  a core reset. A repeated beat is not exercised and may overflow the
-  output buffer while grd_ready is low; two faults in one tile, a loss on
-  the north lanes and a loss with grd_ready low are not exercised. The
-  assertions that exclude a lost or repeated beat hold in every other bench
-  run. The lost-beat case's judge reads Verilator's assertion messages by
-  their text.
-- The mutants check counts survivors 29, 92 and 93 at the top and 106 and
-  109 in the lane, since its own proof starts from zeros, without the
+- The credit echo recovers a beat lost or repeated on the drain chain. A
+  fault on a lane's grant or credit path, or inside a lane, upsets the
+  lane's own beat count, which only a core reset realigns (interface
+  specification, Credit recovery); BEAT_FAULT shows it. The fault cases do
+  not exercise those faults; the outcomes in the specification rest on
+  full-top runs of the design review (rows R41-1 and R41-2), which the
+  project does not keep. A copy or a late beat that arrives in another
+  beat's due cycle is written in its place, which the echo cannot see.
+- The sign-off's bench may not reach inside the block, and no fault can be
+  made at its ports, so the sign-off's mutants cannot see the echo's fault
+  logic (design review R41-6). The fault cases and their self-test, which
+  fails on broken copies of the arbiter, stand in for it outside the
+  sign-off.
+- The Murphi model of the credit echo loses unmarked beats only, and runs
+  two faults with two samples a tile; the Python model has grd_ready high
+  throughout and no replaced beat (model/murphi/README.rst on the patched
+  copy).
+- The mutants check counts survivors 28, 92 and 93 at the ECO'd top
+  (release 4.0's 29, 92 and 93, renumbered by the patch's edits) and 106
+  and 109 in the lane, since its own proof starts from zeros, without the
   lane's contract or the length of the reset. `make formal` proves each
   one changes nothing the block uses. The proof of 93 assumes two rules of
   the interface specification (Registers) that it does not prove of the
@@ -145,26 +184,16 @@ Open at release 4.0:
 - The flow does not always repeat exactly from run to run: in release 3.1
   the lane's clock tree stage mirrored 15,982 cells in one run and 15,983
   in another from the same placed database, and every later stage differed
-  from there. In release 4.0 the release run gave the same lane and top
-  global-route figures as the runs before it (lane sign-off +0.389 ns and
-  +0.051 ns in both, top global route +0.118 ns and +0.105 ns in both); the
-  cause of the earlier difference is not found.
+  from there. In releases 4.0 and 4.1 the release runs gave the same
+  figures as the runs before them (in release-4.1 the top's routed database
+  was byte for byte that of the ECO's development runs); the cause of the
+  earlier difference is not found.
 - The flow's own static drop of the top reads 2.03% on VDD (0.79% in
   release 3.1) against sign-off's 0.41%, because it takes an activity of
   0.1 for the workload and the layer resistances that the flow's parasitic
   estimates leave in the database (Covellite-GRD plan, Flow and sign-off drop);
   sign-off's is held to the limit. Why the flow's figure rose with the
-  strip-less floorplan was not looked into.
-
-Release 3.1 (tag release-3.1, run release-3.1) had the north strip, a
-spine of 284.16 um, a die of 9,798,660 um2 over the die area goal (top
-SIGNOFF OPEN) and a lane of 2,110,655 um2 with a tie cell for every tied
-pin. Release 3.0 (tag release-3.0, run release-3) had the same outline,
-13,563 top cells, no tile-end marker, and u_lane1's outputs at 0.662 ns in
-the flat design against 1.840 ns alone. Release 2.0 (tag release-2.0, run
-release-2) had 19,632 top cells, an abstract open over its south and east
-margins, and a diode beside every lane pin; release 1.0 (tag release-1.0)
-had the top's port skew at 0.555 ns.
+  strip-less floorplan was not looked into; the ECO'd top reads the same.
 
 ## Documents
 
@@ -190,8 +219,12 @@ needs Debian's `rumur`, and the model tests need `pytest`.
 | `make ci` | the test command: what CI runs (see below) |
 | `make lane`, `make top` | the flow of one level through placement |
 | `make lane-final`, `make top-final` | the flow to GDS, with the lane's views (LEF with antenna areas, and one Liberty a corner, each in a session of its own); the ECO stage on the routed database runs before the final stage |
-| `make signoff` | from a clean checkout: both levels to GDS, `signoff run --record` at both levels, `make checks` and `make handoff`, each step's status in build/release |
-| `make release-check` | `signoff run --release` at both levels |
+| `make signoff` | from a clean checkout: both levels to GDS and the ECO on the routed top, `signoff run --record` at grd_lane, grd_top and grd_top_eco, `make checks` and `make handoff` on the ECO'd top, each step's status in build/release |
+| `make release-check` | `signoff run --release` at grd_lane, grd_top and grd_top_eco |
+| `make eco-tree` | a copy of rtl/, tb/, model/ and formal/ under build/eco/tree with the patches of eco/ applied |
+| `make eco`, `make eco-route`, `make eco-final` | the ECO on release 4.0's routed top: the patched RTL synthesized by the frozen script, the netlist patch placed and routed (eco/netlist_patch.py, eco/eco_route.tcl), the flow's timing ECO and final stage, and the GDS, in build/grd_top_eco |
+| `make eco-frozen-list` | compares the frozen table's list of removed, moved and clock-tree cells in signoff/grd_top_eco.toml with the ECO's database (`UPDATE=1` writes it) |
+| `make eco-formal` | `make formal` and its self-test on the patched copy |
 | `make handoff`, `make flat-reports` | the hand-off views and the flat timing reports under build/handoff |
 | `make integration-doc` | the pin table of doc/integration.rst from the routed top |
 | `make pictures`, `make cell-reports` | the layout pictures in runs/, and each level's cells by kind |
@@ -199,12 +232,12 @@ needs Debian's `rumur`, and the model tests need `pytest`.
 | `make top-rc-fit` | the top's wire capacitance per layer, fitted to the extraction of its routed layout (flow/rc_grd_top.tcl) |
 | `make checks`, `make checks-selftest` | the project's own checks, and each one failing on its bad case |
 | `make formal`, `make formal-selftest` | proofs that the surviving mutants change nothing the block uses (bank_write_reset for lane 106, lane_closed_tile and top_closed_tile for lane 109, spread_slot_reset for top 92, product_low_byte for top 29, weight_valid2 for top 93), and each proof failing on its broken cases |
-| `make bench-beat-loss`, `make bench-beat-loss-selftest` | the lost-beat bench case of design review A5 (Verilator), and the case failing on the drain without its tile-end markers and on markers set one beat early |
+| `make bench-beat-loss`, `make bench-beat-loss-release40`, `make bench-beat-loss-selftest` | the nine drain fault cases (Verilator) on the patched RTL, the same cases on release 4.0's RTL with the outcome of each (build/bench/faults_release40/outcome.txt), and the cases failing on eight broken inputs |
 | `make check-bench-vectors`, `make check-bench-vectors-selftest` | the bench's product vectors written again by tests/cases/gen_products.py and compared with the committed files, and the comparison failing on a changed sample |
 | `make route-opens-selftest` | the route opens check of the ECO stage passing a joined block and failing on a wire short of its pin and on a net without a wire |
 | `make model` | the Murphi models, outside CI |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `signoff run signoff/grd_lane.toml`, then `signoff/grd_top.toml` | sign-off, every check, in every mode |
+| `signoff run signoff/grd_lane.toml`, then `signoff/grd_top.toml` and `signoff/grd_top_eco.toml` | sign-off, every check, in every mode |
 
 `make signoff` ends with exit status 0 when every step does, and each
 step's own status stands in build/release/status. `signoff run` exits 0 on
@@ -214,15 +247,18 @@ checks` and `make handoff` exit non-zero on any miss. A release build whose
 only open item is a listed sign-off goal therefore exits 0, and the verdict
 lines that `make signoff` prints last tell PASS from OPEN.
 
-`make ci` runs `signoff run --only lock,design,bench` at both levels and
-coverage and mutants at the top, the unit tests of the Python model, the
-lane's flow through global placement with its checks (unconstrained
-endpoints, unmatched constraints, macro legality, supply connections),
-`signoff run --early` on the lane's placed database and the top's netlist,
-the floorplan check with its self-test, the pin order and port budget
-check against doc/integration.rst, `make formal` with its self-test, the
-lost-beat bench case and the product vector comparison with their
-self-tests, and the route opens check's self-test.
+`make ci` applies the patches of eco/ to a copy of the tree and runs
+`signoff run --only lock,design,bench,coverage,mutants` on the ECO's
+configuration and `--only lock,design,bench` at both released levels, the
+unit tests of the Python model as released and as patched, the lane's flow
+through global placement with its checks (unconstrained endpoints,
+unmatched constraints, macro legality, supply connections), `signoff run
+--early` on the lane's placed database and on the released and the patched
+top's netlists, the floorplan check with its self-test, the pin order and
+port budget check against doc/integration.rst, `make formal` with its
+self-test on the released and the patched copy, the drain fault cases on
+both RTLs with their self-test, the product vector comparison with its
+self-test, and the route opens check's self-test.
 
 Each stage saves a database and restarts only when the content of its
 inputs changes. Thread counts are pinned by level in flow/settings.mk (lane
@@ -241,14 +277,14 @@ shows each failing on a bad case in tests/cases:
 |---|---|---|
 | `check-xprop` | four-state (Icarus) simulation of the RTL through both resets: no control output unknown after reset | passes |
 | `check-scan` | a shift simulation (Verilator, cells from Liberty) through every chain of both levels | passes: lane 2 chains, top 5 chains (four through the lanes' chains, one in pclk) |
-| `check-flat-timing` | flat timing in sta of the top with the four lanes' final netlists and each lane's parasitics by -path, func and scan_shift, setup at slow and hold at fast, and the worst slew on the top's data nets | passes: setup +0.087 ns, hold +0.059 ns; worst data slew 1.067 ns |
-| `bench-beat-loss` | the lost-beat bench case (also in CI) | passes: the tiles after each lost beat leave with their own tags and beat numbers |
-| `check-clock-boundary` | clock arrival at each lane's pin, its boundary registers and the top's registers across the boundary; utilization of the lanes and the top logic | runs: lanes 55.3%, top logic 46.9% |
+| `check-flat-timing` | flat timing in sta of the top with the four lanes' final netlists and each lane's parasitics by -path, func and scan_shift, setup at slow and hold at fast, and the worst slew on the top's data nets | passes: setup +0.162 ns, hold +0.059 ns; worst data slew 1.165 ns |
+| `bench-beat-loss` | the nine drain fault cases on the patched RTL (also in CI) | passes: every case's labels, data, fault count, rate, entries, IDLE, RUN clear and BEAT_FAULT as specified |
+| `check-clock-boundary` | clock arrival at each lane's pin, its boundary registers and the top's registers across the boundary; utilization of the lanes and the top logic | runs: lanes 55.3%, top logic 47.0% |
 | `check-tm2-spacing` | TopMetal2 lines over 5 um wide keep 5 um from a neighbour beside them for over 50 um, on the GDS | passes |
 | `check-em` | DC current density of every supply segment of the sign-off's static drop analysis against the technology LEF | passes at both levels |
-| `check-pins-budgets` | the north pins in the hub's order, the west pins above the north lanes on their documented layers in turn, both levels' port budgets as the timing tool reads their SDC, and (on the routed layouts) each lane's boundary slack in the flat design against the lane alone | passes: every lane's functional inputs and outputs and scan outputs keep at least the slack of the lane alone in both modes (worst outputs 3.750 ns flat against 1.802 alone) |
+| `check-pins-budgets` | the north pins in the hub's order, the west pins above the north lanes on their documented layers in turn, both levels' port budgets as the timing tool reads their SDC, and (on the routed layouts) each lane's boundary slack in the flat design against the lane alone | passes: every lane's functional inputs and outputs and scan outputs keep at least the slack of the lane alone in both modes (worst outputs 3.699 ns flat against 1.802 alone) |
 
-All figures are from release-4.0. A miss of an own script stands in
+All figures are from release-4.1, on the ECO'd top. A miss of an own script stands in
 tb/pending under a key without a colon, with its figure. The
 floorplan check prints such a listed miss as open; the other scripts fail
 on theirs.
