@@ -61,7 +61,7 @@ Release 4.1 changes, against release 4.0:
 
 | Release | Commit | Run | Top |
 |---|---|---|---|
-| 1.0 | bb227d2 | [release-1](runs/release-1.rst) | north strip, top port skew 0.555 ns |
+| 1.0 | bb227d2 | [release-1](runs/release-1.rst) | north strip, top SIGNOFF FAIL on its clocks (port skew 0.555 ns), die area goal open |
 | 2.0 | eddf040 | [release-2](runs/release-2.rst) | 19,632 top cells, top SIGNOFF OPEN on the die area goal |
 | 3.0 | a31e77a | [release-3](runs/release-3.rst) | area RTL, 13,563 top cells, top SIGNOFF OPEN on the die area goal |
 | 3.1 | 806b075 | [release-3.1](runs/release-3.1.rst) | tile-end marker, 9,798,660 um2, top SIGNOFF OPEN on the die area goal |
