@@ -164,6 +164,7 @@ Nothing failed in this run. Not checked by it: faults on the grant or
 credit path and inside a lane (interface specification, Credit recovery),
 whose outcomes rest on the design review's own runs; the floorplan check,
 which belongs to CI and whose spine cut rule stays open in tb/pending; and
-a fit of the top's wire estimates to this floorplan. The CI run of the
+a fit of the top's wire estimates to this floorplan. The CI runs of the
 release commit (.ci/run with an empty HOME on a clean clone, 13:36 to 14:06
-UTC) ended with exit status 0.
+UTC) and of the records commit "Release 4.1 records: ..." (b5d695d, 15:49 to
+16:15 UTC) ended with exit status 0.
