@@ -406,15 +406,21 @@ signoff: signoff-eco
 	@grep -h "SIGNOFF" build/release/grd_lane.txt build/release/grd_top.txt build/release/grd_top_eco.txt
 	@! grep -qv " exit 0$$" build/release/status
 
-# the release bars at both levels, where nothing may stand open
+# the release bars at both levels, where nothing may stand open. Every level runs, each one's status stands in
+# build/release/release_check/status, and the target fails at the end unless all three exited 0.
+RELEASE_CHECK_DIR = build/release/release_check
+RELEASE_LEVELS = grd_lane grd_top grd_top_eco
 release-check: lane-final top-final eco
-	@mkdir -p build/release
-	@status=0; signoff run signoff/grd_lane.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-grd_lane \
-		| tee build/release/release-grd_lane.txt || status=$$?; echo "grd_lane release exit $$status"
-	@status=0; signoff run signoff/grd_top.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-grd_top \
-		| tee build/release/release-grd_top.txt || status=$$?; echo "grd_top release exit $$status"
-	@status=0; signoff run signoff/grd_top_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-grd_top_eco \
-		| tee build/release/release-grd_top_eco.txt || status=$$?; echo "grd_top_eco release exit $$status"
+	@rm -rf $(RELEASE_CHECK_DIR) && mkdir -p $(RELEASE_CHECK_DIR)
+	@for level in $(RELEASE_LEVELS); do \
+		status=0; signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-$$level \
+			| tee build/release/release-$$level.txt || status=$$?; \
+		echo "$$level release exit $$status" | tee $(RELEASE_CHECK_DIR)/$$level.status; \
+	done
+	@cat $(addprefix $(RELEASE_CHECK_DIR)/,$(addsuffix .status,$(RELEASE_LEVELS))) > $(RELEASE_CHECK_DIR)/status
+	@grep -h "SIGNOFF" $(addprefix build/release/release-,$(addsuffix .txt,$(RELEASE_LEVELS)))
+	@test "$$(grep -c " release exit 0$$" $(RELEASE_CHECK_DIR)/status)" -eq $(words $(RELEASE_LEVELS)) \
+		|| { echo "FAIL release-check: a level does not pass the release bars, see $(RELEASE_CHECK_DIR)/status"; exit 1; }
 
 clean:
 	rm -rf build/grd_lane build/grd_top build/tests

@@ -220,7 +220,7 @@ needs Debian's `rumur`, and the model tests need `pytest`.
 | `make lane`, `make top` | the flow of one level through placement |
 | `make lane-final`, `make top-final` | the flow to GDS, with the lane's views (LEF with antenna areas, and one Liberty a corner, each in a session of its own); the ECO stage on the routed database runs before the final stage |
 | `make signoff` | from a clean checkout: both levels to GDS and the ECO on the routed top, `signoff run --record` at grd_lane, grd_top and grd_top_eco, `make checks` and `make handoff` on the ECO'd top, each step's status in build/release |
-| `make release-check` | `signoff run --release` at grd_lane, grd_top and grd_top_eco |
+| `make release-check` | `signoff run --release` at grd_lane, grd_top and grd_top_eco, each level's status in build/release/release_check/status; fails unless all three exit 0 |
 | `make eco-tree` | a copy of rtl/, tb/, model/ and formal/ under build/eco/tree with the patches of eco/ applied |
 | `make eco`, `make eco-route`, `make eco-final` | the ECO on release 4.0's routed top: the patched RTL synthesized by the frozen script, the netlist patch placed and routed (eco/netlist_patch.py, eco/eco_route.tcl), the flow's timing ECO and final stage, and the GDS, in build/grd_top_eco |
 | `make eco-frozen-list` | compares the frozen table's list of removed, moved and clock-tree cells in signoff/grd_top_eco.toml with the ECO's database (`UPDATE=1` writes it) |
