@@ -129,9 +129,12 @@ pclk        20.0 ns      |pclk_latency|
 
 The block has two modes. In func, scan_en is held at 0. In scan_shift,
 scan_en is held at 1, both clocks run at 40 ns from the tester, every clock
-gate is open and the SRAMs' memory enables are held off, so a shift writes no
-SRAM. Both modes are timed with a setup uncertainty of 0.26 ns, a hold
-uncertainty of 0.05 ns and 5% early and late derates on cells and nets.
+gate is open and the SRAMs' memory enables are held off, so a shift writes
+no SRAM. A shift leaves every flip-flop undefined, so both resets and a new
+load of the kernel tables must follow it before functional operation
+(interface specification, Scan). Both modes are timed with a setup
+uncertainty of 0.26 ns, a hold uncertainty of 0.05 ns and 5% early and late
+derates on cells and nets.
 
 rst_n and presetn are active low and asynchronous at the pins. Each enters
 its domain through a two-stage synchronizer, and each must be held low for

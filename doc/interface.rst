@@ -21,7 +21,8 @@ presetn    in         APB reset, active low, asynchronous at the pin
 =========  =========  ==========================================================
 
 Each reset enters its own domain through a two-stage synchronizer. Every
-other flip-flop has a synchronous reset. The two domains meet only in the
+other flip-flop has a synchronous reset. pclk may be stopped while no access
+is in progress and neither reset is low. The two domains meet only in the
 configuration handshake (see `Configuration handshake`_).
 
 Sample stream
@@ -38,7 +39,8 @@ smp_ready          out        the block takes the word at this edge if valid
 A sample transfers at a rising edge of clk where both smp_valid and
 smp_ready are 1. smp_ready is driven from a register and does not depend on
 smp_valid in the same cycle. The hub may raise smp_valid at any time and must
-hold smp_data stable while smp_valid is 1 and smp_ready is 0.
+hold smp_data stable while smp_valid is 1 and smp_ready is 0. The hub may
+lower smp_valid before the word is taken.
 
 =========  =================  =================================================
 Bits       Field              Format
@@ -76,7 +78,9 @@ grd_ready is the one input port that is not registered first. It drives the
 load enable of the grid output register and the read pointer of the output
 buffer in the same cycle, so that a beat is neither repeated nor dropped and
 the stream runs at one beat per cycle. Once grd_valid is 1 it stays 1, with
-grd_data and grd_tile unchanged, until the beat is taken.
+grd_data and grd_tile unchanged, until the beat is taken. From beat 0 of a
+tile until its beat 511 is taken, grd_valid is 1 in every cycle, whatever
+grd_ready does, unless a beat is lost (see `Credit recovery`_).
 
 Beat b of a tile holds row ``r = b / 16`` and columns ``c = 2 (b mod 16)``
 and ``c + 1``:
@@ -94,7 +98,11 @@ A tile drains as beats 0 to 511 in order, with no beat of another tile
 between them. Beat 511 ends the tile. Tiles drain in the order in which
 their lanes finished accumulating (the oldest drain request first, the lower
 lane number first on a tie). That order is not otherwise tied to the sample
-stream, and the hub must identify a tile by its tag.
+stream, and the hub must identify a tile by its tag. The drain of a tile
+whose last sample was taken at least L cycles before the cycle in which the
+current tile's beat 511 is first valid follows it without a gap, where L is
+48 for 4x4 and 62 for 6x6 when that tile's lane has no other sample to
+update.
 
 APB
 ---
@@ -115,11 +123,11 @@ apb_pslverr        out        error, valid while apb_pready is 1
 
 The slave is APB4 with wait states. Every access, read or write, crosses
 into clk through the configuration handshake and ends when the clk side
-answers, so an access made while the core is out of reset takes several
-wait states (at least 4 cycles of pclk in total). An access made while the
-core is in reset ends sooner, with apb_pslverr. apb_prdata is 0 except in the last cycle of a read that
-succeeds. apb_pslverr is 0 except in the last cycle of an access that fails.
-apb_pprot is not provided.
+answers, so an access made while the core is out of reset takes several wait
+states (at least 4 cycles of pclk in total). An access made while pclk sees
+a core reset (see `Resets`_) ends sooner, with apb_pslverr. apb_prdata is 0
+except in the last cycle of a read that succeeds. apb_pslverr is 0 except in
+the last cycle of an access that fails. apb_pprot is not provided.
 
 Scan
 ----
@@ -133,7 +141,10 @@ scan_out[4:0]      out        chain outputs
 =================  =========  ==================================================
 
 scan_en is also the test enable of every clock gate. While scan_en is 1 the
-SRAMs' memory enables are held off, so a shift writes no SRAM. The BIST
+SRAMs' memory enables are held off, so a shift writes no SRAM. A shift leaves
+every flip-flop undefined. Both resets must then be applied, and the kernel
+tables loaded again, before functional operation, because a flip-flop that
+the shift left set can write a table once scan_en falls. The BIST
 inputs of every SRAM are tied inactive in both modes. The chains are added
 after synthesis, and in the RTL scan_out is 0.
 
@@ -164,7 +175,9 @@ effect.
 STATUS reads the clk side at the time of the read. IDLE is 1 when the input
 buffer, the dispatcher, the pair stations, the staging FIFOs, the output
 buffer and the grid output register are empty, no lane holds a tile, and no
-lane is clearing. CLEARING is 1 while any lane clears its tile memory after a
+lane is clearing. IDLE is 1 from the cycle after the last beat of the last
+tile is taken, because that tile's lane is free before its beat 511 can be
+valid. CLEARING is 1 while any lane clears its tile memory after a
 core reset. BEAT_FAULT is 1 once a beat that was due at the output buffer
 has not arrived, or a beat has arrived when none was due (see `Credit
 recovery`_), and only a core reset clears it. LANE_BUSY[i] is 1 while lane i holds a tile (from its allocation to the
@@ -188,7 +201,9 @@ RUN = 0
 WINDOW, KSCALE, PSHIFT, KERNEL,        apb_pslverr, no effect
 RUN = 1
 STATUS                                 apb_pslverr, no effect
-any, core in reset                     apb_pslverr, no effect
+any, core in reset                     apb_pslverr, no effect, except a
+                                       KERNEL write that had reached the pair
+                                       stations (see `Resets`_)
 =====================================  =========================================
 
 Here RUN is the value before the write, and busy means that IDLE is 0. A
@@ -346,9 +361,12 @@ rst_n alone    Empties the input buffer, the dispatcher, the pair stations, the 
                before its reset ended.
 presetn alone  Returns the pclk side to its reset state. A request already raised, with
                its registered access, is kept until its acknowledge returns, so a write
-               in flight completes in clk exactly once. The clk side keeps its
-               configuration and tables, so a read after the reset returns the active
-               values.
+               in flight completes in clk exactly once. An access registered before the
+               third rising edge of pclk after presetn falls is kept; one not registered
+               by then is dropped, and if the master holds it in the access phase, it is
+               registered as a new access once the pclk side has left its reset. The
+               clk side keeps its configuration and tables, so a read after the reset
+               returns the active values.
 both           The effects of both, in either order and with any overlap.
 =============  ==========================================================================
 
@@ -362,8 +380,11 @@ after rst_n falls (two synchronizer stages and the output register) until
 the rules above allow them. apb_pready is 0 from the third rising edge of
 pclk after presetn falls, and an APB access issued during presetn or in the
 two cycles after it ends waits in the access phase until the pclk side has
-left its reset. An access during a core reset, seen in pclk, ends with
-apb_pslverr. A kernel write that had already reached the pair stations when
+left its reset. pclk sees a core reset from the third rising edge of pclk
+after rst_n falls to the second after it rises. An access during a core
+reset, seen in pclk, ends with apb_pslverr, and an access whose setup cycle
+starts at or after the first rising edge of pclk after rst_n rises is served
+normally. A kernel write that had already reached the pair stations when
 a core reset withdrew its access stays in all four tables, and one that had
 not is dropped in all four, so after a core reset in the middle of a table
 load the whole load is repeated.

@@ -394,17 +394,18 @@ that a sample taken at the edge of the request is seen. smp_ready stays low
 until the access has reached all four lanes. A kernel write is sent to all four tables.
 
 The configuration reaches the lanes on the sample broadcast, which is idle
-while RUN is 0. For every write taken, the clk side sends one word through
-the dispatcher's 96-bit output register, {kernel write, strobes, kernel word,
-entry, PSHIFT, KSCALE, SIZE6} in bits 66 to 0, marked by config_valid. Each
-pair station keeps the configuration in registers of its own, reset to the
-active configuration's reset values on a core reset, and drives its two
-lanes' cfg_* and kw_* ports from them. kw_valid is one pulse a kernel write.
-A word reaches the lanes' boundary registers four cycles after the write is
-decided, and the access is acknowledged eight cycles after that decision, so
-every write taken is in all four lanes when its access ends (assertion
-config_settled). No sample meets a configuration word (assertion
-config_apart).
+while RUN is 0. For every write taken to WINDOW, KSCALE, PSHIFT or KERNEL, the
+clk side sends one word through the dispatcher's 96-bit output register,
+{kernel write, strobes, kernel word, entry, PSHIFT, KSCALE, SIZE6} in bits 66
+to 0, marked by config_valid. Each pair station keeps the configuration in
+registers of its own, reset to the active configuration's reset values on a
+core reset, and drives its two lanes' cfg_* and kw_* ports from them. kw_valid
+is one pulse a kernel write. A word reaches the lanes' boundary registers four
+cycles after the write is decided, and the access is acknowledged eight cycles
+after that decision, so every write taken is in all four lanes when its access
+ends (assertion config_settled). A CTRL write, a read and a refused access
+send no word and are acknowledged two cycles after the decision. No sample
+meets a configuration word (assertion config_apart).
 Since table writes happen only with RUN at 0 and the lanes are then idle, the
 single port of the kernel table never sees a read and a write in the same
 cycle. A lane takes WINDOW, KSCALE and PSHIFT at the first sample of a tile.
@@ -1114,7 +1115,8 @@ Run                     Content
 
 RTL assertions check that a lane with a queued sample makes an update pair in
 every cycle, and that a sample reaches its lane's input register within 5
-cycles of the block's input register. Each finding of the Covellite-GRD design
+cycles of the block's input register. The RTL assertions hold in functional
+operation only (scan_en at 0). Each finding of the Covellite-GRD design
 review names the run that covers it.
 
 The tile protocol and the lane's read-modify-write pipeline are model-checked in

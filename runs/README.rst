@@ -107,6 +107,7 @@ eco-5                  top    ECO, final stage  +0.076    0.000     +0.086     n
 `release-4.1`_         top    sign-off          +0.087    0.000     +0.095     0         0 (deck)  375,300 (94.3%)
 release-4.1 ECO        top    ECO, final stage  +0.076    0.000     +0.086     n/a       0         376,708 (94.4%)
 `release-4.1`_         top    ECO sign-off      +0.072    0.000     +0.091     n/a       0 (deck)  376,708 (94.4%)
+`drain-handover-1`_    top    RTL probe         n/a       n/a       n/a        n/a       n/a       n/a
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
 Rows without a link are described in the record of a neighbouring run:
@@ -258,6 +259,7 @@ through.
 .. _release-4.0: release-4.0.rst
 .. _eco-1: eco-1.rst
 .. _release-4.1: release-4.1.rst
+.. _drain-handover-1: drain-handover-1.rst
 .. _mutants-2: mutants-2.rst
 .. _top-final-5: top-final-5.rst
 .. _top-outline-1: top-outline-1.rst
