@@ -120,6 +120,9 @@ After ``make signoff``, on the same build folder:
 
 - ``make release-check``: SIGNOFF PASS under the release bars at every
   level (grd_lane 30 passed, grd_top 31, grd_top_eco 32), exit status 0.
+  That exit status did not depend on the verdicts: each level's line of the
+  target ended with an echo of its status. release-4.1-bars gives the exit
+  status of the mended target on the same databases.
 - ``make pictures`` (the ECO'd top's layout and floorplan, runs/grd_top_eco.png
   and runs/grd_top_eco_floorplan.png; release 4.0's pictures came out
   unchanged), ``make integration-doc`` from the ECO'd top (the pin table is

@@ -23,7 +23,10 @@ with 31 checks (DRC, LVS, routing, antenna, electrical, slack, clocks, IR
 drop, gate simulation, equivalence with the resynthesized patched RTL, the
 frozen table against release 4.0's routed top, mutants, the goals and the
 rest), on the same die of 9,271,326 um2 within the 9.28 mm2 goal. Under
-the release bars (`make release-check`) all three pass. `make checks`
+the release bars all three pass, and `make release-check` ends with exit
+status 0 (run release-4.1-bars of commit 120774b, on the release databases
+rebuilt by `make signoff`, in
+[runs/release-4.1-bars.rst](runs/release-4.1-bars.rst)). `make checks`
 passes on the ECO'd top, the hand-off is written from it, and `make
 signoff` ends with exit status 0. One own check stands open in tb/pending:
 the floorplan check's rule for the spine's cut (484 signals after placement
@@ -109,7 +112,7 @@ run, gave release-4.0's figures. Runs are described in
 | Coverage | 90% lines and branches | lane 100% and 100%; top 99.8% of lines and 99.0% of branches (the arbiter's fault paths, reached by `make bench-beat-loss` alone) | release-4.1 |
 | Mutants | 85% and 70% control | top 29 of 30 and 18 of 20; lane 30 of 30 and 18 of 20; each survivor proved by `make formal` to change nothing the block uses, on the patched copy too (`make eco-formal`) | release-4.1, mutants-2 |
 | DRC and LVS | clean | 0 markers, LVS passes at every level, no open net | release-4.1 |
-| Sign-off | SIGNOFF PASS at every level | lane, release 4.0's top and the ECO'd top SIGNOFF PASS; all three pass `--release` | release-4.1 |
+| Sign-off | SIGNOFF PASS at every level | lane, release 4.0's top and the ECO'd top SIGNOFF PASS; all three pass `--release`, and `make release-check` exits 0 | release-4.1; the exit status release-4.1-bars (commit 120774b) |
 
 The lane holds more than twice the planned cells: its multipliers are split
 into half products to meet 8.70 ns at the slow corner, and every flip-flop
