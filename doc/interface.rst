@@ -98,11 +98,13 @@ A tile drains as beats 0 to 511 in order, with no beat of another tile
 between them. Beat 511 ends the tile. Tiles drain in the order in which
 their lanes finished accumulating (the oldest drain request first, the lower
 lane number first on a tie). That order is not otherwise tied to the sample
-stream, and the hub must identify a tile by its tag. The drain of a tile
-whose last sample was taken at least L cycles before the cycle in which the
-current tile's beat 511 is first valid follows it without a gap, where L is
-48 for 4x4 and 62 for 6x6 when that tile's lane has no other sample to
-update.
+stream, and the hub must identify a tile by its tag. The next drain follows
+the current tile's without a gap when another tile's last sample was taken
+at least L cycles before the cycle in which the current tile's beat 511 is
+first valid, where L is 55 for 4x4 and 79 for 6x6, provided that tile's lane
+had no other sample to update and no sample ahead of that last sample waited
+for a lane (the first sample of a tag reused while its earlier tile is open,
+see `Dispatch`_).
 
 APB
 ---

@@ -42,7 +42,10 @@ ahead one cycle short of L              gap of 1 cycle        gap of 1 cycle
 ======================================  ====================  ====================
 
 L was the same on lanes 1 and 3 and under every grd_ready stall, measured
-from the cycle in which A's beat 511 was first valid. IDLE rose in the cycle
+from the cycle in which A's beat 511 was first valid. Every trial sent B's
+sample on to its lane at once, so L here does not cover a sample that waits
+in the input buffer behind another; run drain-handover-2 measured that case
+and gives the specification's figures, 55 and 79 cycles. IDLE rose in the cycle
 after the last beat was taken in every trial, with grd_ready at 1 and under
 the random grd_ready. grd_valid fell inside no tile under the random
 grd_ready. In clk, the handshake acknowledges a CTRL write, a read and a
