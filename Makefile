@@ -191,7 +191,7 @@ build/%/5_2_cts.odb: build/%/hash/cts
 	@cat build/$*/reports/5_2_cts_summary.txt
 
 # global route, repair on its parasitics, antennas
-GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$($*_ANTENNA_MARGIN) LANE_PIN_DIODES=$($*_LANE_PIN_DIODES) \
+GRT_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$($*_ANTENNA_MARGIN) PIN_DIODE_MASTERS="$($*_PIN_DIODE_MASTERS)" \
 	REPAIR_CLOCK_NETS=$($*_REPAIR_CLOCK_NETS) \
 	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$($*_HOLD_MARGIN) SRAM_HOLD_CELL=$(SRAM_HOLD_CELL) \
 	SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) CLOCK_NDR=$($*_CLOCK_NDR) REPAIR_MARGIN=$($*_REPAIR_MARGIN) REPAIR_FANOUT=$($*_REPAIR_FANOUT)
@@ -296,7 +296,7 @@ ci: eco-tree
 
 ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest check-pins-budgets formal formal-selftest \
 	eco-formal bench-beat-loss bench-beat-loss-release40 bench-beat-loss-selftest check-bench-vectors \
-	check-bench-vectors-selftest route-opens-selftest
+	check-bench-vectors-selftest route-opens-selftest check-antenna-gds-selftest
 
 ci-flow: build/grd_lane/4_1_gplace.odb
 	@echo "== grd_lane flow checks"

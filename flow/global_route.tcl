@@ -26,47 +26,60 @@ if {$::env(CLOCK_NDR) eq "none"} {
 # width from any row, so legalization may move a cell that far
 set legal_displacement {3000 800}
 
-# Where a hardened lane's abstract states no antenna areas, a diode stands beside each of its inputs and
-# beside each gate that one of its outputs drives. The lane's abstract now carries its pins' gate and
-# diffusion areas (flow/lef_antenna.py), and with LANE_PIN_DIODES at 0 the antenna repair below sees the
-# gates behind the lanes' pins instead.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach inst [$block getInsts] {
-  if {$::env(LANE_PIN_DIODES) == 0} {
-    break
+# A hardened block's abstract does not hold the metal inside the block, so a net across its edge can break the
+# antenna rule in the merged GDS while check_antennas, which sees only this level's wires, passes. An
+# sg13g2_antennanp stands beside each input pin of every instance of PIN_DIODE_MASTERS (the lanes at the top,
+# the SRAMs in the lane) and beside each gate that one of its outputs drives, so that each such net has a
+# diode at the block's end and at each gate's end, joined by the short wire between them. A pin driven by a
+# tie cell gets none: the tie's own diffusion joins the net on Metal1 within the tie distance. A gate that
+# is itself an input of such a block gets its diode as that input. The diodes go in after the timing repairs, whose
+# buffers and the SRAMs' delay cells would otherwise stand between a diode and its pin.
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
   }
-  if {[[$inst getMaster] getName] ne "grd_lane"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
+  return 0
+}
+proc place_pin_diodes {block masters} {
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  set tied 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      set places [list [$iterm getBBox]]
-    } else {
-      set places {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [$load getInst] ne $inst} {
-          lappend places [$load getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        if {[tie_driven $net]} {
+          incr tied
+          continue
+        }
+        set places [list [$iterm getBBox]]
+      } else {
+        set places {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ni $masters} {
+            lappend places [$load getBBox]
+          }
         }
       }
-    }
-    foreach box $places {
-      set cell [odb::dbInst_create $block $diode "antenna_$diodes"]
-      [$cell findITerm A] connect $net
-      $cell setLocation [$box xMin] [$box yMin]
-      $cell setPlacementStatus PLACED
-      incr diodes
+      foreach box $places {
+        set cell [odb::dbInst_create $block $diode "block_pin_diode_$diodes"]
+        [$cell findITerm A] connect $net
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        incr diodes
+      }
     }
   }
-}
-if {$diodes} {
-  puts "antenna diodes at the lane boundaries: $diodes"
+  puts "antenna diodes beside the pins of [join $masters {, }]: $diodes (tied inputs without one: $tied)"
   global_connect
-  detailed_placement -max_displacement $legal_displacement
 }
 
 # routing resources: Metal2 crowds pin access, so global routing leaves it most of its tracks spare
@@ -119,6 +132,9 @@ source flow/sram_hold.tcl
 delay_sram_inputs $::env(SRAM_HOLD_MARGIN)
 repair_hold_as_signoff
 global_route -start_incremental
+if {[llength $::env(PIN_DIODE_MASTERS)]} {
+  place_pin_diodes $block $::env(PIN_DIODE_MASTERS)
+}
 detailed_placement -max_displacement $legal_displacement
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion_timing.rpt
 

@@ -192,10 +192,12 @@ grd_top_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.4 Metal4 0.10 Metal5 0.15 TopMe
 # margin of the antenna repair at global route, in percent of the ratio. At 30% the top's detailed routes
 # left 69 nets over the ratio for the route stage's own rounds, and 3 after the third (grd_top-signoff-3).
 grd_lane_ANTENNA_MARGIN = 30
-# a diode beside every lane pin at the top (1,797 in release-2), placed while the lane's abstract stated no
-# antenna areas; at 0 the repair works from the areas that the abstract now states
-grd_lane_LANE_PIN_DIODES = 0
-grd_top_LANE_PIN_DIODES = 0
+# blocks whose pins get an antenna diode before global routing (flow/global_route.tcl): a diode beside each input
+# and beside each gate that an output drives. The metal inside a block is not in the level's database, so
+# check_antennas does not count it (an SRAM's own wire takes up to 41% of the ratio); `make check-antenna-gds`
+# measures the merged GDS.
+grd_lane_PIN_DIODE_MASTERS = $(SRAMS)
+grd_top_PIN_DIODE_MASTERS = grd_lane
 grd_top_ANTENNA_MARGIN = 60
 ROUTE_END_ITERATION = 64
 # margin of the slew and capacitance repair at global route, in percent of Liberty's limits. At 20% the

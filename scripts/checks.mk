@@ -22,15 +22,15 @@ reject = mkdir -p build/tests; status=0; ( $(2) ) > build/tests/$(1).txt 2>&1 ||
 .PHONY: checks checks-selftest flat-sessions
 .PHONY: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em
 .PHONY: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest
-.PHONY: check-tm2-spacing-selftest check-em-selftest
+.PHONY: check-tm2-spacing-selftest check-em-selftest check-antenna-gds check-antenna-gds-selftest
 .PHONY: check-pins-budgets check-pins-budgets-flat check-pins-budgets-selftest route-opens-selftest
 
 checks: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em \
-	check-pins-budgets-flat bench-beat-loss
+	check-pins-budgets-flat bench-beat-loss check-antenna-gds
 
 checks-selftest: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest \
 	check-tm2-spacing-selftest check-em-selftest check-pins-budgets-selftest lef-antenna-selftest \
-	top-views-selftest bench-beat-loss-selftest route-opens-selftest
+	top-views-selftest bench-beat-loss-selftest route-opens-selftest check-antenna-gds-selftest
 
 # the route opens check of the ECO stage must pass a block whose wires join every pin, and reject a wire that
 # stops short of its pin and a net without a wire
@@ -109,6 +109,28 @@ check-tm2-spacing:
 check-tm2-spacing-selftest:
 	@$(call reject,tm2_spacing,mkdir -p build/tests/tm2 && $(PYTHON) tests/cases/tm2_bad.py build/tests/tm2/bad.gds \
 		&& $(PYTHON) scripts/check_tm2_spacing.py --gds build/tests/tm2/bad.gds,apart over)
+
+# antenna ratios of the top's merged GDS, with the lanes' and SRAMs' metal and gates, by a stricter copy of the
+# kit's deck in which a diode or driver counts only from the metal that joins it (over half an hour)
+ANTENNA_THREADS ?= 4
+check-antenna-gds:
+	@echo "== antenna ratios of the merged GDS, $(TOP_BUILD)"
+	@$(PYTHON) scripts/check_antenna_gds.py --gds $(TOP_BUILD)/6_final.gds --top grd_top \
+		--work $(CHECK_WORK)/antenna_gds/$(notdir $(TOP_BUILD)) --threads $(ANTENNA_THREADS)
+
+# the check must reject a gate under a long Metal3 line with no diode, and with a diode that only Metal4 joins,
+# and pass the same gate with a diode joined on Metal1
+ANTENNA_CASES = build/tests/antenna_gds
+check-antenna-gds-selftest:
+	@mkdir -p $(ANTENNA_CASES) && $(PYTHON) tests/cases/antenna_bad.py $(ANTENNA_CASES)
+	@$(call reject,antenna_gds_no_diode,$(PYTHON) scripts/check_antenna_gds.py --gds $(ANTENNA_CASES)/no_diode.gds \
+		--top grd_top --work $(ANTENNA_CASES)/no_diode --threads 1,1 gates over the antenna ratio)
+	@$(call reject,antenna_gds_late_diode,$(PYTHON) scripts/check_antenna_gds.py --gds $(ANTENNA_CASES)/late_diode.gds \
+		--top grd_top --work $(ANTENNA_CASES)/late_diode --threads 1,1 gates over the antenna ratio)
+	@$(PYTHON) scripts/check_antenna_gds.py --gds $(ANTENNA_CASES)/diode.gds --top grd_top \
+		--work $(ANTENNA_CASES)/diode --threads 1 > build/tests/antenna_gds_diode.txt 2>&1 \
+		|| { cat build/tests/antenna_gds_diode.txt; echo "FAIL check-antenna-gds rejects a gate whose diode Metal1 joins"; exit 1; }
+	@echo "check-antenna-gds passes the gate whose diode Metal1 joins, as it should"
 
 # DC current density of every supply segment from the sign-off run's static IR analysis
 check-em:
