@@ -208,11 +208,13 @@ build/%/5_3_grt.odb: build/%/hash/grt
 # detailed route and fill
 build/%/hash/route: FORCE build/%/5_3_grt.odb
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_3_grt.odb flow/common.tcl flow/route.tcl \
-		--set "end=$(ROUTE_END_ITERATION)" "threads=$(call level_route_threads,$*)" "layers=$($*_ROUTING_LAYERS)"
+		--set "end=$(ROUTE_END_ITERATION)" "threads=$(call level_route_threads,$*)" "layers=$($*_ROUTING_LAYERS)" \
+		"antenna_margin=$(ROUTE_ANTENNA_MARGIN)"
 
 build/%/5_4_route.odb: build/%/hash/route
 	@echo "== $* detailed route"
-	@$(call stage,$*,5_4_route,ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) $(OPENROAD_ROUTE) flow/route.tcl)
+	@$(call stage,$*,5_4_route,ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) ROUTE_ANTENNA_MARGIN=$(ROUTE_ANTENNA_MARGIN) \
+		$(OPENROAD_ROUTE) flow/route.tcl)
 
 # ECO on the routed database: a check on extracted parasitics, then a repair session only if it finds
 # misses; without any, the routed database is copied through
@@ -220,7 +222,8 @@ ECO_SETTINGS = RCX_RULES=$(RCX_RULES) REPAIR_MARGIN=$(ECO_REPAIR_MARGIN) SETUP_M
 	HOLD_MARGIN=$(ECO_HOLD_MARGIN) LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
 	PORT_HOLD_OFFSET=$($*_PORT_HOLD_OFFSET) ECO_PORT_SKEW_LIMIT=$($*_ECO_PORT_SKEW_LIMIT) \
 	PORT_LEAF_DISTANCE=$(PORT_LEAF_DISTANCE) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) ANTENNA_MARGIN=$($*_ANTENNA_MARGIN) \
-	ECO_ANTENNA_BUFFER=$($*_ECO_ANTENNA_BUFFER) PORT_CHAIN_BUFFER=$(PORT_CHAIN_BUFFER) PORT_CHAIN_STAGE=$(PORT_CHAIN_STAGE)
+	ECO_ANTENNA_BUFFER=$($*_ECO_ANTENNA_BUFFER) PORT_CHAIN_BUFFER=$(PORT_CHAIN_BUFFER) PORT_CHAIN_STAGE=$(PORT_CHAIN_STAGE) \
+	ROUTE_ANTENNA_MARGIN=$(ROUTE_ANTENNA_MARGIN)
 OPENROAD_ECO = $(TIME) openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 build/%/hash/eco: FORCE build/%/5_4_route.odb
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/5_4_route.odb flow/common.tcl flow/eco.tcl flow/route_opens.py flow/port_skew.tcl $(ECO_FILES_$*) flow/report.tcl $(STAGE_VIEWS_$*) \

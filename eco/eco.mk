@@ -44,7 +44,7 @@ ECO_START = build/grd_top/6_final.odb
 eco_stage = $(call session,$(1)) OUT_DIR=build/$(1)_eco $(3) > build/$(1)_eco/logs/$(2).log 2>&1 \
 	|| (tail -40 build/$(1)_eco/logs/$(2).log; exit 1); tail -1 build/$(1)_eco/logs/$(2).log
 ECO_PATCH_SETTINGS = LAYER_ADJUSTMENTS="$($*_LAYER_ADJUSTMENTS)" ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
-	ANTENNA_MARGIN=$($*_ANTENNA_MARGIN)
+	ANTENNA_MARGIN=$($*_ANTENNA_MARGIN) ROUTE_ANTENNA_MARGIN=$(ROUTE_ANTENNA_MARGIN)
 
 .PHONY: eco eco-route eco-final
 

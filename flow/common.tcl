@@ -46,3 +46,30 @@ proc repair_hold_as_signoff {} {
     unset_case_analysis [get_ports scan_en]
   }
 }
+
+# A net within ROUTE_ANTENNA_MARGIN percent of an antenna ratio on its detailed routes gets a diode as well,
+# and the router routes it again. check_antennas reads the routes from the database, and the merged GDS
+# reads a net's ratio a little higher (a Metal5 cumulative ratio of 199.25 in the database was 200 or more
+# in the GDS, by make check-antenna-gds).
+proc count_diodes {} {
+  set diodes 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr diodes
+    }
+  }
+  return $diodes
+}
+proc repair_antennas_to_margin {route_args} {
+  set margin $::env(ROUTE_ANTENNA_MARGIN)
+  if {$margin <= 0} {
+    return
+  }
+  set before [count_diodes]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $margin
+  set added [expr {[count_diodes] - $before}]
+  puts "diodes added on nets within $margin% of an antenna ratio: $added"
+  if {$added} {
+    detailed_route {*}$route_args
+  }
+}

@@ -200,6 +200,9 @@ grd_lane_PIN_DIODE_MASTERS = $(SRAMS)
 grd_top_PIN_DIODE_MASTERS = grd_lane
 grd_top_ANTENNA_MARGIN = 60
 ROUTE_END_ITERATION = 64
+# margin of the antenna repair after detailed routing, in percent of the ratio (flow/common.tcl,
+# repair_antennas_to_margin): the merged GDS reads a net's ratio a little above the database's
+ROUTE_ANTENNA_MARGIN = 10
 # margin of the slew and capacitance repair at global route, in percent of Liberty's limits. At 20% the
 # routed top still had 3 pins over their slew limit behind an antenna diode and 7 drivers over 300 fF on
 # extracted parasitics (grd_top-signoff-1); the lane met every limit at 20%.
