@@ -85,7 +85,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # after the netlist edits, stopped with a segmentation fault in dbInst::getBBox.
 set route_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
-repair_antennas_to_margin $route_args
+repair_antennas_to_margin $route_args patch
 check_antennas -report_file $reports/eco_route_antennas.txt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

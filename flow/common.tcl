@@ -47,29 +47,95 @@ proc repair_hold_as_signoff {} {
   }
 }
 
-# A net within ROUTE_ANTENNA_MARGIN percent of an antenna ratio on its detailed routes gets a diode as well,
-# and the router routes it again. check_antennas reads the routes from the database, and the merged GDS
-# reads a net's ratio a little higher (a Metal5 cumulative ratio of 199.25 in the database was 200 or more
-# in the GDS, by make check-antenna-gds).
-proc count_diodes {} {
-  set diodes 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-      incr diodes
+# A gate within ROUTE_ANTENNA_MARGIN percent of an antenna ratio on its detailed routes gets a diode beside it,
+# and the router routes its net again. check_antennas reads the routes from the database, and the merged GDS
+# reads a net's ratio a little higher: one top net that check_antennas read at a Metal5 cumulative ratio of
+# 199.25 against 200 was at 200 or more by make check-antenna-gds. repair_antennas -ratio_margin finds no
+# violation on detailed routes, so the pins are read from check_antennas' own figures.
+proc antenna_pins_near_limit {margin report} {
+  check_antennas -verbose -report_file $report
+  set near [dict create]
+  set pin ""
+  set value ""
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^Pin:\s+(\S+)} $line -> pin]} {
+      set value ""
+    } elseif {[regexp {^[A-Za-z ]+ratio:\s+([-0-9.e+]+)} $line -> number] && ![string match Required* $line]} {
+      set value $number
+    } elseif {[regexp {^Required ratio:\s+([-0-9.e+]+)} $line -> required]} {
+      if {$value eq "" || $pin eq ""} {
+        utl::error FLW 21 "unparsed line of $report: $line"
+      }
+      if {$required > 0 && $value >= (1.0 - $margin / 100.0) * $required} {
+        dict set near $pin $net
+      }
+      set value ""
     }
   }
-  return $diodes
+  close $handle
+  return $near
 }
-proc repair_antennas_to_margin {route_args} {
+proc repair_antennas_to_margin {route_args prefix} {
   set margin $::env(ROUTE_ANTENNA_MARGIN)
   if {$margin <= 0} {
     return
   }
-  set before [count_diodes]
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $margin
-  set added [expr {[count_diodes] - $before}]
-  puts "diodes added on nets within $margin% of an antenna ratio: $added"
-  if {$added} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  for {set round 1} {$round <= 2} {incr round} {
+    set near [antenna_pins_near_limit $margin $::build/reports/${prefix}_antenna_margin_$round.txt]
+    puts "antenna margin, round $round: gate pins within $margin% of an antenna ratio: [dict size $near]"
+    if {![dict size $near]} {
+      break
+    }
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set nets {}
+    set index 0
+    dict for {pin name} $near {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 22 "the antenna report names pin $pin, which the block does not hold on a net"
+      }
+      while {[$block findInst ${prefix}_margin_diode_$index] ne "NULL"} {
+        incr index
+      }
+      set cell [odb::dbInst_create $block $master ${prefix}_margin_diode_$index]
+      [$cell findITerm A] connect [$iterm getNet]
+      set box [$iterm getBBox]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      lappend nets [$iterm getNet]
+      puts "antenna margin: diode ${prefix}_margin_diode_$index beside $pin"
+    }
+    global_connect
+    detailed_placement -max_displacement {3000 800}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+  }
+  # a net routed again can break a ratio at another of its gates on its new route, which the route stage's
+  # own rounds mend
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
     detailed_route {*}$route_args
   }
 }

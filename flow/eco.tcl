@@ -288,7 +288,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas $diode -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route {*}$route_args
 }
-repair_antennas_to_margin $route_args
+repair_antennas_to_margin $route_args eco
 set antennas [check_antennas -report_file $reports/5_5_eco_antennas.txt]
 
 # A net that the diodes do not mend is split halfway by a buffer, which takes its gates and diodes: six diodes

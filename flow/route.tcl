@@ -15,7 +15,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   detailed_route {*}$route_args
 }
-repair_antennas_to_margin $route_args
+repair_antennas_to_margin $route_args route
 check_antennas -report_file $reports/5_4_antennas.txt
 
 # fill cells only: the kit's decap cells break the Metal1 spacing rule beside the rails
