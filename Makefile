@@ -391,7 +391,7 @@ signoff-top: top-final signoff-lane
 	@status=0; signoff run signoff/grd_top.toml -j $(SIGNOFF_JOBS) --record | tee build/release/grd_top.txt \
 		|| status=$$?; echo "grd_top sign-off exit $$status" > build/release/grd_top.status
 
-# the ECO'd top of release 4.1, signed off after release 4.0's top, which it starts from
+# the ECO'd top, signed off after the base top, which it starts from
 signoff-eco: eco signoff-top
 	@echo "== sign-off, grd_top_eco"
 	@status=0; $(MAKE) --no-print-directory eco-frozen-list > build/release/grd_top_eco_frozen.txt 2>&1 || status=$$?; \

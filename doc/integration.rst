@@ -305,6 +305,20 @@ inside the lane, and a diode's diffusion where one sits on the net. An output
 pin carries the diffusion of its driver. The lane's tile tag inputs
 (smp_data[94:88]) are unread and carry none.
 
+The abstract gives no figure for the lane's own wire between a pin and its
+gates, and a check of the top that reads the abstract cannot see that part
+of a net's ratio. The top therefore has an antenna diode (sg13g2_antennanp)
+beside each input pin of every lane and beside each of its gates that a
+lane output drives, and the lane one beside each SRAM input that no tie
+cell drives and beside each gate that an SRAM output drives
+(flow/global_route.tcl). After detailed routing every gate within 10% of a
+ratio by check_antennas gets a diode as well. ``make check-antenna-gds``
+measures the merged GDS of the top, with the lanes' and the SRAMs' metal
+and gates, by a copy of the kit's antenna deck in which a diode or a driver
+counts only from the metal that joins it. The top's abstract gives no
+antenna figures either: a chip that routes to the top should put a diode
+beside each of the top's input pins in the same way.
+
 The top's timing views are written by scripts/top_views.tcl, one session
 for each corner, so that no view can take another corner's delays. A timing
 view reads the top's extraction of its corner, the lanes' views of the same
@@ -374,20 +388,26 @@ views' clock-to-output delays are up to 0.045 ns pessimistic.
 Open items
 ----------
 
-The figures of this guide come from the release run release-4.1 (runs/),
-from the ECO'd top of release 4.1, except the comparison of the timing
+The figures of this guide come from the release run release-4.2 (runs/),
+from the ECO'd top of release 4.2, except the comparison of the timing
 views above, which was made on release-1.
 
 - The block is signed off at every level: the lane, and the ECO'd top of
-  release 4.1 as well as release 4.0's top that it starts from. The
+  release 4.2 as well as the base top that it starts from. The
   floorplan check's own rule for the spine's cut (the plan's track use,
   which sized the strip floorplan's spine) is not met by the 270.72 um
   spine, which routed without overflow; it stands open in the project's
   list of open items.
 - The supply straps end at the core edge, and the chip draws their
   extension over the core margin.
-- The flow's own static drop analysis of the top reads 2.03% on VDD, where
-  sign-off reads 0.41% on the worse rail with the same feed points. The
+- The top's port registers take their clock up to 0.489 ns from the mean
+  arrival at the slow corner, against the limit of 0.5 ns that the port
+  budgets count on (0.498 ns on the base top).
+- The top's abstract gives no antenna figures, so a chip's own antenna
+  check cannot see the top's wire or gates behind a pin: put a diode beside
+  each of the top's input pins, as the top does at its lanes' pins.
+- The flow's own static drop analysis of the top reads 1.54% on VDD, where
+  sign-off reads 0.42% on the worse rail with the same feed points. The
   flow takes an activity of 0.1 in place of the workload and the layer
   resistances of its parasitic estimates in place of the kit's, as the plan
   shows (Power, Flow and sign-off drop). Sign-off's figure is the one held

@@ -661,24 +661,23 @@ Size as placed
 ~~~~~~~~~~~~~~
 
 flow/cell_kinds.py counts the cells of a routed level by kind (``make
-cell-reports``). The figures are those of release 4.0's levels, each after
-its ECO stage, which the release run release-4.1 rebuilt with the same
-counts. The estimates were 16,000 cells for the lane and 14,000
-for the top.
+cell-reports``). The figures are those of release 4.2's lane and base top
+(the RTL as released in 4.0), each after its ECO stage (release-4.2). The
+estimates were 16,000 cells for the lane and 14,000 for the top.
 
 ========================  ======  ===========  ======  ===========
 Kind                      Lane    Area (um2)   Top     Area (um2)
 ========================  ======  ===========  ======  ===========
-logic                     22,263  222,572      4,197   43,504
-flip-flops and latches    2,535   161,001      3,598   228,678
+logic                     22,263  222,572      4,197   43,448
+flip-flops and latches    2,535   161,001      3,598   228,694
 clock gates               40      1,234        36      1,110
-tie cells                 711     5,160        637     4,623
-hold buffers              1,002   16,362       1,195   19,514
-repeaters                 6,150   39,859       3,004   26,432
-clock tree                942     31,777       1,250   49,673
+tie cells                 711     5,160        652     4,732
+hold buffers              1,002   16,362       1,402   22,894
+repeaters                 6,150   39,859       3,061   26,987
+clock tree                942     31,777       1,260   50,194
 lockup latches            0       0            4       116
-antenna diodes            59      321          303     1,649
-total without fill        33,702  478,286      14,224  375,300
+antenna diodes            647     3,522        1,548   8,426
+total without fill        34,290  481,487      15,758  386,601
 ========================  ======  ===========  ======  ===========
 
 The top's cells fell from 19,632 (466,890 um2) in release-2 to 13,563
@@ -690,10 +689,19 @@ marker and from the repair to the lane pin budgets and the 1.2 ns slew
 limit. Release-4.0 has 14,224 (375,300 um2) on the strip-less floorplan,
 with 164 more antenna diodes and 111 more hold buffers than release-3.1; a
 split of the causes was not measured.
-The ECO'd top of release 4.1 (release-4.1) has 14,316 cells (376,708 um2):
+The ECO'd top of release 4.1 (release-4.1) had 14,316 cells (376,708 um2):
 against release 4.0's top, 10 more flip-flops, 30 more logic cells, 37 more
 repeaters (the two leaf buffers of the new flip-flops among them, since
 their names are the ECO's), 2 more hold buffers and 13 more antenna diodes.
+Release 4.2 puts a diode beside each input pin of the lanes and the SRAMs
+and beside each gate that they drive, and after detailed routing one beside
+each gate within 10% of an antenna ratio. The lane's diodes rose from 59 to
+647 (584 at the SRAMs' pins, 8 by the margin) with every other kind
+unchanged, and the base top's from 303 to 1,548 (1,260 at the lanes' pins,
+23 by the margin). The base top also has 207 more hold buffers, 57 more
+repeaters, 15 more tie cells and 10 more clock tree cells than release
+4.0's top, on a clock tree and repairs that came out otherwise; its ECO'd
+top has 15,857 cells (388,153 um2).
 
 Every flip-flop of the kit has a reset pin, and a flip-flop without a reset
 ties it high. The flow gave each tied pin a tie cell of its own (3,606 at

@@ -17,7 +17,7 @@ $(ECO_TREE)/.applied: $(ECO_PATCHES) $(ECO_SOURCES) eco/eco.mk
 		echo "applied $$patch"; done
 	@touch $@
 
-# the patched RTL, synthesized by the frozen script as release 4.0's top was
+# the patched RTL, synthesized by the frozen script as the base top's RTL is
 ECO_BUILD = build/grd_top_eco
 RTL_grd_top_eco = $(addprefix $(ECO_TREE)/,$(RTL_grd_top))
 
@@ -37,7 +37,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/hash/synth
 		$(TIME) yosys -c flow/synth.tcl > $(ECO_BUILD)/logs/1_synth.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1)
 	@tail -1 $(ECO_BUILD)/logs/1_synth.log
 
-# The ECO on release 4.0's routed top. Its rules are patterns on build/%_eco, whose stem is the released level,
+# The ECO on the base top's routed database. Its rules are patterns on build/%_eco, whose stem is the released level,
 # so that the level's own settings apply ($* is grd_top); make prefers them to the level rules by their
 # shorter stem.
 ECO_START = build/grd_top/6_final.odb

@@ -1,6 +1,6 @@
 # design checks that the sign-off command does not make
 
-# the top under check, release 4.0's by default, and the folder of the checks' outputs
+# the top under check, the base top by default, and the folder of the checks' outputs
 TOP_BUILD ?= build/grd_top
 TOP_SIGNOFF ?= build/signoff/grd_top
 TOP_RTL ?= $(RTL_grd_top)

@@ -6,7 +6,7 @@ synth = "build/grd_top_eco/1_synth.v"
 odb = "build/grd_top_eco/6_final.odb"
 gds = "build/grd_top_eco/6_final.gds"
 
-# release 4.0's routed top, which the ECO starts from
+# the base top's routed database (the RTL as released in 4.0), which the ECO starts from
 [frozen]
 start = "build/grd_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

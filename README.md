@@ -10,28 +10,60 @@ top level (`grd_top`).
 
 | Routed | Floorplan |
 |---|---|
-| ![grd_top of release 4.1 as routed: four lanes around the spine, and the TopMetal2 straps over the die](runs/grd_top_eco.png) | ![grd_top of release 4.1: the lanes, and every standard cell coloured by its unit](runs/grd_top_eco_floorplan.png) |
+| ![grd_top of release 4.2 as routed: four lanes around the spine, and the TopMetal2 straps over the die](runs/grd_top_eco.png) | ![grd_top of release 4.2: the lanes, and every standard cell coloured by its unit](runs/grd_top_eco_floorplan.png) |
 
-Release 4.1 is built from a clean clone by `make signoff` in one run (run
-release-4.1 of commit 151d62e, described in
-[runs/release-4.1.rst](runs/release-4.1.rst)). It is release 4.0 with a
-functional ECO on its routed top, which makes the drain recover from a lost
-or repeated beat. The rebuilt release 4.0 levels and the ECO'd top are all
-**signed off**: the lane `SIGNOFF PASS` with 29 checks, release 4.0's top
-`SIGNOFF PASS` with 30, and the ECO'd top (`grd_top_eco`) `SIGNOFF PASS`
-with 31 checks (DRC, LVS, routing, antenna, electrical, slack, clocks, IR
-drop, gate simulation, equivalence with the resynthesized patched RTL, the
-frozen table against release 4.0's routed top, mutants, the goals and the
-rest), on the same die of 9,271,326 um2 within the 9.28 mm2 goal. Under
-the release bars all three pass, and `make release-check` ends with exit
-status 0 (run release-4.1-bars of commit 120774b, on the release databases
-rebuilt by `make signoff`, in
-[runs/release-4.1-bars.rst](runs/release-4.1-bars.rst)). `make checks`
-passes on the ECO'd top, the hand-off is written from it, and `make
-signoff` ends with exit status 0. One own check stands open in tb/pending:
-the floorplan check's rule for the spine's cut (484 signals after placement
-against 382 tracks by the plan's track use), which the spine does not meet
-although it routes without overflow.
+Release 4.2 is built from a clean clone by `make signoff` in one run (run
+release-4.2 of commit 13e9ab8, described in
+[runs/release-4.2.rst](runs/release-4.2.rst)). It is release 4.1 with
+antenna diodes beside the pins of the lanes and the SRAMs, and on every net
+near an antenna ratio after detailed routing: release 4.1's merged top GDS
+held ten nets into the lanes over the ratio of 200 (up to 265 on Metal3,
+run antenna-1), which neither the flow's nor the sign-off's antenna check
+sees, since each reads one level and no metal inside a block. The function
+is release 4.1's. Both levels are rebuilt, the base top (`grd_top`, the
+RTL as released in 4.0) and the ECO'd top (`grd_top_eco`), which the ECO
+stage makes from the base top's routed database. All three are **signed
+off**: the lane `SIGNOFF PASS` with 29 checks, the base top `SIGNOFF PASS`
+with 30, and the ECO'd top `SIGNOFF PASS` with 31 checks (DRC, LVS,
+routing, antenna, electrical, slack, clocks, IR drop, gate simulation,
+equivalence with the resynthesized patched RTL, the frozen table against
+the base top's routed database, mutants, the goals and the rest), on the
+same die of 9,271,326 um2 within the 9.28 mm2 goal. Under the release bars
+all three pass, and `make release-check` ends with exit status 0 on the
+release databases. `make checks` passes on the ECO'd top, among them the
+new check of the merged GDS's antenna ratios (`make check-antenna-gds`: no
+marker on the base top's or the ECO'd top's GDS), the hand-off is written
+from it, and `make signoff` ends with exit status 0. One own check stands
+open in tb/pending: the floorplan check's rule for the spine's cut (484
+signals after placement against 382 tracks by the plan's track use), which
+the spine does not meet although it routes without overflow.
+
+Release 4.2 changes, against release 4.1:
+
+- Before the last incremental global route, flow/global_route.tcl puts an
+  antenna diode beside each input pin of every lane (at the top) and every
+  SRAM (in the lane) and beside each gate that their outputs drive; an
+  input that a tie cell drives gets none (PIN_DIODE_MASTERS in
+  flow/settings.mk). The lane has 584 such diodes, the top 1,260.
+- After detailed routing, in the route stage, the functional ECO's routing
+  and the repair step of the timing ECO, every gate pin within 10% of an
+  antenna ratio by check_antennas gets a diode beside it and its net is
+  routed again (repair_antennas_to_margin in flow/common.tcl;
+  ROUTE_ANTENNA_MARGIN), since the merged GDS reads a net's ratio a little
+  above the database's (run antenna-2). The lane took 8 such diodes, the
+  base top 23.
+- `make check-antenna-gds`, part of `make checks`, runs a copy of the kit's
+  antenna deck, written at run time, in which a diode or a driver counts
+  only from the metal that joins it, on the top's merged GDS; its self-test
+  runs in CI.
+- The function, the RTL and the ECO's patches are release 4.1's. The
+  layouts differ: the base top's setup is +0.024 ns (release 4.0's top
+  +0.087) and its port skew 0.498 ns against the limit of 0.5 (0.408), the
+  ECO'd top's +0.055 ns and 0.489 ns (release 4.1's +0.072 and 0.409). The
+  top reads the lanes' new views and holds 1,260 more diodes, and its
+  layout differs from release 4.1's from the clock tree on; which change
+  cost the margins was not analysed. The ECO's frozen list is written again
+  for the new base top.
 
 Release 4.1 changes, against release 4.0:
 
@@ -45,9 +77,9 @@ Release 4.1 changes, against release 4.0:
   its tag once the drain is empty.
 - STATUS bit 3, BEAT_FAULT, records such a fault until the next core reset.
   Without a fault the function, latencies and throughput are release 4.0's.
-- rtl/, tb/ and constraints/ stay as released and are locked; flow/ and the
-  levels' rules are unchanged, so `make signoff` still rebuilds release
-  4.0's databases (byte for byte, in the release run). The RTL, model,
+- rtl/, tb/ and constraints/ stay as released and are locked. In release
+  4.1 flow/ and the levels' rules were release 4.0's, and its release run
+  rebuilt release 4.0's databases byte for byte. The RTL, model,
   bench and proof changes are patches in eco/, applied to a copy under
   build/eco/tree.
 - The ECO stage (`make eco`) synthesizes the patched RTL with the frozen
@@ -70,6 +102,7 @@ Release 4.1 changes, against release 4.0:
 | 3.1 | 806b075 | [release-3.1](runs/release-3.1.rst) | tile-end marker, 9,798,660 um2, top SIGNOFF OPEN on the die area goal |
 | 4.0 | 1fa14da | [release-4.0](runs/release-4.0.rst) | strip-less spine, 9,271,326 um2, both levels SIGNOFF PASS |
 | 4.1 | 151d62e | [release-4.1](runs/release-4.1.rst) | 4.0 with the credit echo ECO, three configurations SIGNOFF PASS |
+| 4.2 | 13e9ab8 | [release-4.2](runs/release-4.2.rst) | 4.1 with antenna diodes at the blocks' pins, three configurations SIGNOFF PASS |
 
 The commit of each release is the one from which its run built the
 layouts; the runs of releases 1.0 to 3.0 were restarted on later commits
@@ -78,41 +111,41 @@ the landed repository, so the releases are named here by their commits.
 
 ## Targets
 
-Figures come from release-4.1 (commit 151d62e) and are those of the ECO'd
-top unless another run is named; release 4.0's top, rebuilt in the same
-run, gave release-4.0's figures. Runs are described in
+Figures come from release-4.2 (commit 13e9ab8) and are those of the ECO'd
+top unless another run is named; the base top was built in the same run. Runs are described in
 [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 4x4, 512-sample tiles, steady state | at least 420 samples per kcycle | 438 | release-4.1, bench `+test=workload` at STAGE_DEPTH 2 |
+| Throughput, 4x4, 512-sample tiles, steady state | at least 420 samples per kcycle | 438 | release-4.2, bench `+test=workload` at STAGE_DEPTH 2 |
 | Throughput, whole run of 8 tiles per lane | reported beside it | 421 | same run |
-| Lane setup at 8.70 ns, worst mode and corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.389 ns | release-4.1 |
-| Lane hold, worst mode and corner | at least 0 | +0.051 ns | release-4.1 |
-| Top setup at 8.70 ns, lanes by their views | at least 0 | +0.072 ns (grd_ready to u_drain_arb.tag_read_reg; release 4.0's top +0.087 ns) | release-4.1 |
-| Top hold, lanes by their views | at least 0 | +0.091 ns (release 4.0's top +0.095 ns) | release-4.1 |
-| Flat timing, top and four lanes, setup at slow and hold at fast, both modes | at least 0 | setup +0.162 ns, hold +0.059 ns | release-4.1, `make check-flat-timing` |
-| Lane boundary in the flat design against the lane alone at its budgets | no less than alone | functional: inputs 2.459 ns against 1.464, outputs 3.699 ns against 1.802 (worst lanes); scan outputs in scan_shift 16.777 against 14.296 | release-4.1, `make check-pins-budgets-flat` |
-| Slew on the top's data nets, slow corner | 1.2 ns (the flow's limit; the kit allows 2.507) | 1.165 ns at eco_cell_267/A2 | release-4.1, `make check-flat-timing` |
-| Clock gate enables of the top, slow corner | at least 0 | +0.135 ns at worst (u_drain_arb.u_output_gate) | release-4.1, build/grd_top_eco/reports/6_final_clock_gates.txt |
-| Port registers within 0.5 ns of the mean clock arrival | at most 0.5 ns | top 0.409 ns, lane 0.299 ns | release-4.1 |
+| Lane setup at 8.70 ns, worst mode and corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.382 ns (u_bank0.u_imag.u_macro/A_DOUT[0] to even_read_imag[0]_reg) | release-4.2 |
+| Lane hold, worst mode and corner | at least 0 | +0.047 ns | release-4.2 |
+| Top setup at 8.70 ns, lanes by their views | at least 0 | +0.055 ns (grd_ready to u_drain_arb.u_output_gate; base top +0.024 ns, grd_ready to u_drain_arb.u_tile_gate) | release-4.2 |
+| Top hold, lanes by their views | at least 0 | +0.086 ns (base top +0.114 ns) | release-4.2 |
+| Flat timing, top and four lanes, setup at slow and hold at fast, both modes | at least 0 | setup +0.216 ns, hold +0.055 ns | release-4.2, `make check-flat-timing` |
+| Lane boundary in the flat design against the lane alone at its budgets | no less than alone | functional: inputs 2.999 ns against 1.456, outputs 4.529 ns against 1.825 (worst lanes); scan outputs in scan_shift 16.570 against 14.377 | release-4.2, `make check-pins-budgets-flat` |
+| Slew on the top's data nets, slow corner | 1.2 ns (the flow's limit; the kit allows 2.507) | 1.200 ns at place8103/A | release-4.2, `make check-flat-timing` |
+| Clock gate enables of the top, slow corner | at least 0 | +0.061 ns at worst (u_drain_arb.u_output_gate) | release-4.2, build/grd_top_eco/reports/6_final_clock_gates.txt |
+| Port registers within 0.5 ns of the mean clock arrival | at most 0.5 ns | top 0.489 ns (base top 0.498 ns), lane 0.265 ns | release-4.2 |
 | Sample to lane input register | at most 5 cycles | 4 cycles, RTL assertion sample_latency | every bench run |
 | Grid word read-modify-write | at most 5 cycles | 3 cycles | lane RTL, Covellite-GRD plan (Lane update pipeline) |
 | Output buffer at one beat per cycle | no credit withheld with grd_ready high | 11 entries, RTL assertion full_rate (fires at 10); after a lost or repeated beat as well (fault cases) | every bench run, `make bench-beat-loss` |
-| Drain fault cases | pass on the patched RTL, fail on release 4.0's where the outcome changes | 9 of 9 pass; 8 fail on release 4.0's, and replaced_in_slot, whose outcome the ECO does not change, passes there | release-4.1 |
-| Lane size | about 16,000 cells, 5 SRAMs | 33,702 cells placed and routed (34,786 at synthesis), 711 of them tie cells shared by nearby pins | release-4.1 |
-| Top size | about 14,000 cells | 14,316 cells placed and routed (8,796 at synthesis); release 4.0's top 14,224 | release-4.1 |
-| ECO against release 4.0's routed top | goals of signoff/grd_top_eco.toml | 184 cells added (at most 200), 105 removed (110), 10 resized (20), 5 moved (10), 573 nets rerouted (650); ports, pins, pin order and outline unchanged | release-4.1 |
-| Lane die | at most 2,111,000 um2 | 1,420.80 x 1,455.30 um (2,067,690 um2), 55.3% routed | release-4.1 |
-| Top die | at most 9,280,000 um2 | 3,132.48 x 2,959.74 um (9,271,326 um2), spine 270.72 um | release-4.1, top-outline-10 to -17 |
-| Channel between lanes | at most 40 um | 3.78 um | release-4.1 |
-| Lane static IR drop | at most 2.0% | 0.10% on the worse rail | release-4.1 |
-| Top static IR drop, fed at both ends of every TopMetal2 strap | at most 1.0% | 0.41% on the worse rail | release-4.1 |
-| Power, workload, typical corner | reported | lane 53.81 mW; top 231.3 mW, with each lane counted at its own run's 53.81 mW | release-4.1 |
-| Coverage | 90% lines and branches | lane 100% and 100%; top 99.8% of lines and 99.0% of branches (the arbiter's fault paths, reached by `make bench-beat-loss` alone) | release-4.1 |
-| Mutants | 85% and 70% control | top 29 of 30 and 18 of 20; lane 30 of 30 and 18 of 20; each survivor proved by `make formal` to change nothing the block uses, on the patched copy too (`make eco-formal`) | release-4.1, mutants-2 |
-| DRC and LVS | clean | 0 markers, LVS passes at every level, no open net | release-4.1 |
-| Sign-off | SIGNOFF PASS at every level | lane, release 4.0's top and the ECO'd top SIGNOFF PASS; all three pass `--release`, and `make release-check` exits 0 | release-4.1; the exit status release-4.1-bars (commit 120774b) |
+| Drain fault cases | pass on the patched RTL, fail on release 4.0's where the outcome changes | 9 of 9 pass; 8 fail on release 4.0's, and replaced_in_slot, whose outcome the ECO does not change, passes there | release-4.2 |
+| Lane size | about 16,000 cells, 5 SRAMs | 34,290 cells placed and routed (34,786 at synthesis), 711 of them tie cells shared by nearby pins and 647 antenna diodes | release-4.2 |
+| Top size | about 14,000 cells | 15,857 cells placed and routed (8,796 at synthesis), 1,562 of them antenna diodes; base top 15,758 | release-4.2 |
+| ECO against the base top's routed database | goals of signoff/grd_top_eco.toml | 187 cells added (at most 200), 102 removed (110), 8 resized (20), 3 moved (10), 633 nets rerouted (650); ports, pins, pin order and outline unchanged | release-4.2 |
+| Lane die | at most 2,111,000 um2 | 1,420.80 x 1,455.30 um (2,067,690 um2), 55.3% routed | release-4.2 |
+| Top die | at most 9,280,000 um2 | 3,132.48 x 2,959.74 um (9,271,326 um2), spine 270.72 um | release-4.2, top-outline-10 to -17 |
+| Channel between lanes | at most 40 um | 3.78 um | release-4.2 |
+| Lane static IR drop | at most 2.0% | 0.10% on the worse rail | release-4.2 |
+| Top static IR drop, fed at both ends of every TopMetal2 strap | at most 1.0% | 0.42% on the worse rail | release-4.2 |
+| Power, workload, typical corner | reported | lane 53.86 mW; top 232.0 mW, with each lane counted at its own run's 53.86 mW | release-4.2 |
+| Coverage | 90% lines and branches | lane 100% and 100%; top 99.8% of lines and 99.0% of branches (the arbiter's fault paths, reached by `make bench-beat-loss` alone) | release-4.2 |
+| Mutants | 85% and 70% control | top 29 of 30 and 18 of 20; lane 30 of 30 and 18 of 20; each survivor proved by `make formal` to change nothing the block uses, on the patched copy too (`make eco-formal`) | release-4.2, mutants-2 |
+| DRC and LVS | clean | 0 markers, LVS passes at every level, no open net | release-4.2 |
+| Antenna ratios of the merged top GDS, with the lanes' and SRAMs' metal and gates, a diode or driver counted from the metal that joins it | no marker (ratio 200, the kit's) | 0 markers on the ECO'd top's and the base top's GDS; release 4.1's base top: 96 markers on 10 nets into the lanes, up to 265 on Metal3 (antenna-1) | release-4.2, `make check-antenna-gds` |
+| Sign-off | SIGNOFF PASS at every level | lane, base top and ECO'd top SIGNOFF PASS; all three pass `--release`, and `make release-check` exits 0 | release-4.2 |
 
 The lane holds more than twice the planned cells: its multipliers are split
 into half products to meet 8.70 ns at the slow corner, and every flip-flop
@@ -124,7 +157,7 @@ Covellite-GRD plan (Size as placed) gives both levels' cells by kind.
 
 `make handoff` writes the hand-off views under build/handoff/, listed with
 their corner or mode and checksum in build/handoff/MANIFEST.csv. `make
-signoff` writes them from the ECO'd top (28 files in release-4.1):
+signoff` writes them from the ECO'd top (28 files in release-4.2):
 
 | View | grd_top | grd_lane |
 |---|---|---|
@@ -141,7 +174,21 @@ hub's order, clocks, resets, scan, power hookup, keep-outs, the SRAMs' BIST
 ports and the port budgets; `make check-pins-budgets` holds the placed pin
 order and the budgets to it in CI.
 
-Open at release 4.1:
+Open at release 4.2:
+
+- Several release figures sit close to their limits: the base top's port
+  skew is 0.498 ns against 0.5 (the ECO'd top's 0.489), its setup +0.024
+  ns, the worst slew on the top's data nets 1.200 ns against the flow's
+  1.2 ns (the kit allows 2.507), and the ECO rerouted 633 nets against its
+  goal of 650. A rebuild that differs in the least (see the last item but
+  one) may miss one of them.
+- The antenna check of the merged GDS reads the top with its lanes; the
+  lane's own GDS is not checked alone, since it is delivered only inside
+  the top. The diodes after detailed routing go on pins within 10% of a
+  ratio as check_antennas reads them before the last rounds; a net that
+  those rounds route again is held to the ratio itself, not to the margin.
+  The top's abstract gives no antenna figures, so a chip that routes to its
+  pins needs a diode beside each of its inputs (doc/integration.rst).
 
 - The floorplan check's rule for the spine's cut, which sized the strip
   floorplan's spine: the cut after placement carries 484 signals, where the
@@ -187,12 +234,12 @@ Open at release 4.1:
 - The flow does not always repeat exactly from run to run: in release 3.1
   the lane's clock tree stage mirrored 15,982 cells in one run and 15,983
   in another from the same placed database, and every later stage differed
-  from there. In releases 4.0 and 4.1 the release runs gave the same
+  from there. In releases 4.0, 4.1 and 4.2 the release runs gave the same
   figures as the runs before them (in release-4.1 the top's routed database
   was byte for byte that of the ECO's development runs); the cause of the
   earlier difference is not found.
-- The flow's own static drop of the top reads 2.03% on VDD (0.79% in
-  release 3.1) against sign-off's 0.41%, because it takes an activity of
+- The flow's own static drop of the top reads 1.54% on VDD (2.03% in
+  release 4.1, 0.79% in release 3.1) against sign-off's 0.42%, because it takes an activity of
   0.1 for the workload and the layer resistances that the flow's parasitic
   estimates leave in the database (Covellite-GRD plan, Flow and sign-off drop);
   sign-off's is held to the limit. Why the flow's figure rose with the
@@ -225,7 +272,7 @@ needs Debian's `rumur`, and the model tests need `pytest`.
 | `make signoff` | from a clean checkout: both levels to GDS and the ECO on the routed top, `signoff run --record` at grd_lane, grd_top and grd_top_eco, `make checks` and `make handoff` on the ECO'd top, each step's status in build/release |
 | `make release-check` | `signoff run --release` at grd_lane, grd_top and grd_top_eco, each level's status in build/release/release_check/status; fails unless all three exit 0 |
 | `make eco-tree` | a copy of rtl/, tb/, model/ and formal/ under build/eco/tree with the patches of eco/ applied |
-| `make eco`, `make eco-route`, `make eco-final` | the ECO on release 4.0's routed top: the patched RTL synthesized by the frozen script, the netlist patch placed and routed (eco/netlist_patch.py, eco/eco_route.tcl), the flow's timing ECO and final stage, and the GDS, in build/grd_top_eco |
+| `make eco`, `make eco-route`, `make eco-final` | the ECO on the base top's routed database: the patched RTL synthesized by the frozen script, the netlist patch placed and routed (eco/netlist_patch.py, eco/eco_route.tcl), the flow's timing ECO and final stage, and the GDS, in build/grd_top_eco |
 | `make eco-frozen-list` | compares the frozen table's list of removed, moved and clock-tree cells in signoff/grd_top_eco.toml with the ECO's database (`UPDATE=1` writes it) |
 | `make eco-formal` | `make formal` and its self-test on the patched copy |
 | `make handoff`, `make flat-reports` | the hand-off views and the flat timing reports under build/handoff |
@@ -261,7 +308,8 @@ top's netlists, the floorplan check with its self-test, the pin order and
 port budget check against doc/integration.rst, `make formal` with its
 self-test on the released and the patched copy, the drain fault cases on
 both RTLs with their self-test, the product vector comparison with its
-self-test, and the route opens check's self-test.
+self-test, the route opens check's self-test and the self-test of the
+antenna check of the merged GDS.
 
 Each stage saves a database and restarts only when the content of its
 inputs changes. Thread counts are pinned by level in flow/settings.mk (lane
@@ -280,14 +328,15 @@ shows each failing on a bad case in tests/cases:
 |---|---|---|
 | `check-xprop` | four-state (Icarus) simulation of the RTL through both resets: no control output unknown after reset | passes |
 | `check-scan` | a shift simulation (Verilator, cells from Liberty) through every chain of both levels | passes: lane 2 chains, top 5 chains (four through the lanes' chains, one in pclk) |
-| `check-flat-timing` | flat timing in sta of the top with the four lanes' final netlists and each lane's parasitics by -path, func and scan_shift, setup at slow and hold at fast, and the worst slew on the top's data nets | passes: setup +0.162 ns, hold +0.059 ns; worst data slew 1.165 ns |
+| `check-flat-timing` | flat timing in sta of the top with the four lanes' final netlists and each lane's parasitics by -path, func and scan_shift, setup at slow and hold at fast, and the worst slew on the top's data nets | passes: setup +0.216 ns, hold +0.055 ns; worst data slew 1.200 ns |
 | `bench-beat-loss` | the nine drain fault cases on the patched RTL (also in CI) | passes: every case's labels, data, fault count, rate, entries, IDLE, RUN clear and BEAT_FAULT as specified |
-| `check-clock-boundary` | clock arrival at each lane's pin, its boundary registers and the top's registers across the boundary; utilization of the lanes and the top logic | runs: lanes 55.3%, top logic 47.0% |
+| `check-clock-boundary` | clock arrival at each lane's pin, its boundary registers and the top's registers across the boundary; utilization of the lanes and the top logic | runs: lanes 55.3%, top logic 47.6% |
 | `check-tm2-spacing` | TopMetal2 lines over 5 um wide keep 5 um from a neighbour beside them for over 50 um, on the GDS | passes |
 | `check-em` | DC current density of every supply segment of the sign-off's static drop analysis against the technology LEF | passes at both levels |
-| `check-pins-budgets` | the north pins in the hub's order, the west pins above the north lanes on their documented layers in turn, both levels' port budgets as the timing tool reads their SDC, and (on the routed layouts) each lane's boundary slack in the flat design against the lane alone | passes: every lane's functional inputs and outputs and scan outputs keep at least the slack of the lane alone in both modes (worst outputs 3.699 ns flat against 1.802 alone) |
+| `check-antenna-gds` | antenna ratios of the top's merged GDS, with the lanes' and SRAMs' metal and gates, by a copy of the kit's antenna deck written at run time in which a diode or driver counts only from the metal that joins it; any marker fails | passes: no marker (11 minutes at 4 threads) |
+| `check-pins-budgets` | the north pins in the hub's order, the west pins above the north lanes on their documented layers in turn, both levels' port budgets as the timing tool reads their SDC, and (on the routed layouts) each lane's boundary slack in the flat design against the lane alone | passes: every lane's functional inputs and outputs and scan outputs keep at least the slack of the lane alone in both modes (worst outputs 4.529 ns flat against 1.825 alone) |
 
-All figures are from release-4.1, on the ECO'd top. A miss of an own script stands in
+All figures are from release-4.2, on the ECO'd top. A miss of an own script stands in
 tb/pending under a key without a colon, with its figure. The
 floorplan check prints such a listed miss as open; the other scripts fail
 on theirs.
@@ -298,9 +347,9 @@ the typical corner.
 
 ## Checks and hand-off of another top
 
-`make checks` and `make handoff` read release 4.0's routed top by default.
-Make variables name another top with the same file names, such as the ECO'd
-top of release 4.1. The lane is always build/grd_lane, and the delivered
+`make checks` and `make handoff` read the base top's routed database by
+default. Make variables name another top with the same file names, such as
+the ECO'd top. The lane is always build/grd_lane, and the delivered
 block keeps the name grd_top in every hand-off file and view.
 
 | Variable | Default | Names |
@@ -308,13 +357,13 @@ block keeps the name grd_top in every hand-off file and view.
 | `TOP_BUILD` | build/grd_top | the top's routed database, DEF, GDS, netlist, parasitics and scan chains |
 | `TOP_SIGNOFF` | build/signoff/grd_top | the top's sign-off run, for its netlist, parasitics and static drop currents |
 | `TOP_RTL` | the files of designs/grd_top.json | the RTL of `check-xprop` |
-| `CHECK_WORK` | build | the folder of the checks' outputs (flat/, scan/, xprop/, tm2/, pins_budgets/) |
+| `CHECK_WORK` | build | the folder of the checks' outputs (flat/, scan/, xprop/, tm2/, pins_budgets/, antenna_gds/) |
 | `HANDOFF` | build/handoff | the hand-off folder |
 
 Another top should be given a CHECK_WORK of its own, because
 flat_inputs.sh reuses its own extraction of a top while that extraction is
 newer than the layout, so a shared folder could time one top on the other's
-parasitics. `make signoff` runs the checks and the hand-off of release 4.1
+parasitics. `make signoff` runs the checks and the hand-off of the release
 on the ECO'd top with the variables of ECO_TOP (eco/eco.mk):
 
 ```
@@ -325,5 +374,5 @@ make handoff TOP_BUILD=build/grd_top_eco TOP_SIGNOFF=build/signoff/grd_top_eco \
 ```
 
 The logs of the top's timing views and abstract are written to
-TOP_BUILD/logs. The self-tests read release 4.0's top whatever the
-variables say.
+TOP_BUILD/logs. The self-tests read the base top whatever the variables
+say.
