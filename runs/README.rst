@@ -222,14 +222,18 @@ placement                  16-19 s     14-16 s
 scan chains                1-2 s       3 s
 clock tree and repair      48-71 s     47-101 s (156-168 s before top-cts-4)
 global route and repair    59-89 s     51-75 s (no end before top-grt-4)
-detailed route and fill    624-838 s   11 to 13 min, with up to three antenna rounds
-ECO after routing          22 s (a)    550 s (4 threads, 21 s of it the check)
+detailed route and fill    624-838 s   11 to 13 min, with up to three antenna rounds (a)
+ECO after routing          22 s (b)    550 s (4 threads, 21 s of it the check)
 final, with extraction     72-104 s    36-59 s
 GDS                        5-7 s       6-7 s
 timing views, a corner     10-15 s
 =========================  ==========  ==============
 
-(a) the check alone, which finds no miss and copies the routed database
+(a) before release 4.2; with its antenna margin rounds after detailed
+routing the stage took 824 s in the lane and 1,496 s at the top
+(release-4.2).
+
+(b) the check alone, which finds no miss and copies the routed database
 through.
 
 .. _flow-supply: flow-supply.rst

@@ -60,7 +60,7 @@ Release 4.2 changes, against release 4.1:
   layouts differ: the base top's setup is +0.024 ns (release 4.0's top
   +0.087) and its port skew 0.498 ns against the limit of 0.5 (0.408), the
   ECO'd top's +0.055 ns and 0.489 ns (release 4.1's +0.072 and 0.409). The
-  top reads the lanes' new views and holds 1,260 more diodes, and its
+  top reads the lanes' new views and holds 1,548 diodes against 303, and its
   layout differs from release 4.1's from the clock tree on; which change
   cost the margins was not analysed. The ECO's frozen list is written again
   for the new base top.
@@ -333,7 +333,7 @@ shows each failing on a bad case in tests/cases:
 | `check-clock-boundary` | clock arrival at each lane's pin, its boundary registers and the top's registers across the boundary; utilization of the lanes and the top logic | runs: lanes 55.3%, top logic 47.6% |
 | `check-tm2-spacing` | TopMetal2 lines over 5 um wide keep 5 um from a neighbour beside them for over 50 um, on the GDS | passes |
 | `check-em` | DC current density of every supply segment of the sign-off's static drop analysis against the technology LEF | passes at both levels |
-| `check-antenna-gds` | antenna ratios of the top's merged GDS, with the lanes' and SRAMs' metal and gates, by a copy of the kit's antenna deck written at run time in which a diode or driver counts only from the metal that joins it; any marker fails | passes: no marker (11 minutes at 4 threads) |
+| `check-antenna-gds` | antenna ratios of the top's merged GDS, with the lanes' and SRAMs' metal and gates, by a copy of the kit's antenna deck written at run time in which a diode or driver counts only from the metal that joins it; any marker fails | passes: no marker (11 to 14 minutes at 4 threads) |
 | `check-pins-budgets` | the north pins in the hub's order, the west pins above the north lanes on their documented layers in turn, both levels' port budgets as the timing tool reads their SDC, and (on the routed layouts) each lane's boundary slack in the flat design against the lane alone | passes: every lane's functional inputs and outputs and scan outputs keep at least the slack of the lane alone in both modes (worst outputs 4.529 ns flat against 1.825 alone) |
 
 All figures are from release-4.2, on the ECO'd top. A miss of an own script stands in
