@@ -11,7 +11,7 @@ design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 RTL_grd_lane ?= $(call design_files,grd_lane)
 RTL_grd_top ?= $(call design_files,grd_top)
 
-MACRO_LEFS_grd_lane = $(SRAM_LEF)
+MACRO_LEFS_grd_lane = $(SRAM_FLOW_LEF)
 MACRO_LEFS_grd_top = $(grd_top_MACRO_LEF)
 LIBS_grd_lane_slow = $(CELL_LIB_slow) $(SRAM_LIB_slow)
 LIBS_grd_lane_typ = $(CELL_LIB_typ) $(SRAM_LIB_typ)
@@ -108,6 +108,10 @@ build/%/1_synth.v: build/%/hash/synth
 # floorplan: outline, scan flops, macros, pins and keep-outs
 FLOORPLAN_FILES = flow/common.tcl flow/outline.py flow/floorplan.tcl flow/scan_swap.py flow/floorplan_finish.tcl
 build/grd_top/hash/floorplan: $(grd_top_MACRO_LEF) $(grd_top_MACRO_LIB_slow) $(grd_top_MACRO_LIB_fast)
+build/grd_lane/hash/floorplan: $(SRAM_FLOW_LEF)
+build/sram_lef/%.lef: $(SRAM_DIR)/lef/%.lef $(TECH_LEF) flow/sram_lef_antenna.py
+	@$(PYTHON) flow/sram_lef_antenna.py $(TECH_LEF) $< $@
+
 build/%/hash/floorplan: FORCE build/%/1_synth.v
 	@$(PYTHON) flow/stage_hash.py $@ build/$*/1_synth.v $(FLOORPLAN_FILES) flow/floorplan_$*.py \
 		$($*_SDC_FILES) $(MACRO_LEFS_$*) $(LIBS_$*_slow) $(LIBS_$*_fast) \
@@ -284,7 +288,7 @@ $(LANE_VIEWS)/grd_lane_%.lib: build/grd_lane/hash/views
 
 $(LANE_VIEWS)/grd_lane_%.clock_mean: $(LANE_VIEWS)/grd_lane_%.lib ;
 
-$(LANE_VIEWS)/grd_lane.lef: $(LANE_VIEWS)/grd_lane_typ.lib flow/lef_antenna.py
+$(LANE_VIEWS)/grd_lane.lef: $(LANE_VIEWS)/grd_lane_typ.lib flow/lef_antenna.py flow/antenna_pieces.py flow/route_opens.py
 	@$(call stage,grd_lane,6_view_antenna,$(OPENROAD_PYTHON) flow/lef_antenna.py build/grd_lane/$(LANE_VIEW_STAGE).odb $@ $@)
 
 # checks
@@ -299,7 +303,7 @@ ci: eco-tree
 
 ci-checks: ci-flow ci-flow-selftest ci-early check-floorplan check-floorplan-selftest check-pins-budgets formal formal-selftest \
 	eco-formal bench-beat-loss bench-beat-loss-release40 bench-beat-loss-selftest check-bench-vectors \
-	check-bench-vectors-selftest route-opens-selftest check-antenna-gds-selftest
+	check-bench-vectors-selftest route-opens-selftest check-antenna-gds-selftest check-antenna-views-selftest
 
 ci-flow: build/grd_lane/4_1_gplace.odb
 	@echo "== grd_lane flow checks"
@@ -326,7 +330,7 @@ check-floorplan: build/grd_lane/4_place.odb build/grd_top/4_place.odb
 	@$(call session,grd_lane) $(OPENROAD_PYTHON) scripts/check_floorplan.py build/grd_lane/4_place.odb
 	@$(call session,grd_top) $(OPENROAD_PYTHON) scripts/check_floorplan.py build/grd_top/4_place.odb
 
-check-floorplan-selftest:
+check-floorplan-selftest: $(SRAM_FLOW_LEF)
 	@mkdir -p build/tests/grd_lane
 	@$(call session,grd_lane) OUT_DIR=build/tests/grd_lane $(OPENROAD_PYTHON) tests/cases/floorplan_bad_lane.py
 	@status=0; $(call session,grd_lane) OUT_DIR=build/tests/grd_lane ROUTING_LAYERS="Metal2 TopMetal1" \

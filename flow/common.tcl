@@ -115,7 +115,7 @@ proc repair_antennas_to_margin {route_args prefix} {
       set box [$iterm getBBox]
       $cell setLocation [$box xMin] [$box yMin]
       $cell setPlacementStatus PLACED
-      lappend nets [$iterm getNet]
+      lappend nets [[$iterm getNet] getName]
       puts "antenna margin: diode ${prefix}_margin_diode_$index beside $pin"
     }
     global_connect
@@ -123,8 +123,9 @@ proc repair_antennas_to_margin {route_args prefix} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    foreach net [lsort -unique $nets] {
-      set wire [$net getWire]
+    # by name: a handle's text holds the object's address, which differs from run to run
+    foreach name [lsort -unique $nets] {
+      set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }

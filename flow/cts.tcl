@@ -137,7 +137,9 @@ delay_sram_inputs $::env(SRAM_HOLD_MARGIN)
 repair_hold_as_signoff
 global_connect
 detailed_placement -max_displacement $legal_displacement
-optimize_mirroring
+# No optimize_mirroring: its choice between two orientations of a cell did not repeat from run to run. At the
+# top's clock tree stage it mirrored one of the tree's delay buffers in one run and not in the next, from equal
+# inputs (delaybuf_116_clk, delaybuf_119_clk), and the rest of the top followed (run repeat-1).
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -24,7 +24,9 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 5
 unset_case_analysis [get_ports scan_en]
 detailed_placement -max_displacement {3000 800}
-optimize_mirroring
+# No optimize_mirroring: its choice between two orientations of a cell did not repeat from run to run. At the
+# top's clock tree stage it mirrored one of the tree's delay buffers in one run and not in the next, from equal
+# inputs (delaybuf_116_clk, delaybuf_119_clk), and the rest of the top followed (run repeat-1).
 
 check_placement -verbose
 estimate_parasitics -placement

@@ -151,4 +151,5 @@ def main():
         sys.exit(1)
     print("PASS route opens: %d nets, none open" % checked)
 
-main()
+if __name__ == "__main__":
+    main()

@@ -8,6 +8,9 @@ CELL_LIB_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_LEF = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+# the lane flow reads copies of the SRAMs' LEFs in which each input's gate area is net of the SRAM's own wire
+# from the pin to its gate (flow/sram_lef_antenna.py), since check_antennas counts no partial metal area
+SRAM_FLOW_LEF = $(foreach m,$(SRAMS),build/sram_lef/$(m).lef)
 SRAM_LIB_slow = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_LIB_typ = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 SRAM_LIB_fast = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)

@@ -23,14 +23,16 @@ reject = mkdir -p build/tests; status=0; ( $(2) ) > build/tests/$(1).txt 2>&1 ||
 .PHONY: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em
 .PHONY: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest
 .PHONY: check-tm2-spacing-selftest check-em-selftest check-antenna-gds check-antenna-gds-selftest
+.PHONY: check-antenna-views check-antenna-views-selftest
 .PHONY: check-pins-budgets check-pins-budgets-flat check-pins-budgets-selftest route-opens-selftest
 
 checks: check-xprop check-scan check-flat-timing check-clock-boundary check-tm2-spacing check-em \
-	check-pins-budgets-flat bench-beat-loss check-antenna-gds
+	check-pins-budgets-flat bench-beat-loss check-antenna-gds check-antenna-views
 
 checks-selftest: check-xprop-selftest check-scan-selftest check-flat-timing-selftest check-clock-boundary-selftest \
 	check-tm2-spacing-selftest check-em-selftest check-pins-budgets-selftest lef-antenna-selftest \
-	top-views-selftest bench-beat-loss-selftest route-opens-selftest check-antenna-gds-selftest
+	top-views-selftest bench-beat-loss-selftest route-opens-selftest check-antenna-gds-selftest \
+	check-antenna-views-selftest
 
 # the route opens check of the ECO stage must pass a block whose wires join every pin, and reject a wire that
 # stops short of its pin and a net without a wire
@@ -131,6 +133,39 @@ check-antenna-gds-selftest:
 		--work $(ANTENNA_CASES)/diode --threads 1 > build/tests/antenna_gds_diode.txt 2>&1 \
 		|| { cat build/tests/antenna_gds_diode.txt; echo "FAIL check-antenna-gds rejects a gate whose diode Metal1 joins"; exit 1; }
 	@echo "check-antenna-gds passes the gate whose diode Metal1 joins, as it should"
+
+# antenna figures of the blocks' abstracts as the flows read them. check_antennas counts no metal inside a block,
+# so the lane's LEF must state the gate areas net of the lane's own wire that flow/lef_antenna.py writes from the
+# routed lane, and each SRAM LEF that the lane flow reads must be the kit's with the SRAM's own wire counted
+# (flow/sram_lef_antenna.py). A flow that reads the kit's SRAM LEFs or an abstract with whole gate areas fails.
+check-antenna-views:
+	@echo "== antenna figures of the lane's abstract and of the SRAM LEFs that the lane flow reads"
+	@$(CHECK_OPENROAD_PYTHON) flow/lef_antenna.py --check build/grd_lane/6_final.odb $(grd_top_MACRO_LEF) 2>&1 | grep -v ORD-0039
+	@$(foreach m,$(SRAMS),$(PYTHON) flow/sram_lef_antenna.py --check $(TECH_LEF) $(SRAM_DIR)/lef/$(m).lef \
+		$(or $(filter %/$(m).lef,$(MACRO_LEFS_grd_lane)),missing-$(m).lef) &&) true
+
+# the check must pass an abstract written from a routed two-pin block and reject the same block's abstract with
+# the whole gate area (as an unrouted database gives it), and reject the kit's SRAM LEF read as it is
+ANTENNA_VIEW_CASES = build/tests/antenna_views
+check-antenna-views-selftest:
+	@mkdir -p $(ANTENNA_VIEW_CASES)
+	@TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) $(CHECK_OPENROAD_PYTHON) tests/cases/lef_antenna_bad.py $(ANTENNA_VIEW_CASES) \
+		> $(ANTENNA_VIEW_CASES)/cases.log 2>&1 || { tail $(ANTENNA_VIEW_CASES)/cases.log; exit 1; }
+	@TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) $(CHECK_OPENROAD_PYTHON) tests/cases/route_opens_bad.py $(ANTENNA_VIEW_CASES) \
+		>> $(ANTENNA_VIEW_CASES)/cases.log 2>&1 || { tail $(ANTENNA_VIEW_CASES)/cases.log; exit 1; }
+	@$(CHECK_OPENROAD_PYTHON) flow/lef_antenna.py $(ANTENNA_VIEW_CASES)/lane.odb $(ANTENNA_VIEW_CASES)/lane.lef \
+		$(ANTENNA_VIEW_CASES)/whole.lef >> $(ANTENNA_VIEW_CASES)/cases.log 2>&1
+	@sed 's/grd_lane/opens_case/' $(ANTENNA_VIEW_CASES)/lane.lef > $(ANTENNA_VIEW_CASES)/opens_case.lef
+	@$(CHECK_OPENROAD_PYTHON) flow/lef_antenna.py $(ANTENNA_VIEW_CASES)/good.odb $(ANTENNA_VIEW_CASES)/opens_case.lef \
+		$(ANTENNA_VIEW_CASES)/counted.lef >> $(ANTENNA_VIEW_CASES)/cases.log 2>&1
+	@$(CHECK_OPENROAD_PYTHON) flow/lef_antenna.py --check $(ANTENNA_VIEW_CASES)/good.odb $(ANTENNA_VIEW_CASES)/counted.lef \
+		> $(ANTENNA_VIEW_CASES)/counted.txt 2>&1 || { cat $(ANTENNA_VIEW_CASES)/counted.txt; \
+		echo "FAIL check-antenna-views rejects the abstract written from its own database"; exit 1; }
+	@$(call reject,antenna_view_whole,$(CHECK_OPENROAD_PYTHON) flow/lef_antenna.py --check $(ANTENNA_VIEW_CASES)/good.odb \
+		$(ANTENNA_VIEW_CASES)/whole.lef,do not count the lane's wire)
+	@$(call reject,antenna_view_kit_sram,$(PYTHON) flow/sram_lef_antenna.py --check $(TECH_LEF) \
+		$(SRAM_DIR)/lef/$(word 1,$(SRAMS)).lef $(SRAM_DIR)/lef/$(word 1,$(SRAMS)).lef,with the SRAM's own wire counted)
+	@echo "check-antenna-views passes the abstract with the block's wire counted, as it should"
 
 # DC current density of every supply segment from the sign-off run's static IR analysis
 check-em:
