@@ -26,14 +26,15 @@ if {$::env(CLOCK_NDR) eq "none"} {
 # width from any row, so legalization may move a cell that far
 set legal_displacement {3000 800}
 
-# A hardened block's abstract does not hold the metal inside the block, so a net across its edge can break the
-# antenna rule in the merged GDS while check_antennas, which sees only this level's wires, passes. An
-# sg13g2_antennanp stands beside each input pin of every instance of PIN_DIODE_MASTERS (the lanes at the top,
-# the SRAMs in the lane) and beside each gate that one of its outputs drives, so that each such net has a
-# diode at the block's end and at each gate's end, joined by the short wire between them. A pin driven by a
-# tie cell gets none: the tie's own diffusion joins the net on Metal1 within the tie distance. A gate that
-# is itself an input of such a block gets its diode as that input. The diodes go in after the timing repairs, whose
-# buffers and the SRAMs' delay cells would otherwise stand between a diode and its pin.
+# The metal inside a hardened block is not in this level's database. The abstracts that this level reads
+# count it in their gate areas (flow/lef_antenna.py for the lane, flow/sram_lef_antenna.py for the SRAMs), so
+# that check_antennas and the repairs below see it; a diode at each block input guards the block's gates
+# besides. An sg13g2_antennanp stands beside the inputs of every instance of PIN_DIODE_MASTERS (the lanes at
+# the top, the SRAMs in the lane), one for all the inputs of one instance on one net, and beside each gate
+# that one of its outputs drives. A pin driven by a tie cell gets none: the tie's own diffusion joins the net
+# on Metal1 within the tie distance. A gate that is itself an input of such a block gets its diode as that
+# input. The diodes go in after the timing repairs, whose buffers and the SRAMs' delay cells would otherwise
+# stand between a diode and its pin.
 proc tie_driven {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
@@ -46,6 +47,7 @@ proc place_pin_diodes {block masters} {
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes 0
   set tied 0
+  set shared 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $masters} {
       continue
@@ -60,6 +62,15 @@ proc place_pin_diodes {block masters} {
           incr tied
           continue
         }
+        # one diode for all the inputs of one block on one net: eight diodes on the eight bit-mask inputs
+        # of the weight table that one inverter drives, each at the edge of the SRAM's keep-out, took
+        # their slew from within the repair's margin to 0.73 ns against the SRAM's 0.595 (antenna-4)
+        set key "[$inst getName] [$net getName]"
+        if {[info exists guarded($key)]} {
+          incr shared
+          continue
+        }
+        set guarded($key) 1
         set places [list [$iterm getBBox]]
       } else {
         set places {}
@@ -78,7 +89,8 @@ proc place_pin_diodes {block masters} {
       }
     }
   }
-  puts "antenna diodes beside the pins of [join $masters {, }]: $diodes (tied inputs without one: $tied)"
+  puts "antenna diodes beside the pins of [join $masters {, }]: $diodes (tied inputs without one: $tied,\
+    inputs on a net whose diode stands beside another input of the same block: $shared)"
   global_connect
 }
 
