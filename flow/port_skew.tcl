@@ -153,6 +153,7 @@ proc rebalance_port_registers {clock corner limit} {
   }
 
   set moved {}
+  set stuck [dict create]
   foreach item $over {
     lassign $item pin offset
     set iterm [sta::sta_to_db_pin $pin]
@@ -198,6 +199,7 @@ proc rebalance_port_registers {clock corner limit} {
       set note "[format %+.3f $off] ns net, register moved [format %.0f [expr {$far_distance / $dbu}]] um"
     } else {
       puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: no better clock net under $domain"
+      dict set stuck $domain 1
       continue
     }
     $iterm disconnect
@@ -205,6 +207,67 @@ proc rebalance_port_registers {clock corner limit} {
     puts "port register [get_full_name $pin] [format %+.3f $offset] ns from the mean: clocked from\
       [$target getName] ($note)"
     lappend moved $inst
+  }
+
+  # A register that no net of its own clock gate serves sits on a gate whose whole branch is late or early.
+  # The gate's clock pin then takes its clock from another net of the gate's own domain within reach: the one
+  # that brings the gate's port registers nearest the mean with all of them within the limit. In antenna-5 the
+  # top's u_smp_in.u_head_gate hung on a late leaf, and seven of its registers ended 0.67 ns from the mean.
+  dict for {gate unused} $stuck {
+    set gate_inst [$block findInst $gate]
+    if {$gate_inst eq "NULL" || [set clock_pin [$gate_inst findITerm CLK]] eq "NULL"} {
+      continue
+    }
+    set gate_net [$clock_pin getNet]
+    set gate_domain [clock_domain $gate_net]
+    set gate_time [clock_latency_at [sta_pin $clock_pin] $clock $corner]
+    set offsets {}
+    foreach pin [port_registers $clock] {
+      if {[clock_domain [[sta::sta_to_db_pin $pin] getNet]] ne $gate} {
+        continue
+      }
+      set latency [clock_latency_at $pin $clock $corner]
+      if {$latency ne ""} {
+        lappend offsets [expr {$latency - $mean}]
+      }
+    }
+    if {$gate_time eq "" || ![llength $offsets]} {
+      continue
+    }
+    set high [tcl::mathfunc::max {*}$offsets]
+    set low [tcl::mathfunc::min {*}$offsets]
+    lassign [$gate_inst getLocation] x y
+    set best ""
+    set best_worst [expr {max(abs($high), abs($low))}]
+    foreach tap $taps {
+      lassign $tap net tap_domain time places
+      if {$tap_domain ne $gate_domain || [$net getName] eq [$gate_net getName]
+          || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE)} {
+        continue
+      }
+      set distance 1e30
+      foreach place $places {
+        lassign $place px py
+        set distance [expr {min($distance, abs($px - $x) + abs($py - $y))}]
+      }
+      set shift [expr {$gate_time - $time}]
+      set worst_then [expr {max(abs($high - $shift), abs($low - $shift))}]
+      if {$distance <= $reach && $worst_then <= $limit && $worst_then < $best_worst} {
+        set best [list $net $shift]
+        set best_worst $worst_then
+      }
+    }
+    if {$best eq ""} {
+      puts "clock gate $gate: no net of $gate_domain within reach brings its [llength $offsets] port registers\
+        ([format %+.3f $low] to [format %+.3f $high] ns) within the limit"
+      continue
+    }
+    lassign $best target shift
+    $clock_pin disconnect
+    $clock_pin connect $target
+    puts "clock gate $gate: clocked from [$target getName], [format %+.3f [expr {-$shift}]] ns, its\
+      [llength $offsets] port registers from [format %+.3f $low] to [format %+.3f $high] ns before"
+    lappend moved $gate_inst
   }
   return $moved
 }
