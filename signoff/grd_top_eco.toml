@@ -12,7 +12,7 @@ start = "build/grd_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the cells of the changed registers' old logic that the patch removed, the few that the timing repair resized and moved, and the ten new flip-flops with the two leaf buffers that clock them"
 # frozen.except, written by eco/frozen_list.py from the ECO's start and final databases
-except = ["_4736_", "_4737_", "_4738_", "_4740_", "_4741_", "_4743_", "_4744_", "_8845_", "_8846_", "_8847_", "_8849_", "_8850_", "_8851_", "_8852_", "_8853_", "_8854_", "_8855_", "_8856_", "_8857_", "_8858_", "_8859_", "_8860_", "_8861_", "_8862_", "_8863_", "_8864_", "_9131_", "_9132_", "_9133_", "_9134_", "_9135_", "_9136_", "_9137_", "_9138_", "_9139_", "_9141_", "_9142_", "_9143_", "_9144_", "_9145_", "_9146_", "_9147_", "_9148_", "_9149_", "_9150_", "_9151_", "_9152_", "_9153_", "_9154_", "_9155_", "_9156_", "_9157_", "_9158_", "_9159_", "_9482_", "_9483_", "_9484_", "_9485_", "_9486_", "_9487_", "_9488_", "_9489_", "_9549_", "_9551_", "_9598_", "_9599_", "_9620_", "_9622_", "_9624_", "_9625_", "_9626_", "_9635_", "_9678_", "_9680_", "_9681_", "_9688_", "_9692_", "_9693_", "_9764_", "_9778_", "_9779_", "_9780_", "_9792_", "_9793_", "_9794_", "_9795_", "_9796_", "_9797_", "_9802_", "_9803_", "_9827_", "_9839_", "_9840_", "place8056", "wire10487", "wire10488", "wire10489", "wire10491", "wire10492", "wire10493", "wire10494", "wire10495", "_9054_", "u_drain_arb.free_count\\[0\\]_reg", "u_drain_arb.free_count\\[3\\]_reg", "beat_fault_reg", "eco_clkbuf_leaf_0", "eco_clkbuf_leaf_1", "u_cfg_cdc.fault_seen_reg", "u_drain_arb.due_reg", "u_drain_arb.echo\\[0\\]_reg", "u_drain_arb.echo\\[1\\]_reg", "u_drain_arb.echo\\[2\\]_reg", "u_drain_arb.echo\\[3\\]_reg", "u_drain_arb.echo\\[4\\]_reg", "u_drain_arb.echo\\[5\\]_reg", "u_drain_arb.echo\\[6\\]_reg"]
+except = ["_4736_", "_4737_", "_4738_", "_4740_", "_4741_", "_4743_", "_4744_", "_8845_", "_8846_", "_8847_", "_8849_", "_8850_", "_8851_", "_8852_", "_8853_", "_8854_", "_8855_", "_8856_", "_8857_", "_8858_", "_8859_", "_8860_", "_8861_", "_8862_", "_8863_", "_8864_", "_9131_", "_9132_", "_9133_", "_9134_", "_9135_", "_9136_", "_9137_", "_9138_", "_9139_", "_9141_", "_9142_", "_9143_", "_9144_", "_9145_", "_9146_", "_9147_", "_9148_", "_9149_", "_9150_", "_9151_", "_9152_", "_9153_", "_9154_", "_9155_", "_9156_", "_9157_", "_9158_", "_9159_", "_9482_", "_9483_", "_9484_", "_9485_", "_9486_", "_9487_", "_9488_", "_9489_", "_9549_", "_9551_", "_9598_", "_9599_", "_9620_", "_9622_", "_9624_", "_9625_", "_9626_", "_9635_", "_9678_", "_9680_", "_9681_", "_9688_", "_9692_", "_9693_", "_9764_", "_9778_", "_9779_", "_9780_", "_9792_", "_9793_", "_9794_", "_9795_", "_9796_", "_9797_", "_9802_", "_9803_", "_9827_", "_9839_", "_9840_", "place8080", "wire10473", "wire10474", "wire10475", "wire10477", "wire10478", "wire10479", "wire10480", "wire10481", "wire10482", "wire10483", "wire10484", "u_drain_arb.free_count\\[0\\]_reg", "u_drain_arb.free_count\\[3\\]_reg", "beat_fault_reg", "eco_clkbuf_leaf_0", "eco_clkbuf_leaf_1", "u_cfg_cdc.fault_seen_reg", "u_drain_arb.due_reg", "u_drain_arb.echo\\[0\\]_reg", "u_drain_arb.echo\\[1\\]_reg", "u_drain_arb.echo\\[2\\]_reg", "u_drain_arb.echo\\[3\\]_reg", "u_drain_arb.echo\\[4\\]_reg", "u_drain_arb.echo\\[5\\]_reg", "u_drain_arb.echo\\[6\\]_reg"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
