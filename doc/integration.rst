@@ -299,25 +299,36 @@ timing          flat path reports of the top with its lanes, setup at slow and
 ==============  ===============================================================
 
 The antenna figures are not written by the abstract writer, so
-flow/lef_antenna.py adds them to the lane's abstract from the lane's
-database. An input pin carries the gate area of every cell pin on its net
-inside the lane, and a diode's diffusion where one sits on the net. An output
-pin carries the diffusion of its driver. The lane's tile tag inputs
-(smp_data[94:88]) are unread and carry none.
+flow/lef_antenna.py adds them to the lane's abstract from the lane's routed
+database. The lane's own wire between a pin and its gates is counted in the
+gate area that the abstract states, since the antenna checker of the flow
+and of sign-off counts no ANTENNAPARTIALMETALAREA: an input pin's
+ANTENNAGATEAREA is g - a/200, where g is the gate area that the lane's
+metal joins to the pin and a that metal's area, at the worst layer below the
+one at which the lane joins a diode or driver to the pin. With the metal A
+of a chip's or the top's wire on the pin, A / (g - a/200) <= 200 is the
+kit's cumulative ratio (A + a) / g <= 200. An ANTENNADIFFAREA is stated
+only where the lane joins a diffusion to the pin at the pin's own layer:
+each output pin carries the diffusion of its driver, and no input carries
+one. The lane's tile tag inputs (smp_data[94:88]) are unread and carry
+none. The figures are not partial areas: a tool that also reads
+ANTENNAPARTIALMETALAREA should not be given the lane's wire a second time.
+In the same way the lane's flow reads copies of the SRAMs' LEFs whose gate
+areas are net of the SRAMs' partial metal (flow/sram_lef_antenna.py);
+``make check-antenna-views`` holds both to their databases.
 
-The abstract gives no figure for the lane's own wire between a pin and its
-gates, and a check of the top that reads the abstract cannot see that part
-of a net's ratio. The top therefore has an antenna diode (sg13g2_antennanp)
-beside each input pin of every lane and beside each of its gates that a
-lane output drives, and the lane one beside each SRAM input that no tie
-cell drives and beside each gate that an SRAM output drives
-(flow/global_route.tcl). After detailed routing every gate within 10% of a
-ratio by check_antennas gets a diode as well. ``make check-antenna-gds``
-measures the merged GDS of the top, with the lanes' and the SRAMs' metal
-and gates, by a copy of the kit's antenna deck in which a diode or a driver
-counts only from the metal that joins it. The top's abstract gives no
-antenna figures either: a chip that routes to the top should put a diode
-beside each of the top's input pins in the same way.
+The top has besides an antenna diode (sg13g2_antennanp) beside the inputs
+of every lane, one for the inputs of one lane on one net, and beside each
+of its gates that a lane output drives, and the lane one beside the inputs
+of each SRAM that no tie cell drives and beside each gate that an SRAM
+output drives (flow/global_route.tcl). After detailed routing every gate
+within 10% of a ratio by check_antennas gets a diode as well. ``make
+check-antenna-gds`` measures the merged GDS of the top, with the lanes' and
+the SRAMs' metal and gates, by a copy of the kit's antenna deck in which a
+diode or a driver counts only from the metal that joins it. The top's
+abstract gives no antenna figures: a chip that routes to the top should put
+a diode beside each of the top's input pins, joined to it on the pin's own
+layer or below.
 
 The top's timing views are written by scripts/top_views.tcl, one session
 for each corner, so that no view can take another corner's delays. A timing
@@ -388,26 +399,33 @@ views' clock-to-output delays are up to 0.045 ns pessimistic.
 Open items
 ----------
 
-The figures of this guide come from the release run release-4.2 (runs/),
-from the ECO'd top of release 4.2, except the comparison of the timing
+The figures of this guide come from the release run release-4.3 (runs/),
+from the ECO'd top of release 4.3, except the comparison of the timing
 views above, which was made on release-1.
 
-- The block is signed off at every level: the lane, and the ECO'd top of
-  release 4.2 as well as the base top that it starts from. The
+- The lane is signed off, and so is the base top that the ECO'd top starts
+  from; the ECO'd top, which is the delivered block, is not (SIGNOFF OPEN on
+  its setup, below). The
   floorplan check's own rule for the spine's cut (the plan's track use,
   which sized the strip floorplan's spine) is not met by the 270.72 um
   spine, which routed without overflow; it stands open in the project's
   list of open items.
 - The supply straps end at the core edge, and the chip draws their
   extension over the core margin.
-- The top's port registers take their clock up to 0.489 ns from the mean
+- The top's port registers take their clock up to 0.385 ns from the mean
   arrival at the slow corner, against the limit of 0.5 ns that the port
-  budgets count on (0.498 ns on the base top).
+  budgets count on (0.377 ns on the base top).
+- The delivered top misses setup by 0.0087 ns at the slow corner on one
+  path, from grd_ready to u_drain_arb.tag_read_reg, and the flat design of
+  the top with its four lanes misses hold by 0.111 ns at the fast corner
+  (0.071 ns at slow), where the top alone holds +0.022 ns. Both stand open
+  in the project's list of open items; the release is not signed off at
+  the top (SIGNOFF OPEN).
 - The top's abstract gives no antenna figures, so a chip's own antenna
   check cannot see the top's wire or gates behind a pin: put a diode beside
   each of the top's input pins, as the top does at its lanes' pins.
-- The flow's own static drop analysis of the top reads 1.54% on VDD, where
-  sign-off reads 0.42% on the worse rail with the same feed points. The
+- The flow's own static drop analysis of the top reads 1.53% on VDD, where
+  sign-off reads 0.43% on the worse rail with the same feed points. The
   flow takes an activity of 0.1 in place of the workload and the layer
   resistances of its parasitic estimates in place of the kit's, as the plan
   shows (Power, Flow and sign-off drop). Sign-off's figure is the one held

@@ -661,23 +661,23 @@ Size as placed
 ~~~~~~~~~~~~~~
 
 flow/cell_kinds.py counts the cells of a routed level by kind (``make
-cell-reports``). The figures are those of release 4.2's lane and base top
-(the RTL as released in 4.0), each after its ECO stage (release-4.2). The
+cell-reports``). The figures are those of release 4.3's lane and base top
+(the RTL as released in 4.0), each after its ECO stage (release-4.3). The
 estimates were 16,000 cells for the lane and 14,000 for the top.
 
 ========================  ======  ===========  ======  ===========
 Kind                      Lane    Area (um2)   Top     Area (um2)
 ========================  ======  ===========  ======  ===========
-logic                     22,263  222,572      4,197   43,448
-flip-flops and latches    2,535   161,001      3,598   228,694
+logic                     22,263  222,572      4,197   43,482
+flip-flops and latches    2,535   161,001      3,598   228,678
 clock gates               40      1,234        36      1,110
-tie cells                 711     5,160        652     4,732
-hold buffers              1,002   16,362       1,402   22,894
-repeaters                 6,150   39,859       3,061   26,987
-clock tree                942     31,777       1,260   50,194
+tie cells                 711     5,160        651     4,725
+hold buffers              997     16,281       1,166   19,040
+repeaters                 6,150   39,859       2,997   26,162
+clock tree                942     31,777       1,250   49,891
 lockup latches            0       0            4       116
-antenna diodes            647     3,522        1,548   8,426
-total without fill        34,290  481,487      15,758  386,601
+antenna diodes            605     3,293        1,538   8,372
+total without fill        34,243  481,177      15,437  381,576
 ========================  ======  ===========  ======  ===========
 
 The top's cells fell from 19,632 (466,890 um2) in release-2 to 13,563
@@ -701,7 +701,13 @@ unchanged, and the base top's from 303 to 1,548 (1,260 at the lanes' pins,
 23 by the margin). The base top also has 207 more hold buffers, 57 more
 repeaters, 15 more tie cells and 10 more clock tree cells than release
 4.0's top, on a clock tree and repairs that came out otherwise; its ECO'd
-top has 15,857 cells (388,153 um2).
+top has 15,857 cells (388,153 um2). Release 4.3 puts one diode beside the inputs of
+one block on one net, and places no cell by optimize_mirroring: the lane's
+diodes fall to 605 (519 at the SRAMs' inputs, 7 by the margin) with 5 fewer
+hold buffers, and the base top's to 1,538 (1,260 at the lanes' pins, 21 by
+the margin), with 236 fewer hold buffers, 64 fewer repeaters and 10 fewer
+clock tree cells than release 4.2's, on another clock tree; its ECO'd top
+has 15,531 cells (382,985 um2).
 
 Every flip-flop of the kit has a reset pin, and a flip-flop without a reset
 ties it high. The flow gave each tied pin a tie cell of its own (3,606 at

@@ -119,6 +119,13 @@ release-4.1 ECO        top    ECO, final stage  +0.076    0.000     +0.086     n
 `release-4.2`_         lane   sign-off          +0.382    0.000     +0.047     0         0 (deck)  481,487 (55.3%)
 `release-4.2`_         top    sign-off          +0.024    0.000     +0.114     0         0 (deck)  386,601 (94.5%)
 `release-4.2`_         top    ECO sign-off      +0.055    0.000     +0.086     n/a       0 (deck)  388,153 (94.5%)
+`antenna-4`_           lane   sign-off          +0.417    0.000     +0.069     0         0 (deck)  481,553 (55.5%)
+`antenna-5`_           top    sign-off          +0.226    0.000     +0.100     0         0 (deck)  382,265 (94.4%)
+`antenna-5`_           top    ECO sign-off      -0.043    -0.043    +0.100     n/a       0 (deck)  383,702 (94.4%)
+`repeat-1`_            top    clock tree        +0.199    0.000     +0.131     not run   not run   see record
+`release-4.3`_         lane   sign-off          +0.435    0.000     +0.073     0         0 (deck)  481,177 (55.5%)
+`release-4.3`_         top    sign-off          +0.052    0.000     +0.024     0         0 (deck)  381,576 (94.4%)
+`release-4.3`_         top    ECO sign-off      -0.009    -0.009    +0.022     n/a       0 (deck)  382,985 (94.4%)
 =====================  =====  ================  ========  ========  =========  ========  ========  ===============
 
 Rows without a link are described in the record of a neighbouring run:
@@ -144,7 +151,7 @@ after the ECO, against -0.156 ns setup and -0.109 ns hold before it.
 top-outline-11 to -13 are described in the record of top-outline-10, and top-outline-15 to -17 in that of top-outline-14; the global-route row of top-outline-11 reads the stage after its repairs, which routes round the lanes spoiled (`top-grt-5`_ describes the cause), and that of top-outline-13 gives the clock tree's slacks where global routing did not end. top-outline-14's detailed route row gives global route's slacks and the router's marker count. release-3 grt and release-3 ECO are the same stages of release-3. release-3.1 first is the sign-off of the first release-3.1 run, whose top failed routing, LVS and parasitics on two nets that the ECO left open; release-3.1 grt and release-3.1 ECO are the stages of the release run, as release-4.0 grt and release-4.0 ECO are of release-4.0, and mutants-2 is the mutants check before and after the drain's tile-end marker, all described in release-3.1 and mutants-2. mutants-1 is the mutants check alone, three times on the top and once on
 the lane, so it has no timing or layout figures. Its record gives the
 control mutants of each run and why the top's figure is 19 of 20 in some
-runs and 18 of 20 in others. eco-3 and eco-5 are described in the record of eco-1; their check rows read the flow's timing ECO on extracted parasitics before its repair, and eco-5's final-stage row the ECO'd top of that run. The release-4.1 rows are the rebuilt release 4.0 levels and the ECO on its top in that release run; release-4.1 ECO is its ECO stage. The release-4.1-bars rows are the lane and the ECO'd top rebuilt by the release run of commit 120774b, whose figures equal release-4.1's, and drain-handover-1 and drain-handover-2 are probes of the release 4.1 RTL. antenna-1 is release 4.1's flow rebuilt to check the antenna ratios of its merged GDS, antenna-2 the first run with diodes beside the pins of the lanes and SRAMs, and antenna-3 probes of the antenna repair after detailed routing on antenna-2's routed top, all described in antenna-1. The release-4.2 rows are the lane, the base top and the ECO'd top of that release run.
+runs and 18 of 20 in others. eco-3 and eco-5 are described in the record of eco-1; their check rows read the flow's timing ECO on extracted parasitics before its repair, and eco-5's final-stage row the ECO'd top of that run. The release-4.1 rows are the rebuilt release 4.0 levels and the ECO on its top in that release run; release-4.1 ECO is its ECO stage. The release-4.1-bars rows are the lane and the ECO'd top rebuilt by the release run of commit 120774b, whose figures equal release-4.1's, and drain-handover-1 and drain-handover-2 are probes of the release 4.1 RTL. antenna-1 is release 4.1's flow rebuilt to check the antenna ratios of its merged GDS, antenna-2 the first run with diodes beside the pins of the lanes and SRAMs, and antenna-3 probes of the antenna repair after detailed routing on antenna-2's routed top, all described in antenna-1. The release-4.2 rows are the lane, the base top and the ECO'd top of that release run. antenna-4 is the first run whose abstracts count the blocks' own wire (its lane's sign-off failed on the slew of eight SRAM inputs behind eight pin diodes), and antenna-5 the run after one diode a block and net (its base top's sign-off failed on the port skew of seven registers behind a late clock gate, and its ECO'd top on setup, clocks and the old frozen list), both described in antenna-4; repeat-1 reruns release-4.2's stages on fewer cores, its row the clock tree stage of release-4.2's top on 7 cores. The release-4.3 rows are the lane, the base top and the ECO'd top of that release run; the ECO'd top's setup miss stands open in tb/pending.
 
 grd_lane-signoff-1 gives the sign-off command's own figures on the database of
 lane-final-2, and the DRC column there is the kit's deck. lane-final-3 is
@@ -281,6 +288,10 @@ through.
 .. _antenna-2: antenna-1.rst
 .. _antenna-3: antenna-1.rst
 .. _release-4.2: release-4.2.rst
+.. _antenna-4: antenna-4.rst
+.. _antenna-5: antenna-4.rst
+.. _repeat-1: repeat-1.rst
+.. _release-4.3: release-4.3.rst
 .. _mutants-2: mutants-2.rst
 .. _top-final-5: top-final-5.rst
 .. _top-outline-1: top-outline-1.rst

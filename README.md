@@ -10,33 +10,71 @@ top level (`grd_top`).
 
 | Routed | Floorplan |
 |---|---|
-| ![grd_top of release 4.2 as routed: four lanes around the spine, and the TopMetal2 straps over the die](runs/grd_top_eco.png) | ![grd_top of release 4.2: the lanes, and every standard cell coloured by its unit](runs/grd_top_eco_floorplan.png) |
+| ![grd_top of release 4.3 as routed: four lanes around the spine, and the TopMetal2 straps over the die](runs/grd_top_eco.png) | ![grd_top of release 4.3: the lanes, and every standard cell coloured by its unit](runs/grd_top_eco_floorplan.png) |
 
-Release 4.2 is built from a clean clone by `make signoff` in one run (run
-release-4.2 of commit 13e9ab8, described in
-[runs/release-4.2.rst](runs/release-4.2.rst)). It is release 4.1 with
-antenna diodes beside the pins of the lanes and the SRAMs, and on every net
-near an antenna ratio after detailed routing: release 4.1's merged top GDS
-held ten nets into the lanes over the ratio of 200 (up to 265 on Metal3,
-run antenna-1), which neither the flow's nor the sign-off's antenna check
-sees, since each reads one level and no metal inside a block. The function
-is release 4.1's. Both levels are rebuilt, the base top (`grd_top`, the
-RTL as released in 4.0) and the ECO'd top (`grd_top_eco`), which the ECO
-stage makes from the base top's routed database. All three are **signed
-off**: the lane `SIGNOFF PASS` with 29 checks, the base top `SIGNOFF PASS`
-with 30, and the ECO'd top `SIGNOFF PASS` with 31 checks (DRC, LVS,
-routing, antenna, electrical, slack, clocks, IR drop, gate simulation,
-equivalence with the resynthesized patched RTL, the frozen table against
-the base top's routed database, mutants, the goals and the rest), on the
-same die of 9,271,326 um2 within the 9.28 mm2 goal. Under the release bars
-all three pass, and `make release-check` ends with exit status 0 on the
-release databases. `make checks` passes on the ECO'd top, among them the
-new check of the merged GDS's antenna ratios (`make check-antenna-gds`: no
-marker on the base top's or the ECO'd top's GDS), the hand-off is written
-from it, and `make signoff` ends with exit status 0. One own check stands
-open in tb/pending: the floorplan check's rule for the spine's cut (484
-signals after placement against 382 tracks by the plan's track use), which
-the spine does not meet although it routes without overflow.
+Release 4.3 is built from a clean clone by `make signoff` in one run (run
+release-4.3 of commit 574be06, whose frozen list and open item came in
+commits 576fd1c and 78041b0 during the run, described in
+[runs/release-4.3.rst](runs/release-4.3.rst)). It is release 4.2 with the
+blocks' own wire counted by the levels' antenna checks, and with a flow
+that repeats from run to run and on fewer cores: a rebuild of release 4.2
+on a machine of 8 cores left a lane input at a merged-GDS antenna ratio of 209 behind a pin
+diode that its route joined only through Metal4, and gave another top from
+the clock tree on. The function and the ECO's patches are release 4.1's.
+Both levels are rebuilt, the base top (`grd_top`, the RTL as released in
+4.0) and the ECO'd top (`grd_top_eco`), which the ECO stage makes from the
+base top's routed database. The lane is **signed off** (`SIGNOFF PASS`, 29
+checks) and so is the base top (`SIGNOFF PASS`, 30 checks). The ECO'd top
+is **not signed off**: `SIGNOFF OPEN`, since its setup misses by 0.0087 ns
+on one path (grd_ready to u_drain_arb.tag_read_reg at the slow corner),
+which stands in tb/pending; every other check of its 31 passes, the frozen
+table among them. `make checks` fails on the ECO'd top: the flat design of
+the top with its lanes misses hold by 0.111 ns at the fast corner
+(`make check-flat-timing`, also in tb/pending). So `make signoff` ended
+with exit status 2, and `make release-check`, whose bars allow no open
+item, was not run. The other own checks pass on the ECO'd top, among them
+the merged GDS's antenna check (`make check-antenna-gds`, no marker) and
+the new check of the abstracts' antenna figures (`make
+check-antenna-views`). One more own check stands open in tb/pending: the
+floorplan check's rule for the spine's cut (484 signals after placement
+against 382 tracks by the plan's track use), which the spine does not meet
+although it routes without overflow.
+
+Release 4.3 changes, against release 4.2:
+
+- The lane's abstract counts the lane's own wire from each input pin to
+  its gates in the gate area it states (flow/lef_antenna.py), and the lane
+  flow reads copies of the SRAMs' LEFs that count the SRAMs' own wire in
+  the same way (flow/sram_lef_antenna.py, build/sram_lef/): check_antennas,
+  in the flow and in sign-off, counts no ANTENNAPARTIALMETALAREA. So the
+  top's antenna check and repair, and sign-off's, see the ratio of a net
+  into a lane with the lane's metal, and a diode only from the layer that
+  joins it. An abstract pin states a diffusion only where the lane joins
+  one at the pin's own layer. `make check-antenna-views` fails on an
+  abstract or an SRAM LEF that does not count its block's wire; on release
+  4.2's views it fails (run antenna-4).
+- One pin diode stands beside all the inputs of one block on one net (519
+  in the lane, 584 before): eight diodes on one net of the weight table's
+  bit mask took its slew over the SRAM's limit (antenna-4).
+- The flow leaves out optimize_mirroring, whose choice for a cell did not
+  repeat from run to run: from release 4.2's placed top, its clock tree
+  stage mirrored one of two delay buffers in one run and not in another,
+  on 7 cores and on 15 alike, and the first of these gave the second
+  machine's global route figures (repeat-1). Release 3.1's lane, whose
+  clock tree stage mirrored one cell more in one run than in another, fits
+  the same cause. The route stage's margin repair sorts nets by name. Run
+  antenna-5 on 15 cores and a rebuild of its commit on 7 gave equal
+  databases, DEFs and netlists byte for byte at every stage (repeat-1); no
+  build on another machine was made.
+- A port register behind a clock gate whose whole branch is late or early
+  now moves with its gate: the gate's clock pin takes an earlier net of its
+  own domain (flow/port_skew.tcl). In antenna-5 the top's
+  u_smp_in.u_head_gate hung on a late leaf and seven registers ended 0.672
+  ns from the mean (limit 0.5).
+- The layouts differ from release 4.2's from placement on. The base top's
+  setup is +0.052 ns (release 4.2 +0.024), its hold +0.024 ns (+0.114) and
+  its port skew 0.377 ns (0.498); the lane's setup +0.435 ns (+0.382). The
+  ECO's frozen list is written again for the new base top.
 
 Release 4.2 changes, against release 4.1:
 
@@ -103,6 +141,7 @@ Release 4.1 changes, against release 4.0:
 | 4.0 | 1fa14da | [release-4.0](runs/release-4.0.rst) | strip-less spine, 9,271,326 um2, both levels SIGNOFF PASS |
 | 4.1 | 151d62e | [release-4.1](runs/release-4.1.rst) | 4.0 with the credit echo ECO, three configurations SIGNOFF PASS |
 | 4.2 | 13e9ab8 | [release-4.2](runs/release-4.2.rst) | 4.1 with antenna diodes at the blocks' pins, three configurations SIGNOFF PASS |
+| 4.3 | 574be06 | [release-4.3](runs/release-4.3.rst) | 4.2 with the blocks' wire in their abstracts' antenna figures and a repeatable flow; lane and base top SIGNOFF PASS, ECO'd top SIGNOFF OPEN on setup (-0.0087 ns) |
 
 The commit of each release is the one from which its run built the
 layouts; the runs of releases 1.0 to 3.0 were restarted on later commits
@@ -111,41 +150,42 @@ the landed repository, so the releases are named here by their commits.
 
 ## Targets
 
-Figures come from release-4.2 (commit 13e9ab8) and are those of the ECO'd
+Figures come from release-4.3 (commit 574be06) and are those of the ECO'd
 top unless another run is named; the base top was built in the same run. Runs are described in
 [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, 4x4, 512-sample tiles, steady state | at least 420 samples per kcycle | 438 | release-4.2, bench `+test=workload` at STAGE_DEPTH 2 |
+| Throughput, 4x4, 512-sample tiles, steady state | at least 420 samples per kcycle | 438 | release-4.3, bench `+test=workload` at STAGE_DEPTH 2 |
 | Throughput, whole run of 8 tiles per lane | reported beside it | 421 | same run |
-| Lane setup at 8.70 ns, worst mode and corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.382 ns (u_bank0.u_imag.u_macro/A_DOUT[0] to even_read_imag[0]_reg) | release-4.2 |
-| Lane hold, worst mode and corner | at least 0 | +0.047 ns | release-4.2 |
-| Top setup at 8.70 ns, lanes by their views | at least 0 | +0.055 ns (grd_ready to u_drain_arb.u_output_gate; base top +0.024 ns, grd_ready to u_drain_arb.u_tile_gate) | release-4.2 |
-| Top hold, lanes by their views | at least 0 | +0.086 ns (base top +0.114 ns) | release-4.2 |
-| Flat timing, top and four lanes, setup at slow and hold at fast, both modes | at least 0 | setup +0.216 ns, hold +0.055 ns | release-4.2, `make check-flat-timing` |
-| Lane boundary in the flat design against the lane alone at its budgets | no less than alone | functional: inputs 2.999 ns against 1.456, outputs 4.529 ns against 1.825 (worst lanes); scan outputs in scan_shift 16.570 against 14.377 | release-4.2, `make check-pins-budgets-flat` |
-| Slew on the top's data nets, slow corner | 1.2 ns (the flow's limit; the kit allows 2.507) | 1.200 ns at place8103/A | release-4.2, `make check-flat-timing` |
-| Clock gate enables of the top, slow corner | at least 0 | +0.061 ns at worst (u_drain_arb.u_output_gate) | release-4.2, build/grd_top_eco/reports/6_final_clock_gates.txt |
-| Port registers within 0.5 ns of the mean clock arrival | at most 0.5 ns | top 0.489 ns (base top 0.498 ns), lane 0.265 ns | release-4.2 |
+| Lane setup at 8.70 ns, worst mode and corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.435 ns (u_bank0.u_imag.u_macro/A_DOUT[0] to even_read_imag[0]_reg) | release-4.3 |
+| Lane hold, worst mode and corner | at least 0 | +0.073 ns | release-4.3 |
+| Top setup at 8.70 ns, lanes by their views | at least 0 | **missed**: -0.0087 ns (grd_ready to u_drain_arb.tag_read_reg, open in tb/pending); base top +0.052 ns (grd_ready to u_drain_arb.u_output_gate) | release-4.3 |
+| Top hold, lanes by their views | at least 0 | +0.022 ns (base top +0.024 ns) | release-4.3 |
+| Flat timing, top and four lanes, setup at slow and hold at fast, both modes | at least 0 | **missed**: hold -0.111 ns at fast (-0.071 ns at slow), setup +0.076 ns | release-4.3, `make check-flat-timing` |
+| Lane boundary in the flat design against the lane alone at its budgets | no less than alone | functional: inputs 2.744 ns against 1.478, outputs 3.714 ns against 1.618 (worst lanes); scan outputs in scan_shift 16.926 against 14.504 | release-4.3, `make check-pins-budgets-flat` |
+| Slew on the top's data nets, slow corner | 1.2 ns (the flow's limit; the kit allows 2.507) | 1.093 ns at eco_cell_231/A | release-4.3, `make check-flat-timing` |
+| Clock gate enables of the top, slow corner | at least 0 | +0.085 ns at worst (u_drain_arb.u_output_gate) | release-4.3, build/grd_top_eco/reports/6_final_clock_gates.txt |
+| Port registers within 0.5 ns of the mean clock arrival | at most 0.5 ns | top 0.385 ns (base top 0.377 ns), lane 0.301 ns | release-4.3 |
 | Sample to lane input register | at most 5 cycles | 4 cycles, RTL assertion sample_latency | every bench run |
 | Grid word read-modify-write | at most 5 cycles | 3 cycles | lane RTL, Covellite-GRD plan (Lane update pipeline) |
 | Output buffer at one beat per cycle | no credit withheld with grd_ready high | 11 entries, RTL assertion full_rate (fires at 10); after a lost or repeated beat as well (fault cases) | every bench run, `make bench-beat-loss` |
-| Drain fault cases | pass on the patched RTL, fail on release 4.0's where the outcome changes | 9 of 9 pass; 8 fail on release 4.0's, and replaced_in_slot, whose outcome the ECO does not change, passes there | release-4.2 |
-| Lane size | about 16,000 cells, 5 SRAMs | 34,290 cells placed and routed (34,786 at synthesis), 711 of them tie cells shared by nearby pins and 647 antenna diodes | release-4.2 |
-| Top size | about 14,000 cells | 15,857 cells placed and routed (8,796 at synthesis), 1,562 of them antenna diodes; base top 15,758 | release-4.2 |
-| ECO against the base top's routed database | goals of signoff/grd_top_eco.toml | 187 cells added (at most 200), 102 removed (110), 8 resized (20), 3 moved (10), 633 nets rerouted (650); ports, pins, pin order and outline unchanged | release-4.2 |
-| Lane die | at most 2,111,000 um2 | 1,420.80 x 1,455.30 um (2,067,690 um2), 55.3% routed | release-4.2 |
-| Top die | at most 9,280,000 um2 | 3,132.48 x 2,959.74 um (9,271,326 um2), spine 270.72 um | release-4.2, top-outline-10 to -17 |
-| Channel between lanes | at most 40 um | 3.78 um | release-4.2 |
-| Lane static IR drop | at most 2.0% | 0.10% on the worse rail | release-4.2 |
-| Top static IR drop, fed at both ends of every TopMetal2 strap | at most 1.0% | 0.42% on the worse rail | release-4.2 |
-| Power, workload, typical corner | reported | lane 53.86 mW; top 232.0 mW, with each lane counted at its own run's 53.86 mW | release-4.2 |
-| Coverage | 90% lines and branches | lane 100% and 100%; top 99.8% of lines and 99.0% of branches (the arbiter's fault paths, reached by `make bench-beat-loss` alone) | release-4.2 |
-| Mutants | 85% and 70% control | top 29 of 30 and 18 of 20; lane 30 of 30 and 18 of 20; each survivor proved by `make formal` to change nothing the block uses, on the patched copy too (`make eco-formal`) | release-4.2, mutants-2 |
-| DRC and LVS | clean | 0 markers, LVS passes at every level, no open net | release-4.2 |
-| Antenna ratios of the merged top GDS, with the lanes' and SRAMs' metal and gates, a diode or driver counted from the metal that joins it | no marker (ratio 200, the kit's) | 0 markers on the ECO'd top's and the base top's GDS; release 4.1's base top: 96 markers on 10 nets into the lanes, up to 265 on Metal3 (antenna-1) | release-4.2, `make check-antenna-gds` |
-| Sign-off | SIGNOFF PASS at every level | lane, base top and ECO'd top SIGNOFF PASS; all three pass `--release`, and `make release-check` exits 0 | release-4.2 |
+| Drain fault cases | pass on the patched RTL, fail on release 4.0's where the outcome changes | 9 of 9 pass (release-4.3); on release 4.0's RTL as in release-4.2 (not run again) | release-4.3, release-4.2 |
+| Lane size | about 16,000 cells, 5 SRAMs | 34,243 cells placed and routed (34,786 at synthesis), 711 of them tie cells shared by nearby pins and 605 antenna diodes | release-4.3 |
+| Top size | about 14,000 cells | 15,531 cells placed and routed (8,796 at synthesis), 1,553 of them antenna diodes; base top 15,437 | release-4.3 |
+| ECO against the base top's routed database | goals of signoff/grd_top_eco.toml | 184 cells added (at most 200), 105 removed (110), 9 resized (20), 2 moved (10), 561 nets rerouted (650); ports, pins, pin order and outline unchanged | release-4.3 |
+| Lane die | at most 2,111,000 um2 | 1,420.80 x 1,455.30 um (2,067,690 um2) | release-4.3 |
+| Top die | at most 9,280,000 um2 | 3,132.48 x 2,959.74 um (9,271,326 um2), spine 270.72 um | release-4.3, top-outline-10 to -17 |
+| Channel between lanes | at most 40 um | 3.78 um | release-4.3 |
+| Lane static IR drop | at most 2.0% | 0.11% on the worse rail | release-4.3 |
+| Top static IR drop, fed at both ends of every TopMetal2 strap | at most 1.0% | 0.43% on the worse rail | release-4.3 |
+| Power, workload, typical corner | reported | lane 53.83 mW; top 231.6 mW, with each lane counted at its own run's 53.83 mW | release-4.3 |
+| Coverage | 90% lines and branches | lane 100% and 100%; top 99.8% of lines and 99.0% of branches (the arbiter's fault paths, reached by `make bench-beat-loss` alone) | release-4.3 |
+| Mutants | 85% and 70% control | top 29 of 30 and 18 of 20; lane 30 of 30 and 18 of 20; each survivor proved by `make formal` to change nothing the block uses, on the patched copy too (`make eco-formal`) | release-4.3, mutants-2 |
+| DRC and LVS | clean | 0 markers, LVS passes at every level, no open net | release-4.3 |
+| Antenna ratios of the merged top GDS, with the lanes' and SRAMs' metal and gates, a diode or driver counted from the metal that joins it | no marker (ratio 200, the kit's) | 0 markers on the ECO'd top's GDS (run again after `make signoff`, whose own run of it was disturbed, below); release 4.1's base top: 96 markers on 10 nets into the lanes, up to 265 on Metal3 (antenna-1) | release-4.3, `make check-antenna-gds` |
+| Antenna figures of the blocks' abstracts as the flows read them | the block's own wire counted | lane abstract: 315 pins as flow/lef_antenna.py gives them; both SRAM LEFs the kit's with 314 and 155 gate areas net of the SRAM's wire; release 4.2's views fail | release-4.3, `make check-antenna-views` |
+| Sign-off | SIGNOFF PASS at every level | lane and base top SIGNOFF PASS; ECO'd top **SIGNOFF OPEN** on its setup; `make release-check` not run | release-4.3 |
 
 The lane holds more than twice the planned cells: its multipliers are split
 into half products to meet 8.70 ns at the slow corner, and every flip-flop
@@ -157,7 +197,7 @@ Covellite-GRD plan (Size as placed) gives both levels' cells by kind.
 
 `make handoff` writes the hand-off views under build/handoff/, listed with
 their corner or mode and checksum in build/handoff/MANIFEST.csv. `make
-signoff` writes them from the ECO'd top (28 files in release-4.2):
+signoff` writes them from the ECO'd top (28 files in release-4.3):
 
 | View | grd_top | grd_lane |
 |---|---|---|
@@ -174,21 +214,38 @@ hub's order, clocks, resets, scan, power hookup, keep-outs, the SRAMs' BIST
 ports and the port budgets; `make check-pins-budgets` holds the placed pin
 order and the budgets to it in CI.
 
-Open at release 4.2:
+Open at release 4.3:
 
-- Several release figures sit close to their limits: the base top's port
-  skew is 0.498 ns against 0.5 (the ECO'd top's 0.489), its setup +0.024
-  ns, the worst slew on the top's data nets 1.200 ns against the flow's
-  1.2 ns (the kit allows 2.507), and the ECO rerouted 633 nets against its
-  goal of 650. A rebuild that differs in the least (see the last item but
-  one) may miss one of them.
-- The antenna check of the merged GDS reads the top with its lanes; the
-  lane's own GDS is not checked alone, since it is delivered only inside
-  the top. The diodes after detailed routing go on pins within 10% of a
-  ratio as check_antennas reads them before the last rounds; a net that
-  those rounds route again is held to the ratio itself, not to the margin.
-  The top's abstract gives no antenna figures, so a chip that routes to its
-  pins needs a diode beside each of its inputs (doc/integration.rst).
+- The ECO'd top misses setup by 0.0087 ns at the slow corner on one path,
+  grd_ready to u_drain_arb.tag_read_reg (tb/pending), and `make
+  check-flat-timing` reads hold at -0.111 ns at fast (-0.071 ns at slow) in
+  the flat design, where the top alone holds +0.022 ns; so `make checks`
+  and `make signoff` fail (exit status 2). The timing ECO (flow/eco.tcl)
+  reads the constraints before the parasitics, so the port budgets, which
+  the sign-off's SDC helper counts from the mean clock arrival when the SDC
+  is read, come from the arrival without the clock nets' extracted wire:
+  its repair read the setup path at +0.081 ns or more, and a check session
+  changed to read the constraints again after its extraction read -0.005
+  ns (runs/release-4.3.rst). The input hold offset for the flat design's
+  earlier mean (PORT_HOLD_OFFSET) is set from the same early reading. The
+  change was not made in this release, since it alters the base top's
+  timing ECO as well and needs a new run.
+- Several figures sit close to their limits: the tops' hold (+0.024 ns
+  base, +0.022 ns ECO'd) and the base top's setup (+0.052 ns).
+- The abstracts' antenna figures count a block's own wire as the worst
+  layer's metal over the kit's cumulative ratio, with the areas of
+  overlapping shapes summed (which overstates the metal), and the SRAMs'
+  partial metal on all layers together. Sign-off's antenna check of the
+  lane reads the kit's SRAM LEFs, whose partial metal check_antennas does
+  not count; the lane flow's copies count it, and `make
+  check-antenna-gds` reads the merged GDS. The antenna check of the merged
+  GDS reads the top with its lanes; the lane's own GDS is not checked
+  alone, since it is delivered only inside the top. The diodes after
+  detailed routing go on pins within 10% of a ratio as check_antennas reads
+  them before the last rounds; a net that those rounds route again is held
+  to the ratio itself, not to the margin. The top's abstract gives no
+  antenna figures, so a chip that routes to its pins needs a diode beside
+  each of its inputs (doc/integration.rst).
 
 - The floorplan check's rule for the spine's cut, which sized the strip
   floorplan's spine: the cut after placement carries 484 signals, where the
@@ -231,15 +288,12 @@ Open at release 4.2:
   proofs of 109 join a proof of the lane under its contract with a proof
   that the block keeps it, by an argument that is not checked by a tool,
   and the block's side is proved for lane 0 at STAGE_DEPTH 2 alone.
-- The flow does not always repeat exactly from run to run: in release 3.1
-  the lane's clock tree stage mirrored 15,982 cells in one run and 15,983
-  in another from the same placed database, and every later stage differed
-  from there. In releases 4.0, 4.1 and 4.2 the release runs gave the same
-  figures as the runs before them (in release-4.1 the top's routed database
-  was byte for byte that of the ECO's development runs); the cause of the
-  earlier difference is not found.
-- The flow's own static drop of the top reads 1.54% on VDD (2.03% in
-  release 4.1, 0.79% in release 3.1) against sign-off's 0.42%, because it takes an activity of
+- The flow repeats on 7 and on 15 cores since optimize_mirroring is left
+  out (repeat-1), which also explains release 3.1's lane, whose clock tree
+  stage mirrored one cell more in one run than in another. No build on
+  another machine was made in this release.
+- The flow's own static drop of the top reads 1.53% on VDD (1.54% in
+  release 4.2, 2.03% in release 4.1, 0.79% in release 3.1) against sign-off's 0.43%, because it takes an activity of
   0.1 for the workload and the layer resistances that the flow's parasitic
   estimates leave in the database (Covellite-GRD plan, Flow and sign-off drop);
   sign-off's is held to the limit. Why the flow's figure rose with the
@@ -308,14 +362,15 @@ top's netlists, the floorplan check with its self-test, the pin order and
 port budget check against doc/integration.rst, `make formal` with its
 self-test on the released and the patched copy, the drain fault cases on
 both RTLs with their self-test, the product vector comparison with its
-self-test, the route opens check's self-test and the self-test of the
-antenna check of the merged GDS.
+self-test, the route opens check's self-test, the self-test of the
+antenna check of the merged GDS and that of the antenna figures of the
+blocks' abstracts.
 
 Each stage saves a database and restarts only when the content of its
 inputs changes. Thread counts are pinned by level in flow/settings.mk (lane
-6, top 8). Even so the lane's clock tree stage has mirrored one cell more
-in one run than in another from the same inputs (release-3.1), so a
-rebuild can differ from the recorded figures. Every ECO stage ends with
+6, top 8). The flow places no cell by optimize_mirroring, whose choice did
+not repeat from run to run (repeat-1); run antenna-5 on 15 cores and its
+rebuild on 7 gave equal databases. Every ECO stage ends with
 flow/route_opens.py, which fails the stage and removes its database when a
 net's wires do not join all its pins.
 
@@ -328,15 +383,16 @@ shows each failing on a bad case in tests/cases:
 |---|---|---|
 | `check-xprop` | four-state (Icarus) simulation of the RTL through both resets: no control output unknown after reset | passes |
 | `check-scan` | a shift simulation (Verilator, cells from Liberty) through every chain of both levels | passes: lane 2 chains, top 5 chains (four through the lanes' chains, one in pclk) |
-| `check-flat-timing` | flat timing in sta of the top with the four lanes' final netlists and each lane's parasitics by -path, func and scan_shift, setup at slow and hold at fast, and the worst slew on the top's data nets | passes: setup +0.216 ns, hold +0.055 ns; worst data slew 1.200 ns |
+| `check-flat-timing` | flat timing in sta of the top with the four lanes' final netlists and each lane's parasitics by -path, func and scan_shift, setup at slow and hold at fast, and the worst slew on the top's data nets | **fails**: hold -0.111 ns at fast (-0.071 ns at slow) in both modes, setup +0.076 ns; worst data slew 1.093 ns (open in tb/pending) |
 | `bench-beat-loss` | the nine drain fault cases on the patched RTL (also in CI) | passes: every case's labels, data, fault count, rate, entries, IDLE, RUN clear and BEAT_FAULT as specified |
-| `check-clock-boundary` | clock arrival at each lane's pin, its boundary registers and the top's registers across the boundary; utilization of the lanes and the top logic | runs: lanes 55.3%, top logic 47.6% |
+| `check-clock-boundary` | clock arrival at each lane's pin, its boundary registers and the top's registers across the boundary; utilization of the lanes and the top logic | runs: lanes 55.3%, top logic 47.0% |
 | `check-tm2-spacing` | TopMetal2 lines over 5 um wide keep 5 um from a neighbour beside them for over 50 um, on the GDS | passes |
 | `check-em` | DC current density of every supply segment of the sign-off's static drop analysis against the technology LEF | passes at both levels |
-| `check-antenna-gds` | antenna ratios of the top's merged GDS, with the lanes' and SRAMs' metal and gates, by a copy of the kit's antenna deck written at run time in which a diode or driver counts only from the metal that joins it; any marker fails | passes: no marker (11 to 14 minutes at 4 threads) |
-| `check-pins-budgets` | the north pins in the hub's order, the west pins above the north lanes on their documented layers in turn, both levels' port budgets as the timing tool reads their SDC, and (on the routed layouts) each lane's boundary slack in the flat design against the lane alone | passes: every lane's functional inputs and outputs and scan outputs keep at least the slack of the lane alone in both modes (worst outputs 4.529 ns flat against 1.825 alone) |
+| `check-antenna-gds` | antenna ratios of the top's merged GDS, with the lanes' and SRAMs' metal and gates, by a copy of the kit's antenna deck written at run time in which a diode or driver counts only from the metal that joins it; any marker fails | passes: no marker (12 minutes at 8 threads) |
+| `check-antenna-views` | the lane's abstract against its routed database: each pin's gate area net of the lane's own wire to its gates and a diffusion only where the lane joins one at the pin's layer, as flow/lef_antenna.py writes them; and each SRAM LEF that the lane flow reads against the kit's, with each gate area net of the SRAM's own partial metal (flow/sram_lef_antenna.py) | passes |
+| `check-pins-budgets` | the north pins in the hub's order, the west pins above the north lanes on their documented layers in turn, both levels' port budgets as the timing tool reads their SDC, and (on the routed layouts) each lane's boundary slack in the flat design against the lane alone | passes: every lane's functional inputs and outputs and scan outputs keep at least the slack of the lane alone in both modes (worst outputs 3.714 ns flat against 1.618 alone) |
 
-All figures are from release-4.2, on the ECO'd top. A miss of an own script stands in
+All figures are from release-4.3, on the ECO'd top. A miss of an own script stands in
 tb/pending under a key without a colon, with its figure. The
 floorplan check prints such a listed miss as open; the other scripts fail
 on theirs.
